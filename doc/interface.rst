@@ -1,0 +1,406 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, registers and transfer rules of the engine
+.. ===========================================================================
+
+=============================
+Senlis-DDE interface
+=============================
+
+Senlis-DDE takes channel-time tiles of 8-bit detected power for 256
+subbands, sums every subband along the delay curve of each trial dispersion
+measure (DM), and sends 16-bit dedispersed time series. This document gives
+what is seen at the ports of ``dde_top`` and of its hardened partition
+``dde_partition``, and the outcome wherever two requests meet on one address
+or resource. Every figure that verification needs is stated here once. The
+sizing parameter ``LANES`` (L) is 8 in this release.
+
+1. Top ports
+============
+
+Table 1 lists the ports of ``dde_top``.
+
+=================  =====  ======  ==========  ==================================
+Port               Dir    Width   Clock       Use
+=================  =====  ======  ==========  ==================================
+core_clk           in     1                   engine clock, 133 MHz
+hclk               in     1                   register port clock, 50 MHz
+core_rst_n         in     1       async       engine reset, active low
+s_axis_tvalid      in     1       core_clk    tile stream valid
+s_axis_tready      out    1       core_clk    tile stream ready (registered)
+s_axis_tdata       in     128     core_clk    tile beat
+s_axis_tlast       in     1       core_clk    last beat of a tile
+s_axis_tuser       in     1       core_clk    tile group (0 or 1)
+m_axis_tvalid      out    1       core_clk    result stream valid (registered)
+m_axis_tready      in     1       core_clk    result stream ready
+m_axis_tdata       out    64      core_clk    four 16-bit sums of one DM
+m_axis_tlast       out    1       core_clk    last beat of a tile pair
+m_axis_tuser       out    7       core_clk    DM index
+ahb_hresetn        in     1       hclk        register port reset, active low
+ahb_hsel           in     1       hclk        AHB-Lite select
+ahb_haddr          in     12      hclk        byte address
+ahb_htrans         in     2       hclk        transfer type
+ahb_hwrite         in     1       hclk        write
+ahb_hsize          in     3       hclk        transfer size
+ahb_hwdata         in     32      hclk        write data
+ahb_hready         in     1       hclk        bus ready
+ahb_hreadyout      out    1       hclk        slave ready
+ahb_hresp          out    1       hclk        response (1 = ERROR)
+ahb_hrdata         out    32      hclk        read data
+scan_en            in     1       static      scan shift enable
+scan_mode          in     1       static      scan mode
+scan_in            in     9       shift       scan chain inputs
+scan_out           out    9       shift       scan chain outputs
+=================  =====  ======  ==========  ==================================
+
+Every output is driven from a register, except ``ahb_hrdata``, which is
+driven from the held response register, and ``scan_out``.
+
+2. Tile stream
+==============
+
+2.1 Tile format
+---------------
+
+The tile fetcher sends tiles of 128 subbands by 32 time samples, in pairs.
+The first tile of a pair carries subbands 0 to 127 (group 0,
+``s_axis_tuser[0]`` = 0) and the second carries subbands 128 to 255
+(group 1, ``s_axis_tuser[0]`` = 1), over the same 32 samples. A tile is 256
+beats in subband order. Beat 2s + b of a tile holds samples 16b to 16b + 15
+of subband s of that tile, with sample 16b + i in bits 8i + 7 to 8i.
+``s_axis_tlast`` is 1 on beat 255 and on no other beat. A transfer takes
+place at a rising edge of core_clk at which ``s_axis_tvalid`` and
+``s_axis_tready`` are both 1, and ``s_axis_tvalid`` follows the AXI4-Stream
+rules.
+
+The pair index is s = 128 g + (beat >> 1) for a beat of group g, so that
+x(s, j) denotes sample j (0 to 31) of subband s (0 to 255) in the pair.
+
+2.2 Acceptance
+--------------
+
+``s_axis_tready`` is registered. It is 1 while a pair is being loaded, and
+while the engine discards beats to find a pair boundary (section 2.4). It
+falls only at a pair boundary, that is in the cycle after the last beat of a
+pair is accepted, and only when no scratchpad half is free for the next pair
+or ``CTRL.ENABLE`` is 0. It is 0 while the core_clk logic is in reset and
+while ``CTRL.ENABLE`` is 0 at a pair boundary. In steady state, with a
+source and a sink that never stall, it never falls, so the engine takes one
+beat every cycle.
+
+Each accepted beat is written into the scratchpad of every partition at
+most five core_clk cycles after the edge at which it was accepted. This is
+the limit set by the fetcher's credit pool.
+
+2.3 Malformed tiles
+-------------------
+
+Each accepted beat of a pair is checked against the beat count. Table 2
+lists the faults that are detected.
+
+===============================  =================  ========================
+Fault                            Seen on            Status bit set
+===============================  =================  ========================
+tlast = 1 before beat 255        the early beat     ``ERRORS.LAST``
+tlast = 0 on beat 255            beat 255           ``ERRORS.LAST``
+group 1 where group 0 is due     the first such     ``ERRORS.GROUP``
+group 0 where group 1 is due     the first such     ``ERRORS.GROUP``
+===============================  =================  ========================
+
+A beat with both faults sets both bits. On a fault, the pair being loaded
+is dropped: it gives no result, and the scratchpad half that it was loaded
+into becomes free again. Pairs already loaded are not affected. The engine
+then aligns to the next pair boundary as described in section 2.4, starting
+with the faulty beat itself.
+
+2.4 Alignment
+-------------
+
+After a core reset, and after a malformed tile, the engine does not know
+where the next pair starts, because the fetcher is not reset with it and may
+hold a beat from the middle of a tile. ``STATUS.ALIGN`` is then 1. While it
+is 1 and the engine is enabled, every beat is accepted and discarded, up to
+and including the first beat with ``s_axis_tlast`` = 1 and
+``s_axis_tuser[0]`` = 1, which ends a pair. ``STATUS.ALIGN`` then clears
+and the next beat is taken as beat 0 of a new pair. Discarded beats are not
+checked, and they set no error bit. Note that a source that restarts at a
+pair boundary after a core reset loses its first pair, because that pair is
+discarded while the engine aligns.
+
+2.5 Enable and idle
+-------------------
+
+``CTRL.ENABLE`` starts and stops the engine. Clearing it stops the engine at
+the next pair boundary: a pair whose first beat has been accepted is loaded
+to its end, ``s_axis_tready`` then stays 0, and the pairs already loaded are
+consumed, drained and sent. Clearing it while the engine aligns stops the
+discarding at once. The engine is idle when ``CTRL.ENABLE`` is 0 and no pair
+is being loaded, waits in the scratchpad, is being summed, waits to drain or
+waits to be sent, and the last result beat has been accepted by the sink.
+``STATUS.BUSY`` is 1 whenever the engine is not idle. Setting
+``CTRL.ENABLE`` again before the engine is idle resumes it at the pair
+boundary, with no pair lost.
+
+3. Processing
+=============
+
+3.1 Delay model
+---------------
+
+Table entry s holds K(s) in bits 13 to 0, the delay step per trial DM in
+units of 2^-16 sample. Bits 31 to 14 are stored and read back, and have no
+effect. The delay of trial DM d (0 to 8L - 1) in subband s is
+
+   D(d, s) = floor(d K(s) / 2^16)
+
+and output sample t (0 to 7) of DM d for a pair is
+
+   y(d, t) = sum over s = 0 to 255 of x(s, t + D(d, s))
+
+as an unsigned 16-bit number. The sum never overflows, since 256 x 255 is
+below 2^16. Because K(s) is below 2^14, D(d, s) is at most 17 and
+t + D(d, s) stays within the 32 samples of the pair.
+
+3.2 Result stream
+-----------------
+
+Each pair gives 16L result beats, two for each DM, sent in order of DM and
+then of time. Table 3 gives the beat format.
+
+==================  ==========================================================
+Field               Value
+==================  ==========================================================
+m_axis_tdata        y(d, 4h + i) in bits 16i + 15 to 16i, i = 0 to 3
+m_axis_tuser        d, the DM index, 0 to 8L - 1
+m_axis_tlast        1 on beat h = 1 of DM 8L - 1, which ends the pair
+==================  ==========================================================
+
+Here h is 0 for the first beat of a DM and 1 for the second. Results of a
+pair leave in the order in which the pair was accepted. Once
+``m_axis_tvalid`` is 1, the beat is held unchanged until it is accepted.
+Every pair that is loaded without a fault is sent whole, also when no pair
+follows it.
+
+3.3 Throughput
+--------------
+
+The engine takes one beat per cycle and a pair is 512 beats, so it gives 64L
+output samples every 512 cycles, which is L/8 samples per cycle (one sample
+per cycle at L = 8). The sustained-workload test measures the rate at the
+output over at least eight pairs after the first result, with a source and a
+sink that never stall, and reports it as ``FIGURE results_per_kcycle N``,
+where N is the number of 16-bit output samples per 1,000 core_clk cycles.
+The required rate is at least 99% of 125 L.
+
+4. Register port
+================
+
+4.1 Transfers
+-------------
+
+The register port is an AHB-Lite slave on hclk. A transfer is started by an
+address phase with ``ahb_hsel`` = 1, ``ahb_htrans`` = NONSEQ or SEQ and
+``ahb_hready`` = 1. IDLE and BUSY transfers get a zero-wait OKAY response.
+Only 32-bit transfers (``ahb_hsize`` = 2) to word-aligned addresses are
+accepted. Every register lives on the core_clk side and is reached through a
+four-phase request and acknowledge handshake, so each accepted transfer has
+wait states (``ahb_hreadyout`` = 0) until the core side has answered. An
+ERROR response takes two cycles, as AHB-Lite requires: ``ahb_hresp`` = 1
+with ``ahb_hreadyout`` = 0, then ``ahb_hresp`` = 1 with
+``ahb_hreadyout`` = 1. Read data is valid in the cycle in which
+``ahb_hreadyout`` is 1 with an OKAY response.
+
+Table 4 lists the cases that end with ERROR. Such a transfer changes nothing.
+
+=====================================================  =======================
+Case                                                   Effect
+=====================================================  =======================
+``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` != 0  none
+address that is not in Table 5                          none
+table read or write while ``STATUS.BUSY`` = 1           none
+any transfer while the core_clk logic is in reset       none
+=====================================================  =======================
+
+4.2 Registers
+-------------
+
+Table 5 gives the register map. Offsets are byte addresses on
+``ahb_haddr``. Writes to read-only registers are ignored and end OKAY.
+
+=============  ========  ========  =======================  ==================
+Offset         Name      Access    Reset (core reset)       Fields
+=============  ========  ========  =======================  ==================
+0x000          CTRL      RW        0x0000_0000              [0] ENABLE
+0x004          STATUS    RO        0x0000_0002              [0] BUSY, [1] ALIGN
+0x008          ERRORS    RW1C      0x0000_0000              [0] LAST, [1] GROUP
+0x00C          INFO      RO        L                        [3:0] LANES
+0x400 - 0x7FC  TABLE[s]  RW        unchanged                [31:0], K = [13:0]
+=============  ========  ========  =======================  ==================
+
+TABLE[s] is at 0x400 + 4s. Unused bits of CTRL, STATUS, ERRORS and INFO
+read 0. A write of 1 to a bit of ERRORS clears it. A fault seen in the same
+cycle as the clearing write leaves the bit set.
+
+4.3 Requests that meet
+----------------------
+
+The delay table has two readers on the core side: the delay generator,
+which reads K(s) when a beat of subband s is loaded, and the sequencer,
+which reads it again when the pair is summed. Because a pair reads each
+entry twice, table accesses from the register port are carried out only
+while the engine is idle, and end with ERROR otherwise. A table access
+therefore never meets a read by the engine. A write to CTRL that sets
+ENABLE while a table access is waiting for the core side is carried out
+after it, because transfers are answered in order, one at a time.
+
+A write to CTRL while the engine stops takes effect at once. Clearing
+ENABLE a second time has no further effect, and setting it resumes the
+engine as in section 2.5. Reading STATUS at the same time as the engine
+goes idle returns either value of BUSY.
+
+The scratchpad halves and the transpose buffers are never shared between
+requests: each half is either loaded or summed, never both, and each
+transpose buffer is either collecting or sending.
+
+5. Resets
+=========
+
+5.1 Core reset
+--------------
+
+``core_rst_n`` is asserted asynchronously and released through a
+synchronizer in the core_clk domain. While the core_clk logic is in reset,
+``s_axis_tready`` and ``m_axis_tvalid`` are 0, and register transfers end
+with ERROR. A core reset clears CTRL, STATUS and ERRORS, sets
+``STATUS.ALIGN``, and drops every pair in the engine. Results not yet
+accepted by the sink are lost. The delay table keeps its contents. Since
+CTRL.ENABLE is 0 after the reset, ``s_axis_tready`` stays 0 until software
+sets it again. The register port sees the core reset end two hclk edges
+after ``core_rst_n`` rises; a transfer started before then ends with ERROR,
+and one started later is carried out.
+
+A register transfer that is under way when the core reset is seen on the
+hclk side ends as follows. If its acknowledge had already crossed to hclk,
+it ends OKAY with its read data. Otherwise it ends with ERROR. After such an
+ERROR, the addressed register or table entry may or may not have been
+written, so software must write it again. No other entry or register is
+changed. After its reset the core side acts only on a request that follows
+an idle request level seen after the reset, so no stale request is carried
+out.
+
+5.2 Register port reset
+-----------------------
+
+``ahb_hresetn`` is the fabric's HRESETn. It is asserted asynchronously and
+released in step with hclk, and is used without a further synchronizer, so
+the slave can take a transfer in the first hclk cycle after it rises. While
+it is 0, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0. A transfer started
+right after the release waits (``ahb_hreadyout`` = 0) until the handshake
+is idle, and is then carried out. A register write under way when
+``ahb_hresetn`` is asserted may or may not take effect. The engine keeps
+streaming with its last configuration while the register port is in reset.
+
+5.3 Minimum lengths
+-------------------
+
+Table 6 gives the shortest reset pulse that has the effect described, with
+both clocks running. The core reset must cover the reset synchronizers of
+both clocks and the table port, whose enable is cleared two core_clk cycles
+before its address control.
+
+=============  ========================================================
+Reset          Minimum length
+=============  ========================================================
+core_rst_n     8 core_clk cycles and 4 hclk cycles, whichever is longer
+ahb_hresetn    2 hclk cycles
+=============  ========================================================
+
+The two resets may overlap in any way. After both are released the engine
+is as after a core reset alone.
+
+6. Modes and test
+=================
+
+Table 7 defines the modes.
+
+=======  ==========  ========  ===================================
+Mode     core_clk    hclk      Pins
+=======  ==========  ========  ===================================
+func     7.518 ns    20 ns     ``scan_en`` = 0, ``scan_mode`` = 0
+shift    40 ns       40 ns     ``scan_en`` = 1, ``scan_mode`` = 1
+=======  ==========  ========  ===================================
+
+Scan is full scan with mux-D flip-flops. Chain j (0 to 7) runs from
+``scan_in[j]`` through the top's own core_clk registers and chain j of each
+partition to ``scan_out[j]``. Chain 8 holds the hclk registers. Each
+``scan_out`` bit is gated by ``scan_mode``, so it is 0 in func mode. In the
+RTL the scan outputs are 0 and the chains are stitched in the layout. In
+shift mode both resets come straight from their pins.
+
+7. Partition ports
+==================
+
+The partition is placed four times. Partition p (0 to 3) serves DMs 2Lp to
+2Lp + 2L - 1. All its ports are on core_clk. Every input is taken into a
+register at the partition's pin edge, and every output comes from a
+register. Table 8 lists the ports.
+
+============  =====  =====  ==================================================
+Port          Dir    Width  Use
+============  =====  =====  ==================================================
+core_clk      in     1      engine clock
+core_rst_n    in     1      core reset, already synchronized in the top
+wr_valid      in     1      write a beat in this cycle
+wr_half       in     1      scratchpad half being loaded
+wr_addr       in     8      pair subband s = {group, subband in tile}
+wr_beat       in     1      beat b of the subband (samples 16b to 16b + 15)
+wr_offset     in     5      window offset o(p, s) of this partition
+wr_data       in     128    the tile beat, as on s_axis_tdata
+rd_valid      in     1      sum a subband in this cycle
+rd_half       in     1      scratchpad half being summed
+rd_addr       in     8      pair subband s
+rd_first      in     1      first subband of the pair (load, not add)
+rd_last       in     1      last subband of the pair
+rd_phase      in     16     (2Lp K(s)) mod 2^16
+rd_step       in     16     K(s)
+res_pop       in     1      take the word on res_data
+res_valid     out    1      a result word is offered
+res_data      out    64     result word
+scan_en       in     1      scan shift enable
+scan_mode     in     1      scan mode
+scan_in       in     8      scan chain inputs
+scan_out      out    8      scan chain outputs
+============  =====  =====  ==================================================
+
+7.1 Write side
+--------------
+
+The window offset is o(p, s) = D(2Lp, s), at most 13. The partition keeps
+only window samples o to o + 15 of each subband. Scratchpad SRAM (h, w)
+holds window samples 8w to 8w + 7 of every subband of the pair loaded in
+half h, at address s. A write beat with ``wr_beat`` = b carries samples
+16b + i, which land at window position j = 16b + i - o when
+0 <= j < 16 and are dropped otherwise. The beat is therefore rotated by o
+and written under a bit mask, one word at most into each SRAM of the half.
+A beat taken at the partition's input register (edge E3) is written at the
+next edge (E4).
+
+7.2 Read side
+-------------
+
+The top sends the 256 subbands of a pair on 256 consecutive cycles, with
+``rd_first`` on subband 0 and ``rd_last`` on subband 255, and never starts
+a pair before every word of the previous one has been popped. ``rd_valid``
+may fall between pairs only. Lane k of partition p holds the sums of DMs
+2Lp + 2k and 2Lp + 2k + 1.
+
+7.3 Result side
+---------------
+
+When every sum of a pair is final, ``res_valid`` rises and the partition
+offers 4L words, in order of DM and then of time, as on the result stream.
+Word 4k + 2j + h holds y(2Lp + 2k + j, 4h + i) in bits 16i + 15 to 16i.
+At each edge at which ``res_pop`` and ``res_valid`` are both 1, the word on
+``res_data`` is taken and the next one is offered from the following cycle.
+``res_pop`` may be 1 in every cycle. ``res_valid`` falls after the last word
+is taken, and a pop while ``res_valid`` is 0 is ignored.

@@ -1,0 +1,19 @@
+# ============================================================================
+# tools/tools.mk
+# Tool commands used by the project's make targets
+# ============================================================================
+
+# Simulator
+SIM         ?= poppy
+SIM_RUN     ?= $(SIM) sim
+SIM_VERILATE ?= $(SIM) verilate
+
+# Synthesis
+SYNTH       ?= gatesyn
+
+# Place and route
+PNR         ?= laypnr
+export OPENROAD_EXE ?= $(shell command -v $(PNR))
+
+# Equivalence
+EQUIV       ?= eqcheck

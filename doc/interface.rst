@@ -400,7 +400,12 @@ may fall between pairs only. Lane k of partition p holds the sums of DMs
 When every sum of a pair is final, ``res_valid`` rises and the partition
 offers 4L words, in order of DM and then of time, as on the result stream.
 Word 4k + 2j + h holds y(2Lp + 2k + j, 4h + i) in bits 16i + 15 to 16i.
-At each edge at which ``res_pop`` and ``res_valid`` are both 1, the word on
-``res_data`` is taken and the next one is offered from the following cycle.
-``res_pop`` may be 1 in every cycle. ``res_valid`` falls after the last word
-is taken, and a pop while ``res_valid`` is 0 is ignored.
+``res_valid`` rises at the edge L + 3 cycles after the edge at which the
+input register takes ``rd_last`` (edge R0 of subband 255).
+
+``res_pop`` is taken into an input register like every other input. A word
+is taken at edge N + 1 when ``res_pop`` was 1 at edge N and ``res_valid`` is
+1 before edge N + 1; the word taken is the one on ``res_data`` before that
+edge, and the next word, or ``res_valid`` = 0 after the last, is offered
+from edge N + 1. Holding ``res_pop`` at 1 therefore takes one word in every
+cycle, and a pop that meets ``res_valid`` = 0 is ignored.

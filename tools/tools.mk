@@ -4,16 +4,18 @@
 # ============================================================================
 
 # Simulator
-SIM         ?= poppy
-SIM_RUN     ?= $(SIM) sim
+SIM          ?= poppy
+SIM_RUN      ?= $(SIM) sim
 SIM_VERILATE ?= $(SIM) verilate
 
 # Synthesis
-SYNTH       ?= gatesyn
+SYNTH        ?= gatesyn
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_RUN    ?= $(SYNTH) $(SYNTH_SCRIPT)
 
 # Place and route
-PNR         ?= laypnr
+PNR          ?= laypnr
 export OPENROAD_EXE ?= $(shell command -v $(PNR))
 
 # Equivalence
-EQUIV       ?= eqcheck
+EQUIV        ?= eqcheck

@@ -12,5 +12,7 @@ all: test
 
 include tools/tools.mk
 -include tb/bench.mk
+-include flow/synth.mk
 -include flow/flow.mk
 -include signoff/signoff.mk
+-include checks/checks.mk

@@ -1,0 +1,59 @@
+# ============================================================================
+# flow/synth.mk
+# Platform set-up and synthesis targets
+# ============================================================================
+
+STOCK_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+RCX_RULES      ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+PLATFORM_OUT   := $(BUILD)/platform/ihp-sg13g2-dde
+PLATFORM_DATA  := $(wildcard flow/platform/*.tcl flow/platform/*.txt flow/platform/*.mk)
+PYTHON_EXE     ?= python3
+
+SYNTH_LEVELS   := dde_partition dde_top
+SRAM_HOME      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+.PHONY: platform
+platform: $(PLATFORM_OUT)/config.mk
+
+$(PLATFORM_OUT)/config.mk: $(PLATFORM_DATA)
+	tclsh flow/platform/make_platform.tcl $(STOCK_PLATFORM) $(RCX_RULES) $(PLATFORM_OUT)
+
+# Occupancy of the RC model against a routed DEF and its nominal SPEF
+.PHONY: rc-fit
+rc-fit:
+	$(PYTHON_EXE) flow/platform/fit_occupancy.py $(RC_FIT_DEF) $(RC_FIT_SPEF) $(STOCK_PLATFORM) $(RCX_RULES)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Macros of each level, by the kit's names
+MACROS_dde_partition := RM_IHPSG13_1P_256x64_c2_bm_bist
+MACROS_dde_top       := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+BLACK_BOXES_dde_partition :=
+BLACK_BOXES_dde_top       := dde_partition
+
+# The level's RTL list, else the package and then every other RTL file
+synth_sources = $(if $(wildcard designs/$(1).json), \
+  $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json), \
+  rtl/dde_pkg.sv $(filter-out rtl/dde_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+.PHONY: synth $(SYNTH_LEVELS:%=synth-%)
+synth: $(SYNTH_LEVELS:%=synth-%)
+
+$(SYNTH_LEVELS:%=synth-%): synth-%: $(BUILD)/synth/%/synth.v
+
+$(BUILD)/synth/%/synth.v: $(PLATFORM_OUT)/config.mk constraints/%.func.sdc $(SYNTH_SCRIPT) $(wildcard rtl/*.sv designs/*.json)
+	mkdir -p $(@D)
+	printf '%s\n' $(call synth_sources,$*) > $(@D)/sources.txt
+	PLATFORM_DIR=$(abspath $(PLATFORM_OUT)) \
+	MACRO_LIBS="$(foreach macro,$(MACROS_$*),$(SRAM_HOME)/lib/$(macro)_slow_1p08V_125C.lib)" \
+	MACRO_LEFS="$(foreach macro,$(MACROS_$*),$(SRAM_HOME)/lef/$(macro).lef)" \
+	BLACK_BOXES="$(BLACK_BOXES_$*)" \
+	THREADS=$(THREADS) \
+	$(SYNTH_RUN) $* $(@D)/sources.txt $(@D) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	cat $(@D)/cell_classes.txt

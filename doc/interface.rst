@@ -53,8 +53,8 @@ scan_in            in     9       shift       scan chain inputs
 scan_out           out    9       shift       scan chain outputs
 =================  =====  ======  ==========  ==================================
 
-Every output is driven from a register, except ``ahb_hrdata``, which is
-driven from the held response register, and ``scan_out``.
+Every output is driven from a register of its own clock, except
+``scan_out``, which is gated by ``scan_mode``.
 
 2. Tile stream
 ==============

@@ -1,0 +1,138 @@
+# ============================================================================
+# flow/flow.mk
+# Place-and-route targets of the partition and the top
+# ============================================================================
+
+PNR_THREADS   ?= 8
+PNR_PLATFORM  ?= $(BUILD)/platform/ihp-sg13g2-dde
+PNR_LEVELS    := dde_partition dde_top
+PICTURE_EXE   ?= $(shell command -v openroad)
+CHECK_STAGE   ?= 3_place
+CHECK_CASE    ?=
+
+# Inputs of each level
+NETLIST_dde_partition ?= $(BUILD)/synth/dde_partition/synth.v
+NETLIST_dde_top       ?= $(BUILD)/synth/dde_top/synth.v
+SDC_dde_partition     ?= constraints/dde_partition.func.sdc
+SDC_dde_top           ?= constraints/dde_top.func.sdc
+
+pnr_work    = $(abspath $(BUILD)/pnr/$(1))
+pnr_results = $(call pnr_work,$(1))/results/ihp-sg13g2/$(1)/base
+
+# The flow's own synthesis step is skipped: the netlist and constraints are
+# copied in, and make is told not to rebuild them.
+pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+  WORK_HOME=$(call pnr_work,$(1)) \
+  PLATFORM_DIR=$(abspath $(PNR_PLATFORM)) \
+  NUM_CORES=$(PNR_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST_$(1))) \
+  SDC_FILE=$(abspath $(SDC_$(1))) \
+  PARTITION_VIEWS=$(call pnr_results,dde_partition) \
+  -o $(call pnr_results,$(1))/1_2_yosys.v \
+  -o $(call pnr_results,$(1))/1_2_yosys.sdc
+
+# Partition views for the top
+ABSTRACT_SOURCE ?= 3_place
+VIEWS_STAGE      = $(ABSTRACT_SOURCE)_views
+PARTITION_LEF    = $(call pnr_results,dde_partition)/dde_partition.lef
+
+# DEF of a saved stage
+pnr_def = $(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=write_$(2)_def \
+  RUN_SCRIPT=$(abspath flow/scripts/write_stage_def.tcl) STAGE=$(2)
+
+# ============================================================================
+# Targets of one level
+# ============================================================================
+
+define pnr_level
+$(call pnr_results,$(1))/1_2_yosys.v: $(NETLIST_$(1)) $(SDC_$(1)) $(PNR_PLATFORM)/config.mk \
+  $(if $(filter dde_top,$(1)),$(PARTITION_LEF))
+	mkdir -p $$(@D)
+	cp $(NETLIST_$(1)) $$@
+	cp $(SDC_$(1)) $$(@D)/1_2_yosys.sdc
+	rm -f $$(@D)/1_synth.*
+
+.PHONY: floorplan-$(1) place-$(1) globalplace-$(1) picture-$(1) check-floorplan-$(1) timing-$(1)
+floorplan-$(1): $(call pnr_results,$(1))/1_2_yosys.v
+	$(call pnr_make,$(1)) floorplan
+	$(call pnr_def,$(1),2_floorplan)
+
+globalplace-$(1): floorplan-$(1)
+	$(call pnr_make,$(1)) $(call pnr_results,$(1))/3_3_place_gp.odb
+	$(call pnr_def,$(1),3_3_place_gp)
+
+place-$(1): globalplace-$(1)
+	$(call pnr_make,$(1)) place
+	$(call pnr_def,$(1),3_place)
+
+picture-$(1):
+	QT_QPA_PLATFORM=offscreen $(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=picture \
+	  OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_SCRIPT=$(abspath flow/scripts/picture.tcl) STAGE=3_place
+
+timing-$(1):
+	$(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=timing_$(CHECK_STAGE) \
+	  RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) STAGE=$(CHECK_STAGE)
+
+check-floorplan-$(1):
+	$(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=check_floorplan \
+	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) STAGE=$(CHECK_STAGE) CHECK_CASE=$(CHECK_CASE)
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
+
+# ============================================================================
+# Partition views for the top
+# ============================================================================
+
+# One corner per session, or the fast view takes the slow clock-to-output.
+# The views come from a copy of the stage whose constraints drop the driving
+# cells, which name the slow library and would count into every arc. Until
+# the partition is routed, ABSTRACT_SOURCE names its placed stage and the
+# top's figures rest on that estimate.
+.PHONY: abstract-dde_partition
+abstract-dde_partition: $(PARTITION_LEF)
+
+$(PARTITION_LEF): $(call pnr_results,dde_partition)/$(ABSTRACT_SOURCE).odb
+	cp $< $(call pnr_results,dde_partition)/$(VIEWS_STAGE).odb
+	sed '/^set_driving_cell/d' $(<:.odb=.sdc) > $(call pnr_results,dde_partition)/$(VIEWS_STAGE).sdc
+	$(call pnr_make,dde_partition) do-generate_abstract ABSTRACT_SOURCE=$(VIEWS_STAGE) CORNERS=slow
+	$(call pnr_make,dde_partition) do-generate_abstract ABSTRACT_SOURCE=$(VIEWS_STAGE) CORNERS=fast
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The partition from its netlist through global placement, held to its
+# constraints, macro legality and supply connections, then to the floorplan
+# and scan targets.
+.PHONY: ci-flow
+ci-flow: globalplace-dde_partition
+	$(call pnr_make,dde_partition) run RUN_LOG_NAME_STEM=check_placed \
+	  RUN_SCRIPT=$(abspath flow/scripts/check_placed.tcl) STAGE=3_3_place_gp
+	$(call pnr_make,dde_partition) run RUN_LOG_NAME_STEM=check_floorplan \
+	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) STAGE=3_3_place_gp
+
+# ============================================================================
+# Checks seen to fail
+# ============================================================================
+
+# Each check is run once on known faults kept in tests/cases. The target
+# passes only when the check fails and names every planted fault.
+PLACED_FAULTS    = "constraint matches nothing" "unconstrained or unclocked" \
+                   "overlap" "supply pin"
+FLOORPLAN_FAULTS = "target MX" "target west" "MAX_ROUTING_LAYER" "not a scan flop"
+FAULT_LOG        = $(call pnr_work,dde_partition)/check_faults.log
+
+.PHONY: check-faults
+check-faults: globalplace-dde_partition
+	! $(call pnr_make,dde_partition) run RUN_LOG_NAME_STEM=check_placed_faults \
+	  RUN_SCRIPT=$(abspath flow/scripts/check_placed.tcl) STAGE=3_3_place_gp \
+	  FLOW_SDC_FILE=$(abspath tests/cases/placed_faults.sdc) \
+	  CHECK_CASE=$(abspath tests/cases/placed_faults.tcl) > $(FAULT_LOG) 2>&1
+	for fault in $(PLACED_FAULTS); do grep -q "^FAIL.*$$fault" $(FAULT_LOG) || { echo "missed: $$fault"; exit 1; }; done
+	! $(call pnr_make,dde_partition) run RUN_LOG_NAME_STEM=check_floorplan_faults \
+	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) STAGE=3_3_place_gp \
+	  CHECK_CASE=$(abspath tests/cases/floorplan_faults.tcl) > $(FAULT_LOG) 2>&1
+	for fault in $(FLOORPLAN_FAULTS); do grep -q "^FAIL.*$$fault" $(FAULT_LOG) || { echo "missed: $$fault"; exit 1; }; done

@@ -7,8 +7,20 @@ BUILD      ?= build
 THREADS    ?= 4
 export BUILD THREADS
 
-.PHONY: all test
+.PHONY: all test ci
 all: test
+
+# The continuous-integration run: bench, mutants, the partition through
+# global placement with its checks, equivalence, and early sign-off
+CI_STEPS := lock signoff-function-dde_top signoff-function-dde_partition mutants \
+  platform synth-dde_partition synth-dde_top ci-flow check-faults \
+  equiv-place-dde_partition equiv-fault-dde_partition \
+  early-dde_partition early-dde_top check-xprop check-xprop-fault
+
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
+
+test: ci
 
 include tools/tools.mk
 -include tb/bench.mk
@@ -16,3 +28,4 @@ include tools/tools.mk
 -include flow/flow.mk
 -include signoff/signoff.mk
 -include checks/checks.mk
+-include tools/equiv.mk

@@ -1,0 +1,38 @@
+# ============================================================================
+# signoff/dde_partition.toml
+# Sign-off configuration of the hardened partition
+# ============================================================================
+
+include = "signoff/dde_partition.limits.toml"
+design = "designs/dde_partition.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dde_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dde_partition.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+# The flow platform's copy of this view has a broken A_DOUT capacitance limit
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# Port budgets, derived from the top floorplan in the specification
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.1, 3.0]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.5, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 20.0

@@ -1,0 +1,30 @@
+# ============================================================================
+# signoff/signoff.mk
+# Sign-off runs of both levels
+# ============================================================================
+
+LEVELS        := dde_partition dde_top
+SIGNOFF_JOBS  ?= 4
+PLACED_DEF_dde_partition = $(call pnr_results,dde_partition)/3_3_place_gp.def
+EARLY_INPUT_dde_partition = $(PLACED_DEF_dde_partition)
+EARLY_INPUT_dde_top       = $(BUILD)/synth/dde_top/synth.v
+
+.PHONY: lock $(LEVELS:%=signoff-function-%) $(LEVELS:%=early-%) mutants
+
+lock:
+	signoff lock
+
+# Bench, design description and lock
+$(LEVELS:%=signoff-function-%): signoff-function-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	  --out $(BUILD)/signoff/$*.function
+
+# Mutants of the whole RTL, drawn at the top
+mutants:
+	signoff run signoff/dde_top.toml -j $(SIGNOFF_JOBS) --only mutants \
+	  --out $(BUILD)/signoff/dde_top.mutants
+
+# Constraints and taps before routing
+$(LEVELS:%=early-%): early-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT_$*) \
+	  --out $(BUILD)/signoff/$*.early

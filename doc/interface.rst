@@ -81,9 +81,10 @@ x(s, j) denotes sample j (0 to 31) of subband s (0 to 255) in the pair.
 
 ``s_axis_tready`` is registered. It is 1 while a pair is being loaded, and
 while the engine discards beats to find a pair boundary (section 2.4). It
-falls only at a pair boundary, that is in the cycle after the last beat of a
-pair is accepted, and only when no scratchpad half is free for the next pair
-or ``CTRL.ENABLE`` is 0. It is 0 while the core_clk logic is in reset and
+never falls within a pair. It falls at a pair boundary, that is in the
+cycle after the last beat of a pair is accepted, when no scratchpad half is
+free for the next pair or ``CTRL.ENABLE`` is 0, and it falls at once when
+``CTRL.ENABLE`` is cleared while the engine aligns (section 2.5). It is 0 while the core_clk logic is in reset and
 while ``CTRL.ENABLE`` is 0 at a pair boundary. In steady state, with a
 source and a sink that never stall, it never falls, so the engine takes one
 beat every cycle.
@@ -137,7 +138,8 @@ consumed, drained and sent. Clearing it while the engine aligns stops the
 discarding at once. The engine is idle when ``CTRL.ENABLE`` is 0 and no pair
 is being loaded, waits in the scratchpad, is being summed, waits to drain or
 waits to be sent, and the last result beat has been accepted by the sink.
-``STATUS.BUSY`` is 1 whenever the engine is not idle. Setting
+``STATUS.BUSY`` is 1 whenever the engine is not idle, so it is 1 while
+``CTRL.ENABLE`` is 1 even with no pair in flight. Setting
 ``CTRL.ENABLE`` again before the engine is idle resumes it at the pair
 boundary, with no pair lost.
 
@@ -275,9 +277,10 @@ with ERROR. A core reset clears CTRL, STATUS and ERRORS, sets
 ``STATUS.ALIGN``, and drops every pair in the engine. Results not yet
 accepted by the sink are lost. The delay table keeps its contents. Since
 CTRL.ENABLE is 0 after the reset, ``s_axis_tready`` stays 0 until software
-sets it again. The register port sees the core reset end two hclk edges
-after ``core_rst_n`` rises; a transfer started before then ends with ERROR,
-and one started later is carried out.
+sets it again. The register port sees the core reset end at the second or third hclk edge
+after ``core_rst_n`` rises, since the two are asynchronous. A transfer whose
+address phase ends before then ends with ERROR, one that ends at the fourth
+edge or later is carried out, and one in between may end either way.
 
 A register transfer that is under way when the core reset is seen on the
 hclk side ends as follows. If its acknowledge had already crossed to hclk,
@@ -316,7 +319,9 @@ ahb_hresetn    2 hclk cycles
 =============  ========================================================
 
 The two resets may overlap in any way. After both are released the engine
-is as after a core reset alone.
+is as after a core reset alone. Before each reset has been applied once,
+the state of the logic it clears, and every output that depends on it, is
+undefined.
 
 6. Modes and test
 =================

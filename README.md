@@ -27,7 +27,7 @@ otherwise.
 |---|---|---|---|
 | core_clk, slow corner, 5% OCV, 0.23 ns uncertainty | 7.518 ns, slack >= 0 at sign-off | partition +1.37 ns, top -0.22 ns after placement | runs 02, 03 |
 | Placed slack before clock trees | within 5% of the period (>= -0.38 ns) | met at both levels | runs 02, 03 |
-| Throughput | >= 99% of L/8 samples per cycle | 1000 results per 1000 cycles at L = 8 (100%) | bench, workload run |
+| Throughput | >= 99% of L/8 samples per cycle | 1000 results per 1000 cycles at L = 8 (100%) | bench, workload run (commit 050cb6a) |
 | Lanes per partition | 6 to 9 | 8 | run 01 |
 | Cells, partition | about 17,000 (plan) | 17,758 synthesized | run 01 |
 | Cells, top's own logic | about 12,000 (plan) | 3,136 synthesized; plan corrected | run 01 |
@@ -40,14 +40,18 @@ otherwise.
 | Stage margins | no endpoint gains slack after margin | not measured yet | open |
 
 Closed: specification and interface, design review, reference model, RTL of
-both levels, self-checking testbench (all runs pass in the sign-off bench
-check), constraints for both modes, platform set-up, synthesis, floorplans,
-power grids, scan flop swap, partition chains, placement of both levels.
+both levels, self-checking testbench (12 runs, all passing in the sign-off
+bench check, 100% of lines and 98.5% of branches covered, 26 of 30 and 20
+of 20 mutants caught), constraints for both modes, platform set-up,
+synthesis, floorplans, power grids, scan flop swap, partition chains,
+placement of both levels, equivalence of the placed partition netlist with
+the RTL, early sign-off of both levels.
 
-Open: the mutant bar (25 of 30 caught, 85% needed; see `signoff/pending`),
-the top's scan chain threading, clock trees, routing, GDS, the whole
+Open: the top's scan chain threading, clock trees, routing, GDS, the whole
 sign-off run and the project's own sign-off scripts (flat timing, RC
-correlation, stage margins, IR split, scan shift simulation).
+correlation, stage margins, IR split, scan shift simulation). The
+`reset_min` run fails in the simulator though it passes in the sign-off
+bench; it is listed in `signoff/pending` with the locked planned sizes.
 
 ## Test command
 

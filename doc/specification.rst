@@ -349,3 +349,52 @@ Static IR drop               1.0%       2.0%         3.0%      3%
 
 Sign-off also holds registers on port paths within 0.5 ns of the mean
 arrival at each level, which the 0.35 ns skew budget covers.
+
+7.1 Partition port budgets
+--------------------------
+
+The partition's ports are timed from the mean clock arrival at its
+registers, like the top's. Every partition input comes from a register of
+the top placed beside the partition's pin edge (the second broadcast stage
+and the read copy), and every output goes to the drain in the outer strip.
+Of the 7.29 ns that remain after the setup uncertainty, Table 10 gives each
+side what it needs and the budget that follows, which leaves each side at
+least 1.5 ns in hand.
+
+=============================  ========  ===========================  =====================
+Ports                          Budget    Top side needs               Partition side needs
+=============================  ========  ===========================  =====================
+Inputs (write, read, reset,    3.0 ns    1.50 ns: clock to output     0.50 ns: buffer and
+res_pop, scan)                 max,      0.50, wire up to 400 um      wire 0.35, setup 0.15
+                               0.1 ns    0.65, boundary skew 0.35
+                               min
+Outputs (res_valid, res_data,  3.5 ns    1.50 ns: wire 0.65, grant    0.80 ns: clock to
+scan_out)                      max,      multiplexer 0.35, setup      output 0.50, wire 0.30
+                               0 min     0.15, skew 0.35
+=============================  ========  ===========================  =====================
+
+The input minimum of 0.1 ns is below the fast-corner clock-to-output time
+of 0.13 ns. Shift mode uses 10 ns for every port.
+
+7.2 Stage margins
+-----------------
+
+Repair before routing keeps a setup margin, so that no endpoint looks
+better at placement, clock tree or global route than at extracted sign-off.
+The margins are 0.50 ns at placement, 0.20 ns after the clock tree and
+0.10 ns at global route. They are derived in the platform set-up notes
+from a 7.1 ns critical path with a quarter of its delay in wire. They cover
+the wire estimate before routing (0.18 ns), the detours of detailed routing
+(0.09 ns), local clock skew before the tree (0.18 ns) and the derate on the
+unshared half of the tree (0.12 ns). They are estimates until a full run compares
+each stage with extracted sign-off endpoint by endpoint.
+
+7.3 Top strips
+--------------
+
+The west strip is 300 um wide, the east strip 450 um and the south strip
+150 um high. The west strip holds the table, 136.97 um deep once turned,
+with the input and broadcast registers beside it. The east strip holds the
+two transpose SRAMs side by side, 2 x 118.78 um plus a 40 um channel, and
+the output queue. The south strip holds the AHB-Lite slave and the
+transport between the west and east strips.

@@ -210,7 +210,10 @@ wait states (``ahb_hreadyout`` = 0) until the core side has answered. An
 ERROR response takes two cycles, as AHB-Lite requires: ``ahb_hresp`` = 1
 with ``ahb_hreadyout`` = 0, then ``ahb_hresp`` = 1 with
 ``ahb_hreadyout`` = 1. Read data is valid in the cycle in which
-``ahb_hreadyout`` is 1 with an OKAY response.
+``ahb_hreadyout`` is 1 with an OKAY response. At the end of a table write,
+``ahb_hrdata`` holds the entry that the table's loading port read last,
+which is the entry of the last table read when the engine has been idle
+since.
 
 Table 4 lists the cases that end with ERROR. Such a transfer changes nothing.
 

@@ -8,6 +8,8 @@ PNR_PLATFORM  ?= $(BUILD)/platform/ihp-sg13g2-dde
 PNR_LEVELS    := dde_partition dde_top
 PICTURE_EXE   ?= $(shell command -v openroad)
 CHECK_STAGE   ?= 3_place
+TIMING_MODE   ?= func
+PICTURE_STAGE ?= 3_place
 CHECK_CASE    ?=
 
 # Inputs of each level
@@ -33,8 +35,9 @@ pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(call pnr_results,$(1))/1_2_yosys.sdc
 
 # Partition views for the top
-ABSTRACT_SOURCE ?= 3_place
+ABSTRACT_SOURCE ?= 6_final
 VIEWS_STAGE      = $(ABSTRACT_SOURCE)_views
+VIEW_CORNERS     = slow typ fast
 PARTITION_LEF    = $(call pnr_results,dde_partition)/dde_partition.lef
 
 # DEF of a saved stage
@@ -53,7 +56,8 @@ $(call pnr_results,$(1))/1_2_yosys.v: $(NETLIST_$(1)) $(SDC_$(1)) $(PNR_PLATFORM
 	cp $(SDC_$(1)) $$(@D)/1_2_yosys.sdc
 	rm -f $$(@D)/1_synth.*
 
-.PHONY: floorplan-$(1) place-$(1) globalplace-$(1) picture-$(1) check-floorplan-$(1) timing-$(1)
+.PHONY: floorplan-$(1) place-$(1) globalplace-$(1) picture-$(1) check-floorplan-$(1) timing-$(1) \
+  clock-tree-$(1)
 floorplan-$(1): $(call pnr_results,$(1))/1_2_yosys.v
 	$(call pnr_make,$(1)) floorplan
 	$(call pnr_def,$(1),2_floorplan)
@@ -66,14 +70,39 @@ place-$(1): globalplace-$(1)
 	$(call pnr_make,$(1)) place
 	$(call pnr_def,$(1),3_place)
 
+.PHONY: cts-$(1) globalroute-$(1) route-$(1)
+cts-$(1): place-$(1)
+	$(call pnr_make,$(1)) cts
+	$(call pnr_def,$(1),4_cts)
+
+globalroute-$(1): cts-$(1)
+	$(call pnr_make,$(1)) $(call pnr_results,$(1))/5_1_grt.odb
+	$(call pnr_def,$(1),5_1_grt)
+
+# Detailed route, fill, the final database with its DEF, the GDS (the top's
+# merged with the partition's) and a picture of the routed level
+route-$(1): globalroute-$(1)
+	$(call pnr_make,$(1)) route
+	$(call pnr_make,$(1)) finish
+	$(MAKE) --no-print-directory picture-$(1) PICTURE_STAGE=6_final
+
+# A target of the flow itself, such as flow-LEVEL-clean_cts to redo a stage
+flow-$(1)-%:
+	$(call pnr_make,$(1)) $$*
+
 picture-$(1):
 	QT_QPA_PLATFORM=offscreen $(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=picture \
 	  OPENROAD_EXE=$(PICTURE_EXE) \
-	  RUN_SCRIPT=$(abspath flow/scripts/picture.tcl) STAGE=3_place
+	  RUN_SCRIPT=$(abspath flow/scripts/picture.tcl) STAGE=$(PICTURE_STAGE)
 
 timing-$(1):
-	$(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=timing_$(CHECK_STAGE) \
-	  RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) STAGE=$(CHECK_STAGE)
+	$(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=timing_$(CHECK_STAGE)_$(TIMING_MODE) \
+	  RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) STAGE=$(CHECK_STAGE) \
+	  TIMING_MODE=$(TIMING_MODE) FLOW_SDC_FILE=$(abspath constraints/$(1).$(TIMING_MODE).sdc)
+
+clock-tree-$(1):
+	$(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=clock_tree_$(CHECK_STAGE) \
+	  RUN_SCRIPT=$(abspath flow/scripts/report_clock_tree.tcl) STAGE=$(CHECK_STAGE)
 
 check-floorplan-$(1):
 	$(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=check_floorplan \
@@ -87,18 +116,22 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 # ============================================================================
 
 # One corner per session, or the fast view takes the slow clock-to-output.
-# The views come from a copy of the stage whose constraints drop the driving
-# cells, which name the slow library and would count into every arc. Until
-# the partition is routed, ABSTRACT_SOURCE names its placed stage and the
-# top's figures rest on that estimate.
+# The views come from a copy of the routed stage, with its extracted
+# parasitics, whose constraints drop the driving cells, which name the slow
+# library and would count into every arc.
 .PHONY: abstract-dde_partition
 abstract-dde_partition: $(PARTITION_LEF)
+
+$(call pnr_results,dde_partition)/6_final.odb:
+	$(MAKE) --no-print-directory route-dde_partition
 
 $(PARTITION_LEF): $(call pnr_results,dde_partition)/$(ABSTRACT_SOURCE).odb
 	cp $< $(call pnr_results,dde_partition)/$(VIEWS_STAGE).odb
 	sed '/^set_driving_cell/d' $(<:.odb=.sdc) > $(call pnr_results,dde_partition)/$(VIEWS_STAGE).sdc
-	$(call pnr_make,dde_partition) do-generate_abstract ABSTRACT_SOURCE=$(VIEWS_STAGE) CORNERS=slow
-	$(call pnr_make,dde_partition) do-generate_abstract ABSTRACT_SOURCE=$(VIEWS_STAGE) CORNERS=fast
+	cp $(<:.odb=.spef) $(call pnr_results,dde_partition)/$(VIEWS_STAGE).spef
+	for corner in $(VIEW_CORNERS); do \
+	  $(call pnr_make,dde_partition) do-generate_abstract ABSTRACT_SOURCE=$(VIEWS_STAGE) CORNERS=$$corner || exit 1; \
+	done
 
 # ============================================================================
 # Continuous integration
@@ -123,7 +156,9 @@ ci-flow: globalplace-dde_partition
 PLACED_FAULTS    = "constraint matches nothing" "unconstrained or unclocked" \
                    "overlap" "supply pin"
 FLOORPLAN_FAULTS = "target MX" "target west" "MAX_ROUTING_LAYER" "not a scan flop"
+CHAIN_FAULTS     = "clocked by" "chain 3 from scan_in.3. ends at" "synchronizer stage"
 FAULT_LOG        = $(call pnr_work,dde_partition)/check_faults.log
+TOP_FAULT_LOG    = $(call pnr_work,dde_top)/check_faults.log
 
 .PHONY: check-faults
 check-faults: globalplace-dde_partition
@@ -136,3 +171,11 @@ check-faults: globalplace-dde_partition
 	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) STAGE=3_3_place_gp \
 	  CHECK_CASE=$(abspath tests/cases/floorplan_faults.tcl) > $(FAULT_LOG) 2>&1
 	for fault in $(FLOORPLAN_FAULTS); do grep -q "^FAIL.*$$fault" $(FAULT_LOG) || { echo "missed: $$fault"; exit 1; }; done
+
+# The top's scan chains, from the placed top
+.PHONY: check-faults-dde_top
+check-faults-dde_top: globalplace-dde_top
+	! $(call pnr_make,dde_top) run RUN_LOG_NAME_STEM=check_floorplan_faults \
+	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) STAGE=3_3_place_gp \
+	  CHECK_CASE=$(abspath tests/cases/top_chain_faults.tcl) > $(TOP_FAULT_LOG) 2>&1
+	for fault in $(CHAIN_FAULTS); do grep -q "^FAIL.*$$fault" $(TOP_FAULT_LOG) || { echo "missed: $$fault"; exit 1; }; done

@@ -59,17 +59,25 @@ foreach key {top_layer top_supply_layer} {
 }
 
 # Target of each level: utilization in percent, layers of the supply grid
-# (beside the Metal1 rails) and the scan chains.
+# (beside the Metal1 rails), and the scan chains with the clock of each, the
+# partitions that the chains of the first clock pass in order, and the
+# synchronizer first stages, each of which its own second stage must follow.
 switch $level {
   dde_partition {
-    set target(utilization) 53.0
-    set target(grid_layers) {Metal1 Metal5 TopMetal1}
-    set target(chains)      8
+    set target(utilization)  53.0
+    set target(grid_layers)  {Metal1 Metal5 TopMetal1}
+    set target(chains)       8
+    set target(chain_clocks) [lrepeat 8 core_clk]
+    set target(partitions)   {}
+    set target(sync_stages)  {}
   }
   dde_top {
-    set target(utilization) ""
-    set target(grid_layers) {Metal1 TopMetal1 TopMetal2}
-    set target(chains)      9
+    set target(utilization)  ""
+    set target(grid_layers)  {Metal1 TopMetal1 TopMetal2}
+    set target(chains)       9
+    set target(chain_clocks) [concat [lrepeat 8 core_clk] hclk]
+    set target(partitions)   {u_part0 u_part1 u_part2 u_part3}
+    set target(sync_stages)  {*_sync.stage1* u_core_reset.stage1* u_port_reset.reset_shift\[0\]*}
   }
   default {
     fail "no floorplan targets for $level"
@@ -496,27 +504,50 @@ if {$supply_pin_layers ne [list $target(top_supply_layer)]} {
 # Scan
 # ============================================================================
 
-# Cells that pass a chain on unchanged: one input, one output, no state
-proc is_repeater {inst} {
+# Nets of scan_mode, which gates the top's scan outputs, through its buffers
+set scan_mode_nets {}
+set scan_mode_port [$block findBTerm scan_mode]
+if {$scan_mode_port ne "NULL" && [$scan_mode_port getNet] ne "NULL"} {
+  set nets [list [$scan_mode_port getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    dict set scan_mode_nets $net 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set signals [llength [lsearch -all [lmap mterm [$master getMTerms] {$mterm getSigType}] SIGNAL]]
+      if {[$iterm isInputSignal] && [$master getType] eq "CORE" && ![$master isSequential] && $signals == 2} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+
+# Cells that pass a chain on unchanged: no state, one output, and one input
+# beside those on scan_mode
+proc is_repeater {inst reached} {
+  global scan_mode_nets
   set master [$inst getMaster]
   if {[$master isSequential] || [$master getType] ne "CORE"} {
     return 0
   }
-  set inputs 0
+  set others 0
   set outputs 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    switch [$mterm getIoType] {
-      INPUT  { incr inputs }
-      OUTPUT { incr outputs }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+    } elseif {[$iterm isInputSignal] && $iterm ne $reached && ![dict exists $scan_mode_nets [$iterm getNet]]} {
+      incr others
     }
   }
-  return [expr {$inputs == 1 && $outputs == 1}]
+  return [expr {$outputs == 1 && $others == 0}]
 }
 
-# Scan data pins and scan outputs reached from a net through repeaters
+# Scan data pins, partition scan inputs and scan outputs reached from a net
+# through repeaters
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -532,9 +563,12 @@ proc scan_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
         lappend found [list flop $inst]
-      } elseif {[is_repeater $inst]} {
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> bit]} {
+        lappend found [list partition $inst $bit]
+      } elseif {[is_repeater $inst $iterm]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -544,6 +578,58 @@ proc scan_loads {net} {
     }
   }
   return $found
+}
+
+# Clock of every scan flop, traced from the clock ports through buffers,
+# inverters and clock gates
+proc flop_clocks {clocks} {
+  global block
+  set domain {}
+  foreach clock $clocks {
+    set port [$block findBTerm $clock]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      fail "clock port $clock is missing"
+      continue
+    }
+    set nets [list [$port getNet]]
+    set seen {}
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      if {[dict exists $seen [$net getId]]} {
+        continue
+      }
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal] || [$master getType] ne "CORE"} {
+          continue
+        }
+        if {[$master isSequential] && [$master findMTerm SCD] ne "NULL"} {
+          if {[[$iterm getMTerm] getName] eq "CLK"} {
+            dict lappend domain [$inst getId] $clock
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $domain
+}
+
+proc is_first_stage {inst} {
+  global target
+  foreach pattern $target(sync_stages) {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set plain_flops 0
@@ -565,8 +651,10 @@ foreach inst [$block getInsts] {
 if {$plain_flops == 0} {
   pass "[llength $scan_flops] flip-flops, every one a scan flop"
 }
+set domain [flop_clocks [lsort -unique $target(chain_clocks)]]
 
-# Chains from scan_in[j] to scan_out[j]
+# Chains from scan_in[j] to scan_out[j], each in its own clock domain and
+# through chain j of every partition in order
 set chained 0
 for {set chain 0} {$chain < $target(chains)} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -574,31 +662,74 @@ for {set chain 0} {$chain < $target(chains)} {incr chain} {
     fail "port scan_in\[$chain\] is missing"
     continue
   }
+  set clock [lindex $target(chain_clocks) $chain]
   set net [$bterm getNet]
   set length 0
+  set passed {}
   set ending ""
+  set previous ""
+  set strangers 0
   while {$length <= [llength $scan_flops]} {
     set loads [scan_loads $net]
     if {[llength $loads] != 1} {
       set ending "[llength $loads] scan loads after $length flops"
       break
     }
-    lassign [lindex $loads 0] kind object
+    lassign [lindex $loads 0] kind object bit
+    if {$previous ne "" && [is_first_stage $previous]} {
+      set second ""
+      foreach iterm [[[$previous findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          set second [$iterm getInst]
+        }
+      }
+      if {$kind ne "flop" || $object ne $second} {
+        fail "chain $chain goes on from synchronizer stage [$previous getName] to another than its second stage"
+      }
+    }
     if {$kind eq "port"} {
       set ending $object
       break
     }
+    if {$kind eq "partition"} {
+      if {$bit != $chain} {
+        fail "chain $chain enters [$object getName] at scan_in\[$bit\]"
+      }
+      lappend passed [$object getName]
+      set next [$object findITerm "scan_out\[$bit\]"]
+      if {$next eq "NULL" || [$next getNet] eq "NULL"} {
+        set ending "an open scan_out\[$bit\] on [$object getName]"
+        break
+      }
+      set net [$next getNet]
+      set previous ""
+      continue
+    }
     incr length
+    set clocks [expr {[dict exists $domain [$object getId]] ? [dict get $domain [$object getId]] : {}}]
+    if {$clocks ne [list $clock]} {
+      if {$strangers < 3} {
+        fail "chain $chain ($clock) holds [$object getName], clocked by {$clocks}"
+      }
+      incr strangers
+    }
     set net [[$object findITerm Q] getNet]
+    set previous $object
     if {$net eq "NULL"} {
       set ending "an open Q on [$object getName]"
       break
     }
   }
+  if {$strangers > 3} {
+    fail "chain $chain ($clock) holds [expr {$strangers - 3}] more flops clocked by another clock"
+  }
+  set want_partitions [expr {$clock eq [lindex $target(chain_clocks) 0] ? $target(partitions) : {}}]
   if {$ending ne "scan_out\[$chain\]"} {
     fail "chain $chain from scan_in\[$chain\] ends at $ending"
+  } elseif {$passed ne $want_partitions} {
+    fail "chain $chain passes partitions {$passed}, target {$want_partitions}"
   } else {
-    pass "chain $chain holds $length scan flops"
+    pass "chain $chain ($clock) holds $length scan flops[expr {[llength $passed] ? " and [llength $passed] partition chains" : ""}]"
   }
   incr chained $length
 }

@@ -81,11 +81,28 @@ export POST_RESIZE_TCL               = $(FLOW_SCRIPTS)/place_repair.tcl
 # Clock tree and repair
 # ============================================================================
 
-# IHP's fanout limit of 8 binds the tree's leaves too.
+# IHP's fanout limit of 8 binds the tree's leaves too. The tree builder
+# spends skew on setup unless -max_skew bounds it, and CTS_ARGS replaces the
+# flow's own arguments, so the cluster size, buffer distance and cells are
+# repeated there. The root runs 1.6 mm from the west pins to the east SRAMs:
+# buffers every 150 um made the tree 22 cells deep (2.9 ns of insertion),
+# every 600 um 9 deep.
 export CTS_CLUSTER_SIZE              = 8
-export CTS_BUF_DISTANCE              = 100
+export CTS_BUF_DISTANCE              = 600
+export CTS_MAX_SKEW                  = 0.25
+export CTS_ARGS                      = -sink_clustering_enable -repair_clock_nets \
+                                       -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                       -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                       -buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING        = 1
 export POST_CTS_TCL                  = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # Hold into the SRAMs needs this margin at the fast corner.
 export HOLD_SLACK_MARGIN             = 0.1
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Repair at global route keeps its own stage's setup margin.
+export SETUP_SLACK_MARGIN            = $(GLOBAL_ROUTE_SETUP_MARGIN)

@@ -48,6 +48,15 @@ if {[dict size $srams] != 4} {
   utl::error FLW 113 "Found [dict size $srams] scratchpad SRAMs, expected 4."
 }
 
+# The channel between the two SRAMs of a half is kept free of cells. Logic
+# placed there is reached only through the channel's mouth on the pin edge,
+# where global routing overflowed.
+foreach half {0 1} {
+  set west [[dict get $srams ${half}0] getBBox]
+  set east [[dict get $srams ${half}1] getBBox]
+  odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]
+}
+
 # ============================================================================
 # Capture rows
 # ============================================================================

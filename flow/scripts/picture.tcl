@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.tcl
-# Layout picture of a placed stage
+# Layout picture of a saved stage
 # ============================================================================
 
 # Read from the stage's DEF, since the viewer cannot read the router's

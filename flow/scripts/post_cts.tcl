@@ -4,13 +4,24 @@
 # ============================================================================
 
 # Port budgets count from the built tree, so the constraints are read again
-# with the tree marked as built before setup and hold are repaired. Hold is
-# repaired by the platform's own script, which uses delay cells and small
-# buffers only.
+# with the tree marked as built. Hold is repaired by the platform's own
+# script, which uses delay cells and small buffers only.
 set ::clock_tree_built 1
+
+# Hold with scan free, so that the shift paths are repaired too. Setup is not
+# repaired in this reading: it times paths from scan_en and scan_mode at the
+# functional period, which no mode of the chip has, and they cannot be met.
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper -setup
+source $::env(PLATFORM_DIR)/repair_hold.tcl
+
+# Setup, then hold again, in the functional mode that the later stages keep
+set scan_free $::env(FLOW_SCAN_FREE)
+unset ::env(FLOW_SCAN_FREE)
+read_sdc $::env(FLOW_SDC_FILE)
+set ::env(FLOW_SCAN_FREE) $scan_free
+set_propagated_clock [all_clocks]
+repair_timing_helper -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 source $::env(PLATFORM_DIR)/repair_hold.tcl
 detailed_placement

@@ -57,6 +57,21 @@ place_fixed [lindex $partitions 3] $east_x $south_y MY
 create_blockage -region [list [expr {$west_x + $partition_width}] $south_y $east_x [expr {$north_y + $partition_height}]]
 create_blockage -region [list $west_x [expr {$south_y + $partition_height}] [expr {$east_x + $partition_width}] $north_y]
 
+# Signals between the west and east strips take the south strip, where
+# their repeaters can stand, so the horizontal channel is closed to routing
+# on every signal layer. Routed straight through it, such nets ran 3.9 mm
+# without a buffer and missed setup by 0.4 ns.
+set tech [[ord::get_db] getTech]
+set lowest  [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $lowest && [$layer getRoutingLevel] <= $highest} {
+    odb::dbObstruction_create $block $layer \
+      [expr {round($west_x * $dbu)}] [expr {round(($south_y + $partition_height) * $dbu)}] \
+      [expr {round(($east_x + $partition_width) * $dbu)}] [expr {round($north_y * $dbu)}]
+  }
+}
+
 # ============================================================================
 # SRAMs
 # ============================================================================
@@ -94,7 +109,9 @@ place_fixed [lindex $buffers 1] $outer_x $buffer_y $::env(TRANSPOSE_OUTER_ORIENT
 
 # The last broadcast stage and the read copy of each partition sit in the
 # outer strip beside its pin edge, between the strip's SRAM and the
-# partition, over the partition's height.
+# partition, over the partition's height less STAGE_DRAIN_GAP at the
+# horizontal channel. The gap between the two regions of a strip holds the
+# drain's result registers, which both partitions of the strip reach there.
 set table_box  [[lindex $table 0] getBBox]
 set buffer_box [[lindex $buffers 0] getBBox]
 set west_band  [list [expr {double([$table_box xMax]) / $dbu + $halo_x}] [expr {$west_x - $halo_x}]]
@@ -116,8 +133,14 @@ foreach index {0 1 2 3} {
   }
   set box [$partition getBBox]
   lassign [expr {$index < 2 ? $west_band : $east_band}] left right
-  create_fence $block stages_$index \
-    [list $left [expr {double([$box yMin]) / $dbu}] $right [expr {double([$box yMax]) / $dbu}]] $members
+  set bottom [expr {double([$box yMin]) / $dbu}]
+  set top    [expr {double([$box yMax]) / $dbu}]
+  if {$bottom > $south_y} {
+    set bottom [expr {$bottom + $::env(STAGE_DRAIN_GAP)}]
+  } else {
+    set top [expr {$top - $::env(STAGE_DRAIN_GAP)}]
+  }
+  create_fence $block stages_$index [list $left $bottom $right $top] $members
 }
 
 # ============================================================================

@@ -18,8 +18,26 @@ proc ports_matching {block patterns} {
   return $names
 }
 
-# Tile stream and core clock on the west edge, results on the east edge,
-# register port, hclk and test on the south edge
-set_io_pin_constraint -pin_names [ports_matching $block {s_axis_* core_clk core_rst_n}] -region left:*
+# Tile stream on the west edge, results on the east edge, register port,
+# hclk and test on the south edge
+set_io_pin_constraint -pin_names [ports_matching $block {s_axis_* core_rst_n}] -region left:*
 set_io_pin_constraint -pin_names [ports_matching $block {m_axis_*}] -region right:*
 set_io_pin_constraint -pin_names [ports_matching $block {ahb_* hclk scan_*}] -region bottom:*
+
+# Core clock on the south edge below the vertical channel, the middle of
+# the partitions' clock pins. From the west edge the tree's trunk ran 4 mm
+# to the east partitions and reached their pins 2.6 ns late.
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set right_edges {}
+set left_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
+    lappend right_edges [[$inst getBBox] xMax]
+    lappend left_edges [[$inst getBBox] xMin]
+  }
+}
+set channel_left  [lindex [lsort -integer $right_edges] 0]
+set channel_right [lindex [lsort -integer $left_edges] end]
+set channel_x [expr {($channel_left + $channel_right) / 2.0 / $dbu}]
+place_pin -pin_name core_clk -layer $::env(IO_PLACER_V) -location [list $channel_x 0] \
+  -pin_size {0.2 0.72} -force_to_die_boundary

@@ -1,0 +1,74 @@
+# ============================================================================
+# top_chain_faults.tcl
+# Known faults for the top's scan chain check
+# ============================================================================
+
+# Applied to the placed top before the check reads it. Each edit breaks one
+# chain rule, and the check must report all three.
+
+set block [ord::get_db_block]
+
+proc find_flop {block pattern} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"
+        && [string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      return $inst
+    }
+  }
+  error "no instance matches $pattern"
+}
+
+# Scan flop fed by a flop's output, through buffers
+proc scan_successor {flop} {
+  set nets [list [[$flop findITerm Q] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return $inst
+      }
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE" && ![$master isSequential] && [string match *buf* [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  error "[$flop getName] feeds no scan flop"
+}
+
+# A core_clk flop and an hclk flop trade places between chains
+set core_flop [find_flop $block u_input.*]
+set bus_flop  [find_flop $block u_ahb_slave.ahb_hrdata*]
+set core_data [[$core_flop findITerm SCD] getNet]
+set bus_data  [[$bus_flop findITerm SCD] getNet]
+[$core_flop findITerm SCD] disconnect
+[$bus_flop findITerm SCD] disconnect
+[$core_flop findITerm SCD] connect $bus_data
+[$bus_flop findITerm SCD] connect $core_data
+
+# Chain 3 left tied off at the third partition
+[[$block findInst u_part2] findITerm "scan_in\[3\]"] disconnect
+
+# The core reset synchronizer's first stage followed by a stranger: the
+# order first, second, next, after becomes first, next, second, after.
+set first  [find_flop $block u_core_reset.stage1*]
+set second [scan_successor $first]
+set next   [scan_successor $second]
+set after  [scan_successor $next]
+set into_second [[$second findITerm SCD] getNet]
+set into_next   [[$next findITerm SCD] getNet]
+set into_after  [[$after findITerm SCD] getNet]
+foreach inst [list $second $next $after] {
+  [$inst findITerm SCD] disconnect
+}
+[$next findITerm SCD]   connect $into_second
+[$second findITerm SCD] connect $into_after
+[$after findITerm SCD]  connect $into_next

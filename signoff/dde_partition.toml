@@ -6,6 +6,14 @@
 include = "signoff/dde_partition.limits.toml"
 design = "designs/dde_partition.json"
 
+[vars]
+layout = "build/pnr/dde_partition/results/ihp-sg13g2/dde_partition/base"
+
+[files]
+synth = "build/synth/dde_partition/synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dde_partition.func.sdc"]
@@ -41,3 +49,17 @@ output_ns = [0.0, 10.0]
 name = ["*"]
 driver = "sg13g2_buf_2"
 load_ff = 20.0
+
+# Scan flops are swapped in after the floorplan and the chains stitched by
+# location, so the chain ports are compared in functional mode only
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout"
+
+[[allow]]
+what = "unread_input"
+names = ["rd_step[14]", "rd_step[15]", "scan_mode"]
+reason = "K(s) is below 2^14, so the two top step bits are always 0; scan_mode selects only the top's reset and scan outputs, and the partition's chains need scan_en alone"
+

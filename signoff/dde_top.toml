@@ -4,7 +4,17 @@
 # ============================================================================
 
 include = "signoff/dde_top.limits.toml"
+patience = 3
 design = "designs/dde_top.json"
+
+[vars]
+layout = "build/pnr/dde_top/results/ihp-sg13g2/dde_top/base"
+partition = "build/pnr/dde_partition/results/ihp-sg13g2/dde_partition/base"
+
+[files]
+synth = "build/synth/dde_top/synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,3 +36,19 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x
 # Hardened partition; its views come from its own routed layout
 [[macro]]
 name = "dde_partition"
+lef = "$partition/dde_partition.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$partition/dde_partition_slow.lib", typical = "$partition/dde_partition_typ.lib", fast = "$partition/dde_partition_fast.lib" }
+
+# Scan flops are swapped in and the chains threaded in the layout, where
+# each scan output gets its gate with scan_mode
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and scan output gates are inserted in the layout"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike, so only bit 1 of the transfer type is read"

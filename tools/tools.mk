@@ -16,6 +16,8 @@ SYNTH_RUN    ?= $(SYNTH) $(SYNTH_SCRIPT)
 # Place and route
 PNR          ?= laypnr
 export OPENROAD_EXE ?= $(shell command -v $(PNR))
+export PNR_POST_CTS_HOOK   := $(abspath tools/hooks/post_cts.tcl)
+export PNR_POST_ROUTE_HOOK := $(abspath tools/hooks/post_route.tcl)
 
 # Equivalence
 EQUIV        ?= eqcheck

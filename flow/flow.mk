@@ -112,26 +112,50 @@ endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
 # ============================================================================
-# Partition views for the top
+# Timing views and hand-off
 # ============================================================================
 
 # One corner per session, or the fast view takes the slow clock-to-output.
 # The views come from a copy of the routed stage, with its extracted
 # parasitics, whose constraints drop the driving cells, which name the slow
 # library and would count into every arc.
-.PHONY: abstract-dde_partition
+.PHONY: abstract-dde_partition abstract-dde_top views
 abstract-dde_partition: $(PARTITION_LEF)
+abstract-dde_top: $(call pnr_results,dde_top)/dde_top.lef
 
-$(call pnr_results,dde_partition)/6_final.odb:
-	$(MAKE) --no-print-directory route-dde_partition
+VIEWS_DIR = $(BUILD)/views
 
-$(PARTITION_LEF): $(call pnr_results,dde_partition)/$(ABSTRACT_SOURCE).odb
-	cp $< $(call pnr_results,dde_partition)/$(VIEWS_STAGE).odb
-	sed '/^set_driving_cell/d' $(<:.odb=.sdc) > $(call pnr_results,dde_partition)/$(VIEWS_STAGE).sdc
-	cp $(<:.odb=.spef) $(call pnr_results,dde_partition)/$(VIEWS_STAGE).spef
+define pnr_views
+$(call pnr_results,$(1))/6_final.odb:
+	$(MAKE) --no-print-directory route-$(1)
+
+$(call pnr_results,$(1))/$(1).lef: $(call pnr_results,$(1))/$(ABSTRACT_SOURCE).odb
+	cp $$< $(call pnr_results,$(1))/$(VIEWS_STAGE).odb
+	sed '/^set_driving_cell/d' $$(<:.odb=.sdc) > $(call pnr_results,$(1))/$(VIEWS_STAGE).sdc
+	cp $$(<:.odb=.spef) $(call pnr_results,$(1))/$(VIEWS_STAGE).spef
 	for corner in $(VIEW_CORNERS); do \
-	  $(call pnr_make,dde_partition) do-generate_abstract ABSTRACT_SOURCE=$(VIEWS_STAGE) CORNERS=$$corner || exit 1; \
+	  $(call pnr_make,$(1)) do-generate_abstract ABSTRACT_SOURCE=$(VIEWS_STAGE) CORNERS=$$$$corner || exit 1; \
 	done
+
+# The routed layout of the level as handed on: GDS, LEF abstract, Liberty
+# at each corner, netlist, extracted parasitics and constraints
+.PHONY: views-$(1)
+views-$(1): $(call pnr_results,$(1))/$(1).lef
+	mkdir -p $(VIEWS_DIR)/$(1)
+	cp $(call pnr_results,$(1))/6_final.gds $(VIEWS_DIR)/$(1)/$(1).gds
+	cp $(call pnr_results,$(1))/$(1).lef $(VIEWS_DIR)/$(1)/$(1).lef
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(call pnr_results,$(1))/$(1)_$$$$corner.lib $(VIEWS_DIR)/$(1)/ || exit 1; \
+	done
+	cp $(call pnr_results,$(1))/6_final.v $(VIEWS_DIR)/$(1)/$(1).v
+	cp $(call pnr_results,$(1))/6_final.spef $(VIEWS_DIR)/$(1)/$(1).spef
+	cp $(call pnr_results,$(1))/6_final.sdc $(VIEWS_DIR)/$(1)/$(1).sdc
+	ls -l $(VIEWS_DIR)/$(1)
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_views,$(level))))
+
+views: $(PNR_LEVELS:%=views-%)
 
 # ============================================================================
 # Continuous integration

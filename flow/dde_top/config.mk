@@ -66,6 +66,8 @@ export TRANSPOSE_OUTER_ORIENT        = MXR90
 export PARTITION_STAGES              = u_bcast_p%d. u_read_p%d.
 export STAGE_DRAIN_GAP               = 20
 export RESET_SYNC_PREFIX             = u_core_reset.
+export READ_RELAY_PREFIXES           = u_read_relay_west. u_read_relay_east.
+export READ_RELAY_WIDTH              = 80
 export MACRO_PLACEMENT_TCL           = $(FLOW_SCRIPTS)/top_macros.tcl
 export TAPCELL_TCL                   = $(FLOW_SCRIPTS)/rows.tcl
 
@@ -124,6 +126,11 @@ export CTS_ARGS                      = -sink_clustering_enable -repair_clock_net
 export SKIP_CTS_REPAIR_TIMING        = 1
 export POST_CTS_TCL                  = $(FLOW_SCRIPTS)/post_cts.tcl
 
+# The tree is balanced again before timing repair, and once more on the
+# extracted routes, since routing adds about 0.07 ns of skew.
+export BALANCE_CLOCK_TREE            = 1
+export ROUTED_MAX_SKEW               = 0.25
+
 # Hold into the SRAMs needs 0.1 ns of margin at the fast corner, and the
 # result outputs 0.15 ns: extraction read their hold 0.15 ns worse than the
 # global-route estimate.
@@ -145,3 +152,9 @@ export ROUTING_LAYER_RESERVES        = Metal2 0.2 Metal3 0.2 Metal4-TopMetal1 0.
 export PARTITION_DIODE               = sg13g2_antennanp
 export PARTITION_DIODE_REACH         = 10
 export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_SCRIPTS)/partition_diodes.tcl
+
+# Setup and hold are repaired once more on the extracted routes, with the
+# margins below kept in hand for the fill that follows.
+export ROUTED_SETUP_MARGIN           = 0.05
+export ROUTED_HOLD_MARGIN            = 0.05
+export POST_DETAIL_ROUTE_TCL         = $(FLOW_SCRIPTS)/post_route.tcl

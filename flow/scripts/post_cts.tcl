@@ -7,21 +7,36 @@
 # with the tree marked as built. Hold is repaired by the platform's own
 # script, which uses delay cells and small buffers only.
 set ::clock_tree_built 1
+set scan_free $::env(FLOW_SCAN_FREE)
+
+proc read_constraints {scan} {
+  if {$scan} {
+    set ::env(FLOW_SCAN_FREE) 1
+  } else {
+    unset -nocomplain ::env(FLOW_SCAN_FREE)
+  }
+  read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# Tree balancing in the functional mode
+if {[env_var_equals BALANCE_CLOCK_TREE 1] && [info exists ::env(PNR_POST_CTS_HOOK)]} {
+  read_constraints 0
+  estimate_parasitics -placement
+  # Tool-specific tree balancing, from the tools folder
+  source $::env(PNR_POST_CTS_HOOK)
+}
 
 # Hold with scan free, so that the shift paths are repaired too. Setup is not
 # repaired in this reading: it times paths from scan_en and scan_mode at the
 # functional period, which no mode of the chip has, and they cannot be met.
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
+read_constraints $scan_free
 estimate_parasitics -placement
 source $::env(PLATFORM_DIR)/repair_hold.tcl
 
 # Setup, then hold again, in the functional mode that the later stages keep
-set scan_free $::env(FLOW_SCAN_FREE)
-unset ::env(FLOW_SCAN_FREE)
-read_sdc $::env(FLOW_SDC_FILE)
+read_constraints 0
 set ::env(FLOW_SCAN_FREE) $scan_free
-set_propagated_clock [all_clocks]
 repair_timing_helper -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 source $::env(PLATFORM_DIR)/repair_hold.tcl
 detailed_placement

@@ -144,19 +144,38 @@ foreach index {0 1 2 3} {
 }
 
 # ============================================================================
-# Reset synchronizer
+# Reset synchronizer and read relays
 # ============================================================================
+
+proc instances_under {block prefix} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [string map {\\ ""} [$inst getName]]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] == 0} {
+    utl::error FLW 215 "No instance matches $prefix."
+  }
+  return $found
+}
 
 # The core reset synchronizer drives every partition, so it sits in the south
 # strip below the vertical channel, about equally far from all pin edges.
-set members {}
-foreach inst [$block getInsts] {
-  if {[string first $::env(RESET_SYNC_PREFIX) [string map {\\ ""} [$inst getName]]] == 0} {
-    lappend members $inst
-  }
-}
-if {[llength $members] == 0} {
-  utl::error FLW 215 "No instance matches $::env(RESET_SYNC_PREFIX)."
-}
 create_fence $block reset_sync \
-  [list [expr {$west_x + $partition_width}] $core_bottom $east_x [expr {$south_y - $halo_y}]] $members
+  [list [expr {$west_x + $partition_width}] $core_bottom $east_x [expr {$south_y - $halo_y}]] \
+  [instances_under $block $::env(RESET_SYNC_PREFIX)]
+
+# The west relay stands in the gap between the west stage regions, beside the
+# read copies of partitions 0 and 1. The east relay stands in the south strip
+# beside the reset synchronizer, midway between the sequencer and the read
+# copies of partitions 2 and 3.
+lassign $::env(READ_RELAY_PREFIXES) west_relay east_relay
+set relay_width $::env(READ_RELAY_WIDTH)
+create_fence $block read_relay_west \
+  [list [expr {$west_x - $halo_x - $relay_width}] [expr {$south_y + $partition_height - $::env(STAGE_DRAIN_GAP)}] \
+    [expr {$west_x - $halo_x}] [expr {$north_y + $::env(STAGE_DRAIN_GAP)}]] \
+  [instances_under $block $west_relay]
+create_fence $block read_relay_east \
+  [list $east_x $core_bottom [expr {$east_x + $relay_width}] [expr {$south_y - $halo_y}]] \
+  [instances_under $block $east_relay]

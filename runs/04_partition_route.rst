@@ -9,7 +9,7 @@ Run 04: partition clock tree, routing and sign-off
 
 The partition was taken from placement through the clock tree, global and
 detailed routing, antenna repair, fill and GDS with ``make route-dde_partition``
-at eight threads (layout commit 2c6a8c0 and earlier flow settings), then
+at eight threads (flow of commit 740914d), then
 judged by the sign-off command at the same layout.
 
 Clock tree
@@ -72,4 +72,4 @@ through partition 3 (27 of 30 caught). Extracted setup slack is 0.52 ns
 below the flow's 6_final estimate, which the stage margins (section 7.2 of
 the specification) must cover.
 
-A second run with these fixes is recorded in the run table.
+A second run with these fixes, at commit bbc640b on the same layout, gave SIGNOFF PASS with 28 checks passed and none failed (setup +0.058 ns, hold +0.078 ns, power 20.1 mW). Its figures are recorded in ``runs/signoff.csv`` and its verdict lines in ``signoff/reports/dde_partition.txt``.

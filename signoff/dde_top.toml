@@ -46,9 +46,40 @@ lib = { slow = "$partition/dde_partition_slow.lib", typical = "$partition/dde_pa
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and scan output gates are inserted in the layout"
+reason = "scan flops, chains and the scan_mode gates on scan outputs and partition scan inputs are inserted in the layout"
 
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ transfers are handled alike, so only bit 1 of the transfer type is read"
+
+# Scan pins are static in the functional mode; their budgets are the
+# project's, since the specification gives none outside shift
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.2, 3.0]
+output_ns = [0.0, 3.0]
+
+# Register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_reg_bridge.acknowledge"]
+reason = "levels of the four-phase request and acknowledge handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_port_reset.reset_shift", "u_ahb_slave.u_core_ready_sync.stage1", "u_ahb_slave.u_core_ready_sync.stage2", "u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "the outside reset reaches only the core reset synchronizer, the clocked reset of the macro ports and the register port's view of the core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.held_addr", "u_ahb_slave.held_write", "u_ahb_slave.held_wdata"]
+reason = "held request, stable from before the request rises until the acknowledge is seen, read by the core side only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.response_rdata", "u_reg_bridge.response_error"]
+reason = "held response, stable from before the acknowledge rises until the request falls, read on the hclk side only after the synchronized acknowledge"
+

@@ -222,15 +222,23 @@ for {set chain 0} {$chain <= $chains} {incr chain} {
   }
 
   # Partitions of the core chains
+  # Each partition's scan input is gated by scan_mode too. It is tied low in
+  # the RTL, so in the functional mode the block's pins keep that value.
   if {$chain < $chains} {
     foreach inst $partitions {
       set scan_data [$inst findITerm "scan_in\[$chain\]"]
       set tie_net [$scan_data getNet]
       $scan_data disconnect
-      $scan_data connect $previous
       if {$tie_net ne "NULL"} {
         remove_dangling $tie_net
       }
+      set part_name [plain_name $inst]
+      set in_gate [odb::dbInst_create $block $gate_master "scan_in_gate_${part_name}_$chain"]
+      set in_gated [odb::dbNet_create $block "scan_in_gated_${part_name}_$chain"]
+      [$in_gate findITerm A] connect $previous
+      [$in_gate findITerm B] connect $scan_mode
+      [$in_gate findITerm X] connect $in_gated
+      $scan_data connect $in_gated
       set previous [output_net $block [$inst findITerm "scan_out\[$chain\]"]]
     }
   }

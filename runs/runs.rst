@@ -20,7 +20,18 @@ Run  Level           Commit      Stage        WNS (ns)  TNS (ns)   Hold      Ove
 01   both            5c60668     synthesis    n/a       n/a        n/a       n/a       n/a         n/a
 02   dde_partition   f4b63a0     3_place      +1.37     0.00       -0.14     \-        \-          751,787
 03   dde_top         f0a9153     3_place      -0.22     -0.26      -0.67     \-        \-          5,759,908
+04   dde_partition   740914d     6_final      +0.58     0.00       +0.10     1 track   0           764,921
+04   dde_partition   740914d     sign-off     +0.058    0.00       +0.078    \-        0           764,921
+05   dde_top         740914d     6_final      -0.14     -0.14      +0.03     1 track   0           n/a
+05   dde_top         d85e430     6_final      +0.11     0.00       +0.11     1 track   0           5,795,693
+05   dde_top         d85e430     sign-off     -0.514    -6.883     +0.110    \-        0           5,795,693
 ===  ==============  ==========  ===========  ========  =========  ========  ========  ==========  ===========
 
+Sign-off rows are the sign-off command's extracted figures. Overflow "1
+track" means one global-route edge one track over its adjusted capacity,
+with free physical tracks, which detailed routing cleared. The area of a
+sign-off row is the placed cell and macro area from its report.
+
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
-``03_top_placement.rst``.
+``03_top_placement.rst``, ``04_partition_route.rst``,
+``05_top_route.rst``.

@@ -18,40 +18,44 @@ transpose SRAMs in the east strip.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and both levels
-up to placement are done; clock trees, routing, GDS and a whole sign-off run
-are open. The figures below come from commit `f0a9153` unless a row says
-otherwise.
+**The partition signs off; the engine as a whole is not signed off.**
+`dde_partition` gave SIGNOFF PASS on its routed layout (run 04). The top
+reached GDS and a whole sign-off run that failed on setup slack (-0.514 ns),
+slew on 16 pins and items of its configuration since fixed (run 05). Figures
+come from the commits named in the Run column; `runs/runs.rst` has the table
+of runs and `signoff/reports/` the verdict lines.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk, slow corner, 5% OCV, 0.23 ns uncertainty | 7.518 ns, slack >= 0 at sign-off | partition +1.37 ns, top -0.22 ns after placement | runs 02, 03 |
-| Placed slack before clock trees | within 5% of the period (>= -0.38 ns) | met at both levels | runs 02, 03 |
-| Throughput | >= 99% of L/8 samples per cycle | 1000 results per 1000 cycles at L = 8 (100%) | bench, workload run (commit 050cb6a) |
-| Lanes per partition | 6 to 9 | 8 | run 01 |
-| Cells, partition | about 17,000 (plan) | 17,758 synthesized | run 01 |
-| Cells, top's own logic | about 12,000 (plan) | 3,136 synthesized; plan corrected | run 01 |
-| Partition starting utilization | 53% | 53.0% (58.9% after placement) | run 02 |
-| Top channels | at most 40 um | 40 um | run 03 |
+| Setup slack, slow corner, 5% OCV, 0.23 ns uncertainty | >= 0 at sign-off | partition +0.058 ns; top -0.514 ns | 04, 05 (sign-off) |
+| Hold slack, fast corner | >= 0 at sign-off | partition +0.078 ns; top +0.110 ns | 04, 05 (sign-off) |
+| Throughput | >= 99% of L/8 samples per cycle | 1000 results per 1000 cycles at L = 8 (100%) | bench, commit 050cb6a |
+| Lanes per partition | 6 to 9 | 8 | 01 |
+| Placed cells | about 80,000 | 96,924 (4 x 21,851 + 9,520) | 04, 05 |
+| Partition starting utilization | 53% | 53.0% (59.9% routed) | 02, 04 |
+| Top channels | at most 40 um | 40 um | 03 |
 | Tile write latency | at most 5 cycles | 4 cycles, held by RTL assertions | bench |
-| Clock insertion, skew | 5.1 ns, 0.7 ns | not measured yet (no clock tree) | open |
-| Static IR drop | 3% (top 1.0%, partition 2.0%) | not measured yet | open |
+| core_clk insertion, flat | at most 5.1 ns | 3.36 ns (top 1.52 + partition 1.84), flow report | 05 |
+| core_clk skew, flat | at most 0.7 ns | 0.566 ns (top 0.409 + partition 0.157), flow report | 05 |
+| Skew budget per level | 0.35 ns each | partition 0.157 ns; top 0.409 ns (missed) | 04, 05 |
+| Static IR drop | 3% (top 1.0%, partition 2.0%) | top 0.07%, partition 0.03% | 04, 05 (sign-off) |
+| DRC, LVS, antenna | clean | clean at both levels | 04, 05 (sign-off) |
 | RC correlation | 10% on 90% of nets over 50 um | not measured yet | open |
-| Stage margins | no endpoint gains slack after margin | not measured yet | open |
+| Stage margins | no endpoint gains slack after margin | not measured yet; the flow reads 0.5 ns better than sign-off | open |
 
 Closed: specification and interface, design review, reference model, RTL of
-both levels, self-checking testbench (12 runs, all passing in the sign-off
-bench check, 100% of lines and 98.5% of branches covered, 26 of 30 and 20
-of 20 mutants caught), constraints for both modes, platform set-up,
-synthesis, floorplans, power grids, scan flop swap, partition chains,
-placement of both levels, equivalence of the placed partition netlist with
-the RTL, early sign-off of both levels.
+both levels, self-checking testbench (12 runs, all passing; 100% of lines
+and 98.5% of branches; 28 of 30 and 20 of 20 mutants caught at the top and
+27 of 30 at the partition), constraints for both modes, platform set-up,
+synthesis, floorplans, power grids, scan insertion and chains at both
+levels, clock trees, routing and GDS of both levels, hand-off views
+(`make views`), equivalence of the placed partition with the RTL, sign-off
+of the partition.
 
-Open: the top's scan chain threading, clock trees, routing, GDS, the whole
-sign-off run and the project's own sign-off scripts (flat timing, RC
-correlation, stage margins, IR split, scan shift simulation). The
-`reset_min` run fails in the simulator though it passes in the sign-off
-bench; it is listed in `signoff/pending` with the locked planned sizes.
+Open: the top's setup and slew misses at sign-off and its skew budget, the
+project's own sign-off scripts (flat timing, RC correlation, stage margins,
+IR split, scan shift simulation), and RTL freeze. `signoff/pending` lists
+what stands open with its figure.
 
 ## Test command
 

@@ -5,7 +5,7 @@
 
 # Simulator
 SIM          ?= poppy
-SIM_RUN      ?= $(SIM) sim
+SIM_RUN      ?= $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
 SIM_VERILATE ?= $(SIM) verilate
 
 # Synthesis

@@ -28,4 +28,5 @@ include tools/tools.mk
 -include flow/flow.mk
 -include signoff/signoff.mk
 -include checks/checks.mk
+-include checks/owncheck.mk
 -include tools/equiv.mk

@@ -29,6 +29,10 @@ set_timing_derate -late  1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# Chains shift with the core reset released, so no reset path is timed in
+# this mode. The functional mode times it.
+set_case_analysis 1 [get_ports core_rst_n]
+
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------

@@ -57,18 +57,17 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # Core reset
 # ----------------------------------------------------------------------------
 
-# core_rst_n reaches the registers of both clocks from its pin in shift mode,
-# through the scan-mode bypass of the synchronizers, and it is not switched
-# while a chain shifts. It is bounded like a crossing, as in the functional
-# mode, and has no hold or removal relation to either clock.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+# Chains shift with both resets released, and the tester holds them high
+# for the whole shift, so no reset path is timed in this mode. The
+# functional mode times both resets.
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports ahb_hresetn]
 
 # ----------------------------------------------------------------------------
 # core_clk ports
 # ----------------------------------------------------------------------------
 
-set core_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*] m_axis_tready scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_inputs [get_ports {core_rst_n s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*] m_axis_tready scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata[*] m_axis_tlast m_axis_tuser[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay  {*}$core -max 10.0 $core_inputs
 set_input_delay  {*}$core -min 0.5  $core_inputs

@@ -28,3 +28,15 @@ mutants:
 $(LEVELS:%=early-%): early-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT_$*) \
 	  --out $(BUILD)/signoff/$*.early
+
+# Whole sign-off of both levels from a clean checkout, then the own checks.
+# Each step runs even when one before it fails, and the summary counts them.
+.PHONY: signoff $(LEVELS:%=signoff-run-%)
+$(LEVELS:%=signoff-run-%): signoff-run-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
+
+OWN_CHECKS := owncheck-flat owncheck-rc owncheck-margins owncheck-ir owncheck-scan \
+  check-xprop check-xprop-netlist
+
+signoff: route-dde_partition abstract-dde_partition route-dde_top
+	scripts/run_steps.sh signoff-run-dde_partition signoff-run-dde_top $(OWN_CHECKS)

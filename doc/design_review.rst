@@ -70,7 +70,9 @@ that covers it. Run names are those of the top-level testbench.
      - serious
      - Both insertion budgets are derated values at the slow corner, 2.5 ns
        for the top and 2.4 ns for the partition.
-     - Own flat clock script after the first clock trees (not yet run).
+     - Own flat clock check (``make owncheck-flat``): insertion 3.97 ns and
+       flat skew 0.566 ns at the slow corner with derates, on the first
+       routed layouts.
    * - R6
      - An asynchronous core reset near a table write edge moved the address
        inside the macro's sampling window.
@@ -91,7 +93,8 @@ that covers it. Run names are those of the top-level testbench.
      - minor
      - The sign-off band with macros is 0.5 ns, which the 0.35 ns skew
        budget covers. Port registers of each interface share one branch.
-     - Sign-off clocks check, port skew items at both levels (not yet run).
+     - Sign-off clocks check at both levels: port registers within 0.10 ns
+       (partition) and 0.18 ns (top) of the mean arrival.
    * - S1
      - A core reset in mid-tile, with a fetcher that is not reset, made the
        engine take beat 100 as beat 0, so every later pair was misaligned
@@ -112,7 +115,7 @@ that covers it. Run names are those of the top-level testbench.
        core_clk cycles later, within the minimum core reset length.
      - Structure: the raw reset reaches the port controls only through the
        clocked reset of ``dde_port_reset`` (sign-off crossings check, reset
-       scheme, not yet run). Run ``reset_cdc`` checks the table by
+       scheme, passed at the top). Run ``reset_cdc`` checks the table by
        read-back; a zero-delay simulation cannot show the race itself.
    * - S3
      - A table write that ended with ERROR because of a core reset could

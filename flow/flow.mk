@@ -18,6 +18,10 @@ NETLIST_dde_top       ?= $(BUILD)/synth/dde_top/synth.v
 SDC_dde_partition     ?= constraints/dde_partition.func.sdc
 SDC_dde_top           ?= constraints/dde_top.func.sdc
 
+# Sign-off's capacitance factors at its slow and fast corners, over the
+# kit's nominal extraction rules
+RC_CORNER_SCALES = slow 1.12 fast 0.88
+
 pnr_work    = $(abspath $(BUILD)/pnr/$(1))
 pnr_results = $(call pnr_work,$(1))/results/ihp-sg13g2/$(1)/base
 
@@ -31,6 +35,7 @@ pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST_$(1))) \
   SDC_FILE=$(abspath $(SDC_$(1))) \
   PARTITION_VIEWS=$(call pnr_results,dde_partition) \
+  RC_CORNER_SCALES="$(RC_CORNER_SCALES)" \
   -o $(call pnr_results,$(1))/1_2_yosys.v \
   -o $(call pnr_results,$(1))/1_2_yosys.sdc
 

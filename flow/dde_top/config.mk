@@ -105,6 +105,7 @@ export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/top_pins.tcl
 # 1000 um, each length cost 1 to 1.5 ns after extraction.
 export MAX_WIRE_LENGTH               = 500
 export POST_RESIZE_TCL               = $(FLOW_SCRIPTS)/place_repair.tcl
+export PORT_BUFFER_CELL              = sg13g2_buf_1
 
 # ============================================================================
 # Clock tree and repair
@@ -126,10 +127,11 @@ export CTS_ARGS                      = -sink_clustering_enable -repair_clock_net
 export SKIP_CTS_REPAIR_TIMING        = 1
 export POST_CTS_TCL                  = $(FLOW_SCRIPTS)/post_cts.tcl
 
-# The tree is balanced again before timing repair, and once more on the
-# extracted routes, since routing adds about 0.07 ns of skew.
+# The tree is balanced again before timing repair. It is not balanced on
+# the extracted routes: rounds there were judged by a skew that counts the
+# clock gates, 1.9 ns ahead of the registers, and left 0.51 ns of skew over
+# the registers where the tree as routed has 0.43.
 export BALANCE_CLOCK_TREE            = 1
-export ROUTED_MAX_SKEW               = 0.25
 
 # Hold into the SRAMs needs 0.1 ns of margin at the fast corner, and the
 # result outputs 0.15 ns: extraction read their hold 0.15 ns worse than the
@@ -140,8 +142,11 @@ export HOLD_SLACK_MARGIN             = 0.15
 # Routing
 # ============================================================================
 
-# Repair at global route keeps its own stage's setup margin.
+# Repair at global route keeps its own stage's setup margin. The estimates
+# there give nets of over 50 fF about 28% less capacitance than the slow
+# corner's extraction, so slew repair keeps 20% of each limit in hand.
 export SETUP_SLACK_MARGIN            = $(GLOBAL_ROUTE_SETUP_MARGIN)
+export SLEW_MARGIN                   = 20
 
 # The strips hold logic at a fifth of their area or less, so Metal2 and
 # Metal3 keep a smaller reserve for pin access than in the partition. The
@@ -153,8 +158,14 @@ export PARTITION_DIODE               = sg13g2_antennanp
 export PARTITION_DIODE_REACH         = 10
 export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_SCRIPTS)/partition_diodes.tcl
 
-# Setup and hold are repaired once more on the extracted routes, with the
-# margins below kept in hand for the fill that follows.
-export ROUTED_SETUP_MARGIN           = 0.05
+# Setup and hold are repaired once more on the extracted routes, at the
+# slow corner's capacitance, with the margins below kept in hand for the
+# fill that follows. The flow's extraction and sign-off's agree in total
+# but differ by a few per cent on single nets, so paths across the die read
+# up to 0.14 ns apart (one data pin also read 2.45 ns of slew here and
+# 2.56 ns at sign-off). Setup keeps 0.15 ns and slew 5% in hand for that.
+export ROUTED_RC_CORNER              = slow
+export ROUTED_SETUP_MARGIN           = 0.15
 export ROUTED_HOLD_MARGIN            = 0.05
+export ROUTED_SLEW_MARGIN            = 5
 export POST_DETAIL_ROUTE_TCL         = $(FLOW_SCRIPTS)/post_route.tcl

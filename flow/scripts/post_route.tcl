@@ -3,16 +3,30 @@
 # Repair of the routed design
 # ============================================================================
 
+source [file dirname [info script]]/corner_parasitics.tcl
+
+# Extraction rules of the repair corner
+# Repair on extracted routes sees a single extraction, so it takes the
+# capacitance of ROUTED_RC_CORNER, the corner where setup and slew are
+# closest to their limits. Hold at the fast corner is then read with more
+# capacitance than sign-off gives it, which ROUTED_HOLD_MARGIN covers.
+set ::routed_rules $::env(RESULTS_DIR)/rcx_$::env(ROUTED_RC_CORNER).rules
+write_scaled_rules $::env(RCX_RULES) $::routed_rules [corner_scale $::env(ROUTED_RC_CORNER)]
+
 # Repair reads the functional constraints with the tree built, as after the
-# tree, and leaves the scan pins free for the later stages again.
-if {[info exists ::env(PNR_POST_ROUTE_HOOK)]} {
+# tree, and leaves the scan pins free for the later stages again. The hook
+# reads them once the routes are extracted, so that the port budgets take
+# their reference register by the routed clock tree, as sign-off does.
+proc read_repair_constraints {} {
   set ::clock_tree_built 1
   set scan_free $::env(FLOW_SCAN_FREE)
   unset ::env(FLOW_SCAN_FREE)
   read_sdc $::env(FLOW_SDC_FILE)
   set ::env(FLOW_SCAN_FREE) $scan_free
   set_propagated_clock [all_clocks]
+}
 
-  # Tool-specific repair on extracted wires, from the tools folder
+# Tool-specific repair on extracted wires, from the tools folder
+if {[info exists ::env(PNR_POST_ROUTE_HOOK)]} {
   source $::env(PNR_POST_ROUTE_HOOK)
 }

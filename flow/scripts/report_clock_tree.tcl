@@ -8,13 +8,14 @@
 # Macros are listed apart, a hardened block with the insertion that its
 # timing view gives, so that the top's total can be read against its budget.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/corner_parasitics.tcl
 load_design $::env(STAGE).odb $::env(STAGE).sdc
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 if {[file exists $::env(RESULTS_DIR)/$::env(STAGE).spef]} {
-  read_spef $::env(RESULTS_DIR)/$::env(STAGE).spef
+  read_corner_parasitics $::env(RESULTS_DIR)/$::env(STAGE).spef
 } elseif {[string match 5_* $::env(STAGE)]} {
   estimate_parasitics -global_routing
 } else {

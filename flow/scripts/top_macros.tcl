@@ -160,11 +160,35 @@ proc instances_under {block prefix} {
   return $found
 }
 
+# Standard cells loaded by the outputs of a group
+proc output_loads {group} {
+  set found {}
+  foreach inst $group {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && ![[$load_inst getMaster] isBlock] && $load_inst ni $group} {
+          lappend found $load_inst
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # The core reset synchronizer drives every partition, so it sits in the south
 # strip below the vertical channel, about equally far from all pin edges.
+# Its scan-mode bypass multiplexer has a generated name, and goes with it by
+# its connection to the second stage. Placed freely, the multiplexer stood
+# 1 mm to the west, and the reset tree ran that far and back.
+set reset_sync [instances_under $block $::env(RESET_SYNC_PREFIX)]
 create_fence $block reset_sync \
   [list [expr {$west_x + $partition_width}] $core_bottom $east_x [expr {$south_y - $halo_y}]] \
-  [instances_under $block $::env(RESET_SYNC_PREFIX)]
+  [concat $reset_sync [output_loads $reset_sync]]
 
 # The west relay stands in the gap between the west stage regions, beside the
 # read copies of partitions 0 and 1. The east relay stands in the south strip

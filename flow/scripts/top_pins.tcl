@@ -20,7 +20,7 @@ proc ports_matching {block patterns} {
 
 # Tile stream on the west edge, results on the east edge, register port,
 # hclk and test on the south edge
-set_io_pin_constraint -pin_names [ports_matching $block {s_axis_* core_rst_n}] -region left:*
+set_io_pin_constraint -pin_names [ports_matching $block {s_axis_*}] -region left:*
 set_io_pin_constraint -pin_names [ports_matching $block {m_axis_*}] -region right:*
 set_io_pin_constraint -pin_names [ports_matching $block {ahb_* hclk scan_*}] -region bottom:*
 
@@ -41,3 +41,10 @@ set channel_right [lindex [lsort -integer $left_edges] end]
 set channel_x [expr {($channel_left + $channel_right) / 2.0 / $dbu}]
 place_pin -pin_name core_clk -layer $::env(IO_PLACER_V) -location [list $channel_x 0] \
   -pin_size {0.2 0.72} -force_to_die_boundary
+
+# Core reset beside the core clock, above the reset synchronizer. In shift
+# mode core_rst_n reaches every reset pin through the synchronizers' bypass
+# within 7.5 ns, and from the west edge its way in alone took 3 ns.
+set reset_offset 20
+place_pin -pin_name core_rst_n -layer $::env(IO_PLACER_V) \
+  -location [list [expr {$channel_x + $reset_offset}] 0] -pin_size {0.2 0.72} -force_to_die_boundary

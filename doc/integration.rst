@@ -55,9 +55,11 @@ port. The ports assume a driver no stronger than sg13g2_buf_2 and a load of
 3. Floorplan and power
 ======================
 
-The block is a rectangle of about 4.05 by 1.85 mm. The tile stream pins are
+The block is a rectangle of about 4.1 by 1.86 mm. The tile stream pins are
 on its west edge, the result stream pins on its east edge, and the AHB-Lite
-pins and hclk on its south edge. Signals use Metal1 to TopMetal1. The
+pins and hclk on its south edge. core_clk and core_rst_n enter on the south
+edge below the vertical channel between the partitions, where the clock
+tree and the reset synchronizer start. Signals use Metal1 to TopMetal1. The
 block's power grid ends on TopMetal2, which the chip's grid joins. The
 static IR drop inside the block is budgeted at 1.0% for the top level and
 2.0% for each partition, so the chip may add no more than its own share to
@@ -74,7 +76,8 @@ and both clocks run at 25 MHz. ``scan_out`` is 0 whenever ``scan_mode`` is
 5. Hand-off views
 =================
 
-The hand-off views are the GDS, LEF, Liberty for the slow, typical and
-fast corners, gate netlist, SPEF and SDC of both levels, all built under
-``build/`` and none committed. They are built once both levels are routed,
-which is still open; the README says what is closed.
+``make views`` builds the hand-off views of both levels under
+``build/views/``: GDS, LEF, Liberty for the slow, typical and fast corners,
+gate netlist, SPEF and SDC. None of them are committed. The partition's
+Liberty views are written one corner per session, from constraints without
+driving cells, and are the views that the top was built and signed off on.

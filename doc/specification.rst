@@ -392,9 +392,14 @@ each stage with extracted sign-off endpoint by endpoint.
 7.3 Top strips
 --------------
 
-The west strip is 300 um wide, the east strip 450 um and the south strip
+The west strip is 360 um wide, the east strip 450 um and the south strip
 150 um high. The west strip holds the table, 136.97 um deep once turned,
-with the input and broadcast registers beside it. The east strip holds the
-two transpose SRAMs side by side, 2 x 118.78 um plus a 40 um channel, and
-the output queue. The south strip holds the AHB-Lite slave and the
-transport between the west and east strips.
+with the input and broadcast registers beside it and about 510 nets
+passing it. The east strip holds the two transpose SRAMs side by side,
+2 x 118.78 um plus a 40 um channel, and the output queue. The south strip
+holds the AHB-Lite slave and the transport between the west and east
+strips, with the east read relay midway along it. The horizontal channel
+between the partitions is closed to signals, since a net routed there runs
+for 3.9 mm with no place for a repeater, and carries only power. core_clk
+and core_rst_n enter on the south edge below the vertical channel, which
+halves the clock's run to the farthest partition pin.

@@ -127,6 +127,7 @@ dde_broadcast_copy      Second broadcast stage and window offset (E2)
 dde_delay_gen           Table port A for loading and register accesses
 dde_port_reset          Clocked reset assertion for macro port controls
 dde_sequencer           Pair summing schedule and table port B
+dde_read_relay          Read trunk register stage between the strips
 dde_read_copy           Read-side register and phase of one partition
 dde_drain               Result pops from the partitions in turn
 dde_transpose           Transpose buffer roles, addresses and readout
@@ -193,7 +194,8 @@ Edge        Stage
 S + 1 + s   port B address and enables registered
 S + 2 + s   table read
 S + 3 + s   K(s) captured at the table pins
-S + 4 + s   per-partition read registers with (2Lp K(s)) mod 2^16 (R0)
+S + 4 + s   read relay, one in each of the west and south strips
+S + 5 + s   per-partition read registers with (2Lp K(s)) mod 2^16 (R0)
 R0 + 1      partition input register to both SRAMs of the half
 R0 + 2      capture registers at the SRAM pins
 R0 + 3      window register, half select

@@ -405,3 +405,13 @@ between the partitions is closed to signals, since a net routed there runs
 for 3.9 mm with no place for a repeater, and carries only power. core_clk
 and core_rst_n enter on the south edge below the vertical channel, which
 halves the clock's run to the farthest partition pin.
+
+8. RTL freeze
+=============
+
+The RTL is frozen at commit e49c49e, which added the read relay stages
+that routing of the top called for. Both levels were signed off on this
+RTL. From here an RTL change needs a reason from a report, a review or a
+failing test, and a change asked for as an ECO is made as a patch and a
+script on the routed database, leaving this RTL as it is.
+

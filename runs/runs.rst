@@ -25,6 +25,9 @@ Run  Level           Commit      Stage        WNS (ns)  TNS (ns)   Hold      Ove
 05   dde_top         740914d     6_final      -0.14     -0.14      +0.03     1 track   0           n/a
 05   dde_top         d85e430     6_final      +0.11     0.00       +0.11     1 track   0           5,795,693
 05   dde_top         d85e430     sign-off     -0.514    -6.883     +0.110    \-        0           5,795,693
+06   dde_top         10f4943     6_final      +0.20     0.00       +0.12     3 tracks  0           5,796,080
+06   dde_top         10f4943     sign-off     +0.152    0.00       +0.119    \-        0           5,796,080
+06   dde_partition   740914d     sign-off     +0.058    0.00       +0.078    \-        0           764,921
 ===  ==============  ==========  ===========  ========  =========  ========  ========  ==========  ===========
 
 Sign-off rows are the sign-off command's extracted figures. Overflow "1
@@ -34,4 +37,4 @@ sign-off row is the placed cell and macro area from its report.
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_partition_route.rst``,
-``05_top_route.rst``.
+``05_top_route.rst``, ``06_signoff.rst``.

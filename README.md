@@ -65,7 +65,7 @@ the next step.
 
     make ci
 
-This is what `.ci/run` calls, and it takes about six minutes. It runs the
+This is what `.ci/run` calls, and it takes about five minutes. It runs the
 sign-off command's lock, design and bench checks and its mutants, synthesizes both levels, takes the
 partition through global placement with the placed-design and floorplan
 checks (and their planted faults), proves the placed partition netlist

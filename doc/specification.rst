@@ -45,6 +45,10 @@ The cell counts are those of the first synthesis at the slow corner, before
 scan insertion, clock trees and repair. The plan had put the top's own logic
 at about 12,000 cells. The top is mostly pipeline registers and small
 control, so its figure is corrected here rather than met by added logic.
+The sign-off limits give each level a size basis of twice these estimates
+(34,000 and 24,000 cells), since synthesis settings alone move the count by
+about half; that basis sets the size ceiling, and the planned sizes remain
+the ones in Table 1.
 
 2. Function
 ===========

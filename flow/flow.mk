@@ -53,9 +53,22 @@ pnr_def = $(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=write_$(2)_def \
 # Targets of one level
 # ============================================================================
 
+# Inputs of a level's layout: a change of content in any of them starts the
+# level again from its floorplan
+PARTITION_VIEW_FILES = $(PARTITION_LEF) $(VIEW_CORNERS:%=$(call pnr_results,dde_partition)/dde_partition_%.lib) \
+  $(call pnr_results,dde_partition)/6_final.gds
+pnr_inputs = $(NETLIST_$(1)) $(SDC_$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+  flow/$(1)/config.mk flow/scripts tools/hooks $(PNR_PLATFORM) \
+  $(if $(filter dde_top,$(1)),$(PARTITION_VIEW_FILES))
+
 define pnr_level
-$(call pnr_results,$(1))/1_2_yosys.v: $(NETLIST_$(1)) $(SDC_$(1)) $(PNR_PLATFORM)/config.mk \
-  $(if $(filter dde_top,$(1)),$(PARTITION_LEF))
+$(call pnr_work,$(1))/inputs.stamp: $(NETLIST_$(1)) $(PNR_PLATFORM)/config.mk \
+  $(if $(filter dde_top,$(1)),$(PARTITION_LEF)) FORCE
+	$(STAMP) $$@ $(call pnr_inputs,$(1))
+
+$(call pnr_results,$(1))/1_2_yosys.v: $(call pnr_work,$(1))/inputs.stamp
+	rm -rf $(call pnr_work,$(1))/results $(call pnr_work,$(1))/logs $(call pnr_work,$(1))/reports \
+	  $(call pnr_work,$(1))/objects
 	mkdir -p $$(@D)
 	cp $(NETLIST_$(1)) $$@
 	cp $(SDC_$(1)) $$(@D)/1_2_yosys.sdc

@@ -85,14 +85,22 @@ owncheck-flat:
 # ============================================================================
 
 # The flow's global-route estimate on each routed level against the typical
-# corner's extraction, whose wires are at nominal RC as the estimate's are
+# corner's extraction, whose wires are at nominal RC as the estimate's are.
+# Each level prints a line on wire capacitance and one on wire and pin load
+# together. The wire line is judged, because the pin load is the same on
+# both sides and only hides the estimate's error.
 RC_ESTIMATE ?= global_routing
+RC_JUDGED   ?= wire
+
+# Input pins of the top include the partition's, from its typical view
+RC_LIBS_dde_partition  = $(call corner_libs,typ)
+RC_LIBS_dde_top        = $(call corner_libs,typ) $(LAYOUTS_dde_partition)/dde_partition_typ.lib
 
 # $(1): level, $(2): folder, $(3): wire RC in place of the platform's
-rc_session = RC_LEVEL=$(1) RC_LIBS='$(call corner_libs,typ)' RC_LAYOUT=$(LAYOUTS_$(1))/6_final.odb \
+rc_session = RC_LEVEL=$(1) RC_LIBS='$(RC_LIBS_$(1))' RC_LAYOUT=$(LAYOUTS_$(1))/6_final.odb \
   RC_SETRC=$(or $(3),$(OWNCHECK_PLATFORM)/setRC.tcl) RC_ESTIMATE=$(RC_ESTIMATE) \
   RC_SPEF=$(call final_spef,$(1),typ) RC_WORK=$(2) \
-  RC_MIN_LENGTH=50 RC_TOLERANCE=0.10 RC_SHARE=0.90 \
+  RC_MIN_LENGTH=50 RC_TOLERANCE=0.10 RC_SHARE=0.90 RC_JUDGED=$(RC_JUDGED) \
   $(OWNCHECK_PNR) scripts/rc_correlation.tcl
 
 owncheck-rc:
@@ -229,7 +237,7 @@ owncheck-faults: $(SIM_CELLS)
 	@grep -h '^FAIL' $(FAULTS)/flat.log
 
 	@! $(call rc_session,dde_partition,$(FAULTS)/rc,tests/cases/rc_halved_wires.tcl) > $(FAULTS)/rc.log 2>&1
-	@grep -h '^FAIL rc correlation dde_partition: [0-9]' $(FAULTS)/rc.log
+	@grep -h '^FAIL rc correlation dde_partition [a-z ]*: [0-9].*, judged$$' $(FAULTS)/rc.log
 
 	@! $(call margin_session,dde_partition,5_1_grt,tests/cases/stage_margins_endpoints.txt) > $(FAULTS)/margins.log 2>&1
 	@grep -h '^FAIL stage margins dde_partition 5_1_grt: [0-9]' $(FAULTS)/margins.log

@@ -6,7 +6,6 @@
 STOCK_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 RCX_RULES      ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 PLATFORM_OUT   := $(BUILD)/platform/ihp-sg13g2-dde
-PLATFORM_DATA  := $(wildcard flow/platform/*.tcl flow/platform/*.txt flow/platform/*.mk)
 PYTHON_EXE     ?= python3
 
 SYNTH_LEVELS   := dde_partition dde_top
@@ -19,13 +18,30 @@ SRAM_HOME      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 .PHONY: platform
 platform: $(PLATFORM_OUT)/config.mk
 
-$(PLATFORM_OUT)/config.mk: $(PLATFORM_DATA)
+# Each target below is remade when its inputs' content changes, not their
+# dates: a stamp of their digests is rewritten only on a change.
+FORCE:
+.PHONY: FORCE
+STAMP := scripts/content_stamp.sh
+
+$(PLATFORM_OUT).stamp: FORCE
+	$(STAMP) $@ flow/platform $(STOCK_PLATFORM) $(RCX_RULES)
+
+$(PLATFORM_OUT)/config.mk: $(PLATFORM_OUT).stamp
 	tclsh flow/platform/make_platform.tcl $(STOCK_PLATFORM) $(RCX_RULES) $(PLATFORM_OUT)
 
-# Occupancy of the RC model against a routed DEF and its nominal SPEF
+# Wire capacitance per layer, fitted to the routed levels and their
+# typical-corner extraction, into the platform's fit data
+RC_FIT := $(BUILD)/rc-fit
+
 .PHONY: rc-fit
-rc-fit:
-	$(PYTHON_EXE) flow/platform/fit_occupancy.py $(RC_FIT_DEF) $(RC_FIT_SPEF) $(STOCK_PLATFORM) $(RCX_RULES)
+rc-fit: $(PLATFORM_OUT)/config.mk
+	@mkdir -p $(RC_FIT)
+	$(foreach level,$(SYNTH_LEVELS), \
+	  RC_LIBS='$(RC_LIBS_$(level))' RC_LAYOUT=$(LAYOUTS_$(level))/6_final.odb RC_OUT=$(RC_FIT)/$(level).tsv \
+	    $(OPENROAD_EXE) -threads $(THREADS) -no_init -exit flow/platform/rc_lengths.tcl > $(RC_FIT)/$(level).log 2>&1 &&) true
+	$(PYTHON_EXE) flow/platform/fit_layer_rc.py --setrc $(PLATFORM_OUT)/setRC.tcl --output flow/platform/layer_rc.txt \
+	  $(foreach level,$(SYNTH_LEVELS),--level $(level) $(RC_FIT)/$(level).tsv $(call final_spef,$(level),typ) $(LAYOUTS_$(level))/6_final.def)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -47,7 +63,11 @@ synth: $(SYNTH_LEVELS:%=synth-%)
 
 $(SYNTH_LEVELS:%=synth-%): synth-%: $(BUILD)/synth/%/synth.v
 
-$(BUILD)/synth/%/synth.v: $(PLATFORM_OUT)/config.mk constraints/%.func.sdc $(SYNTH_SCRIPT) $(wildcard rtl/*.sv designs/*.json)
+$(BUILD)/synth/%/inputs.stamp: $(PLATFORM_OUT)/config.mk FORCE
+	$(STAMP) $@ $(PLATFORM_OUT) constraints/$*.func.sdc $(SYNTH_SCRIPT) $(call synth_sources,$*) \
+	  $(wildcard designs/$*.json)
+
+$(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.stamp
 	mkdir -p $(@D)
 	printf '%s\n' $(call synth_sources,$*) > $(@D)/sources.txt
 	PLATFORM_DIR=$(abspath $(PLATFORM_OUT)) \

@@ -10,7 +10,7 @@ proc stop {message} {
 }
 
 foreach name {RC_LEVEL RC_LIBS RC_LAYOUT RC_SETRC RC_ESTIMATE RC_SPEF RC_WORK
-              RC_MIN_LENGTH RC_TOLERANCE RC_SHARE} {
+              RC_MIN_LENGTH RC_TOLERANCE RC_SHARE RC_JUDGED} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL rc correlation: cannot run: $name is not set"
     exit 2
@@ -28,6 +28,9 @@ foreach name {RC_MIN_LENGTH RC_TOLERANCE RC_SHARE} {
 }
 if {$::env(RC_ESTIMATE) ni {placement global_routing}} {
   stop "RC_ESTIMATE is $::env(RC_ESTIMATE), not placement or global_routing"
+}
+if {$::env(RC_JUDGED) ni {wire net}} {
+  stop "RC_JUDGED is $::env(RC_JUDGED), not wire or net"
 }
 file mkdir $::env(RC_WORK)
 
@@ -75,8 +78,10 @@ proc read_spef_capacitance {path} {
 # ============================================================================
 
 # The flow's own estimate, made afresh on the routed database with the
-# platform's nominal wire RC, is written as SPEF and compared on wire
-# capacitance with the typical corner's extraction.
+# platform's nominal wire RC, is written as SPEF and compared with the
+# typical corner's extraction, on wire capacitance and on wire and input
+# pins together. Neither SPEF holds pin capacitance, so it comes from the
+# Liberty views.
 
 set estimated_spef $::env(RC_WORK)/$::env(RC_LEVEL).estimated.spef
 if {[catch {
@@ -118,11 +123,29 @@ proc tied {net} {
   return 0
 }
 
+# Liberty capacitance of the input pins on a net
+proc pin_load {net} {
+  set load 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set port [get_lib_pins -quiet [get_property $cell ref_name]/[get_property $pin lib_pin_name]]
+    if {$port eq ""} {
+      stop "no Liberty view of [get_full_name $pin]"
+    }
+    set load [expr {$load + [get_property $port capacitance]}]
+  }
+  return $load
+}
+
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set table [open $::env(RC_WORK)/$::env(RC_LEVEL).rc.tsv w]
-puts $table "net\tlength_um\testimated_pf\textracted_pf\tdeviation"
-set deviations {}
+puts $table "net\tlength_um\tpin_load_pf\testimated_pf\textracted_pf\twire_deviation\tnet_deviation"
+set deviations(wire) {}
+set deviations(net) {}
 set missing {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
@@ -147,37 +170,54 @@ foreach net [$block getNets] {
     lappend missing $name
     continue
   }
-  set deviation [expr {($estimate - $extraction) / $extraction}]
-  lappend deviations $deviation
-  puts $table [format "%s\t%.1f\t%.6f\t%.6f\t%+.4f" $name $length $estimate $extraction $deviation]
+  set load [pin_load $net]
+  lappend deviations(wire) [expr {($estimate - $extraction) / $extraction}]
+  lappend deviations(net) [expr {($estimate - $extraction) / ($extraction + $load)}]
+  puts $table [format "%s\t%.1f\t%.6f\t%.6f\t%.6f\t%+.4f\t%+.4f" $name $length $load $estimate $extraction \
+    [lindex $deviations(wire) end] [lindex $deviations(net) end]]
 }
 close $table
 
 if {[llength $missing] > 0} {
   stop "[llength $missing] routed nets missing from a SPEF file, first [lindex $missing 0]"
 }
-if {[llength $deviations] == 0} {
+if {[llength $deviations(wire)] == 0} {
   stop "no routed net longer than $::env(RC_MIN_LENGTH) um"
 }
 
-set within 0
-foreach deviation $deviations {
-  if {abs($deviation) <= $::env(RC_TOLERANCE)} {
-    incr within
-  }
-}
-set share [expr {double($within) / [llength $deviations]}]
-set sorted [lsort -real $deviations]
-set middle [expr {[llength $sorted] / 2}]
-if {[llength $sorted] % 2} {
-  set median [lindex $sorted $middle]
-} else {
-  set median [expr {([lindex $sorted $middle-1] + [lindex $sorted $middle]) / 2}]
-}
+# ============================================================================
+# Verdicts
+# ============================================================================
 
-set verdict [expr {$share >= $::env(RC_SHARE) ? "PASS" : "FAIL"}]
-puts [format "%s rc correlation %s: %.1f%% of %d nets over %g um within %g%% (limit %g%%), median error %+.1f%%, %s estimate" \
-  $verdict $::env(RC_LEVEL) [expr {100 * $share}] [llength $deviations] $::env(RC_MIN_LENGTH) \
-  [expr {100 * $::env(RC_TOLERANCE)}] [expr {100 * $::env(RC_SHARE)}] [expr {100 * $median}] \
-  [string map {_ " "} $::env(RC_ESTIMATE)]]
-exit [expr {$verdict eq "FAIL"}]
+# Both readings get a line, and only the one named by RC_JUDGED sets the
+# exit status.
+set labels {wire "wire capacitance" net "net capacitance with pin load"}
+set status 0
+foreach reading {wire net} {
+  set within 0
+  foreach deviation $deviations($reading) {
+    if {abs($deviation) <= $::env(RC_TOLERANCE)} {
+      incr within
+    }
+  }
+  set count [llength $deviations($reading)]
+  set share [expr {double($within) / $count}]
+  set sorted [lsort -real $deviations($reading)]
+  set middle [expr {$count / 2}]
+  if {$count % 2} {
+    set median [lindex $sorted $middle]
+  } else {
+    set median [expr {([lindex $sorted $middle-1] + [lindex $sorted $middle]) / 2}]
+  }
+
+  set verdict [expr {$share >= $::env(RC_SHARE) ? "PASS" : "FAIL"}]
+  set judged [expr {$reading eq $::env(RC_JUDGED)}]
+  if {$judged && $verdict eq "FAIL"} {
+    set status 1
+  }
+  puts [format "%s rc correlation %s %s: %.1f%% of %d nets over %g um within %g%% (limit %g%%), median error %+.1f%%, %s estimate, %s" \
+    $verdict $::env(RC_LEVEL) [dict get $labels $reading] [expr {100 * $share}] $count $::env(RC_MIN_LENGTH) \
+    [expr {100 * $::env(RC_TOLERANCE)}] [expr {100 * $::env(RC_SHARE)}] [expr {100 * $median}] \
+    [string map {_ " "} $::env(RC_ESTIMATE)] [expr {$judged ? "judged" : "not judged"}]]
+}
+exit $status

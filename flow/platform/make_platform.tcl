@@ -4,20 +4,17 @@
 # Generates the project's SG13G2 platform from the installed one
 # ============================================================================
 
-if {[llength $argv] ni {3 4}} {
-  puts stderr "usage: tclsh make_platform.tcl STOCK_PLATFORM RCX_RULES OUTPUT \[OCCUPANCY\]"
+if {[llength $argv] != 3} {
+  puts stderr "usage: tclsh make_platform.tcl STOCK_PLATFORM RCX_RULES OUTPUT"
   exit 2
 }
-lassign $argv stock rules output occupancy
+lassign $argv stock rules output
 set here [file dirname [file normalize [info script]]]
 
-# Neighbour occupancy of the RC model: each adjacent track, and each nearer
-# layer above and below, holds a wire with this probability. The value is
-# fitted to extraction by fit_occupancy.py; a fourth argument overrides it
-# for that fit.
-if {$occupancy eq ""} {
-  set occupancy 0.17
-}
+# Neighbour occupancy of the rules model: each adjacent track, and each
+# nearer layer above and below, holds a wire with this probability. The
+# model gives the layers that layer_rc.txt leaves out.
+set occupancy 0.17
 
 # Sign-off scales extracted capacitance by these factors at its RC corners.
 set corner_scale {slow 1.12 fast 0.88}
@@ -56,7 +53,7 @@ proc read_cells {path} {
 # Copy of the installed platform
 # ============================================================================
 
-foreach path [list $stock/config.mk $stock/lef/sg13g2_tech.lef $rules] {
+foreach path [list $stock/config.mk $stock/lef/sg13g2_tech.lef $rules $here/layer_rc.txt] {
   if {![file readable $path]} { fail "cannot read $path" }
 }
 file delete -force $output
@@ -99,7 +96,7 @@ foreach list {clock_cells hold_cells} {
 write_text $output/dont_use.txt "[join $cells(dont_use) \n]\n"
 
 # ============================================================================
-# RC fitted to OpenRCX
+# RC from OpenRCX and the fit to extraction
 # ============================================================================
 
 # Technology LEF: direction, pitch, width and resistance of each layer
@@ -215,22 +212,52 @@ foreach layer $metals {
   set resistance($layer) [lindex $rows 0 3]
 }
 
-# Signal and clock wires at placement: horizontal and vertical means of the
-# routing layers Metal2 to Metal5.
+# Fitted capacitance per layer and per direction at placement
+set fitted {}
+foreach line [split [read_text $here/layer_rc.txt] "\n"] {
+  set line [string trim [regsub {#.*} $line ""]]
+  if {$line eq ""} { continue }
+  lassign $line name value
+  if {[llength $line] != 2 || ![string is double -strict $value] || $value <= 0} {
+    fail "layer_rc.txt: cannot read '$line'"
+  }
+  if {$name ni [concat $metals horizontal vertical]} {
+    fail "layer_rc.txt: $name is no routing layer or direction"
+  }
+  dict set fitted $name $value
+}
+foreach name {horizontal vertical} {
+  if {![dict exists $fitted $name]} { fail "layer_rc.txt: no $name value" }
+}
+foreach layer $metals {
+  if {[dict exists $fitted $layer]} {
+    set capacitance($layer) [dict get $fitted $layer]
+    set source($layer) fitted
+  } else {
+    set source($layer) rules
+  }
+}
+
+# Signal and clock wires at placement: fitted capacitance, and the mean
+# resistance of the horizontal and of the vertical layers Metal2 to Metal5
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
   set key [string index [string tolower $direction($layer)] 0]
   lappend wire_r($key) $resistance($layer)
-  lappend wire_c($key) $capacitance($layer)
 }
+set wire_c(h) [dict get $fitted horizontal]
+set wire_c(v) [dict get $fitted vertical]
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
 set text "# ============================================================================
 # setRC.tcl
-# Per-layer RC fitted to the OpenRCX rules (generated)
+# Per-layer RC from the OpenRCX rules and extraction (generated)
 # ============================================================================
 #
-# Written by flow/platform/make_platform.tcl from [file tail $rules], with a
-# neighbour occupancy of $occupancy. Units: kohm and pF per um, kohm a cut.
+# Written by flow/platform/make_platform.tcl. Resistance comes from
+# [file tail $rules]. Capacitance comes from flow/platform/layer_rc.txt,
+# the fit of fit_layer_rc.py to extraction, on [join [dict keys [dict remove $fitted horizontal vertical]] ", "]
+# and at placement, and from the rules at a neighbour occupancy of
+# $occupancy on the other layers. Units: kohm and pF per um, kohm a cut.
 
 # Nominal wires
 "
@@ -243,9 +270,9 @@ foreach via $vias {
 }
 append text "\n# Placement estimates\n"
 append text [format "set_wire_rc -signal -h_resistance %.5e -h_capacitance %.5e -v_resistance %.5e -v_capacitance %.5e\n" \
-  [mean $wire_r(h)] [mean $wire_c(h)] [mean $wire_r(v)] [mean $wire_c(v)]]
+  [mean $wire_r(h)] $wire_c(h) [mean $wire_r(v)] $wire_c(v)]
 append text [format "set_wire_rc -clock  -h_resistance %.5e -h_capacitance %.5e -v_resistance %.5e -v_capacitance %.5e\n" \
-  [mean $wire_r(h)] [mean $wire_c(h)] [mean $wire_r(v)] [mean $wire_c(v)]]
+  [mean $wire_r(h)] $wire_c(h) [mean $wire_r(v)] $wire_c(v)]
 append text "
 # Sign-off corners
 # Sign-off scales the extracted capacitance at its slow and fast corners, so
@@ -318,5 +345,5 @@ file copy -force $here/settings.mk $output/settings.mk
 
 puts "make_platform: wrote $output"
 foreach layer $metals {
-  puts [format "  %-9s R %.3e kohm/um  C %.3e pF/um" $layer $resistance($layer) $capacitance($layer)]
+  puts [format "  %-9s R %.3e kohm/um  C %.3e pF/um (%s)" $layer $resistance($layer) $capacitance($layer) $source($layer)]
 }

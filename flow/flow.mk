@@ -134,9 +134,10 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 # ============================================================================
 
 # One corner per session, or the fast view takes the slow clock-to-output.
-# The views come from a copy of the routed stage, with its extracted
-# parasitics, whose constraints drop the driving cells, which name the slow
-# library and would count into every arc.
+# The views come from a copy of the routed stage whose constraints drop the
+# driving cells, which name the slow library and would count into every
+# arc. Each corner's session reads the extracted parasitics with their
+# capacitance scaled as sign-off scales it at that corner.
 .PHONY: abstract-dde_partition abstract-dde_top views
 abstract-dde_partition: $(PARTITION_LEF)
 abstract-dde_top: $(call pnr_results,dde_top)/dde_top.lef
@@ -150,8 +151,10 @@ $(call pnr_results,$(1))/6_final.odb:
 $(call pnr_results,$(1))/$(1).lef: $(call pnr_results,$(1))/$(ABSTRACT_SOURCE).odb
 	cp $$< $(call pnr_results,$(1))/$(VIEWS_STAGE).odb
 	sed '/^set_driving_cell/d' $$(<:.odb=.sdc) > $(call pnr_results,$(1))/$(VIEWS_STAGE).sdc
-	cp $$(<:.odb=.spef) $(call pnr_results,$(1))/$(VIEWS_STAGE).spef
 	for corner in $(VIEW_CORNERS); do \
+	  scale=$$$$(echo "$(RC_CORNER_SCALES)" | awk -v corner=$$$$corner '{for (i = 1; i < NF; i += 2) if ($$$$i == corner) print $$$$(i + 1)}'); \
+	  sed "s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$$${scale:-1} PF/" $$(<:.odb=.spef) > $(call pnr_results,$(1))/$(VIEWS_STAGE).spef; \
+	  grep -q "^\*C_UNIT $$$${scale:-1} PF$$$$" $(call pnr_results,$(1))/$(VIEWS_STAGE).spef || exit 1; \
 	  $(call pnr_make,$(1)) do-generate_abstract ABSTRACT_SOURCE=$(VIEWS_STAGE) CORNERS=$$$$corner || exit 1; \
 	done
 

@@ -75,6 +75,11 @@ export SCAN_CHAINS                   = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/partition_pins.tcl
 export MAX_WIRE_LENGTH               = 400
+
+# Repair after the tree and at global route keeps the long-wire buffers of
+# placement. Taking them out left a 1.3 mm write-data wire on an a22oi_1 and
+# an inv_1, which the estimates read at half the extracted capacitance.
+export SKIP_BUFFER_REMOVAL           = 1
 export POST_RESIZE_TCL               = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # ============================================================================
@@ -106,3 +111,11 @@ export HOLD_SLACK_MARGIN             = 0.1
 
 # Repair at global route keeps its own stage's setup margin.
 export SETUP_SLACK_MARGIN            = $(GLOBAL_ROUTE_SETUP_MARGIN)
+
+# Setup and hold are repaired once more on the extracted routes, at the
+# slow corner's capacitance, as at the top.
+export ROUTED_RC_CORNER              = slow
+export ROUTED_SETUP_MARGIN           = 0.05
+export ROUTED_HOLD_MARGIN            = 0.05
+export ROUTED_SLEW_MARGIN            = 5
+export POST_DETAIL_ROUTE_TCL         = $(FLOW_SCRIPTS)/post_route.tcl

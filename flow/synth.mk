@@ -67,6 +67,8 @@ $(BUILD)/synth/%/inputs.stamp: $(PLATFORM_OUT)/config.mk FORCE
 	$(STAMP) $@ $(PLATFORM_OUT) constraints/$*.func.sdc $(SYNTH_SCRIPT) $(call synth_sources,$*) \
 	  $(wildcard designs/$*.json)
 
+.PRECIOUS: $(BUILD)/synth/%/inputs.stamp
+
 $(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.stamp
 	mkdir -p $(@D)
 	printf '%s\n' $(call synth_sources,$*) > $(@D)/sources.txt

@@ -133,6 +133,14 @@ export POST_CTS_TCL                  = $(FLOW_SCRIPTS)/post_cts.tcl
 # the registers where the tree as routed has 0.43.
 export BALANCE_CLOCK_TREE            = 1
 
+# Clock gates whose registers arrive late are tapped earlier in the tree
+# (clock_gate_taps.tcl).
+export GATE_TAP_CLOCK                = core_clk
+export GATE_TAP_PERCENTILE           = 20
+export GATE_TAP_TOLERANCE            = 0.03
+export GATE_TAP_WIRE_DELAY           = 0.1
+export GATE_TAP_ROUNDS               = 4
+
 # Hold into the SRAMs needs 0.1 ns of margin at the fast corner, and the
 # result outputs 0.15 ns: extraction read their hold 0.15 ns worse than the
 # global-route estimate.

@@ -27,6 +27,12 @@ if {[env_var_equals BALANCE_CLOCK_TREE 1] && [info exists ::env(PNR_POST_CTS_HOO
   source $::env(PNR_POST_CTS_HOOK)
 }
 
+# Clock gates tapped earlier in the tree where their registers are late
+if {[env_var_exists_and_non_empty GATE_TAP_CLOCK]} {
+  read_constraints 0
+  source [file dirname [info script]]/clock_gate_taps.tcl
+}
+
 # Hold with scan free, so that the shift paths are repaired too. Setup is not
 # repaired in this reading: it times paths from scan_en and scan_mode at the
 # functional period, which no mode of the chip has, and they cannot be met.

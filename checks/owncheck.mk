@@ -17,7 +17,9 @@ YOSYS          ?= yosys
 SIGNOFF_OUT_dde_partition ?= $(BUILD)/signoff/dde_partition
 SIGNOFF_OUT_dde_top       ?= $(BUILD)/signoff/dde_top
 LAYOUTS_dde_partition     ?= $(BUILD)/pnr/dde_partition/results/ihp-sg13g2/dde_partition/base
-LAYOUTS_dde_top           ?= $(BUILD)/pnr/dde_top/results/ihp-sg13g2/dde_top/base
+LAYOUTS_dde_top           ?= $(BUILD)/pnr/dde_top/results/ihp-sg13g2/dde_top/eco
+STAGES_dde_partition      ?= $(LAYOUTS_dde_partition)
+STAGES_dde_top            ?= $(BUILD)/pnr/dde_top/results/ihp-sg13g2/dde_top/base
 final_netlist              = $(SIGNOFF_OUT_$(1))/layout/final.v
 final_spef                 = $(SIGNOFF_OUT_$(1))/parasitics/$(CORNER_$(2)).spef
 
@@ -124,7 +126,7 @@ margin_session = MARGIN_LEVEL=$(1) MARGIN_STAGE=$(2) MARGIN_LIBS='$(call corner_
   MARGIN_SDC=constraints/$(1).func.sdc MARGIN_LIST=$(3) \
   $(if $(filter extracted,$(2)), \
     MARGIN_LAYOUT=$(LAYOUTS_$(1))/6_final.odb MARGIN_SPEF=$(call final_spef,$(1),slow) MARGIN_WINDOW=0.1, \
-    MARGIN_LAYOUT=$(LAYOUTS_$(1))/$(2).odb MARGIN_SETRC=$(OWNCHECK_PLATFORM)/setRC.tcl MARGIN_VALUE=$(MARGIN_$(2))) \
+    MARGIN_LAYOUT=$(STAGES_$(1))/$(2).odb MARGIN_SETRC=$(OWNCHECK_PLATFORM)/setRC.tcl MARGIN_VALUE=$(MARGIN_$(2))) \
   $(OWNCHECK_PNR) scripts/stage_margins.tcl
 
 owncheck-margins:

@@ -25,6 +25,13 @@ RC_CORNER_SCALES = slow 1.12 fast 0.88
 pnr_work    = $(abspath $(BUILD)/pnr/$(1))
 pnr_results = $(call pnr_work,$(1))/results/ihp-sg13g2/$(1)/base
 
+# The top's routed database takes a timing ECO (eco.tcl) in a flow variant
+# of its own, which is the level's final layout.
+ECO_VARIANT             = eco
+FINAL_VARIANT_dde_partition = base
+FINAL_VARIANT_dde_top       = $(ECO_VARIANT)
+pnr_final   = $(call pnr_work,$(1))/results/ihp-sg13g2/$(1)/$(FINAL_VARIANT_$(1))
+
 # The flow's own synthesis step is skipped: the netlist and constraints are
 # copied in, and make is told not to rebuild them.
 pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -44,6 +51,9 @@ ABSTRACT_SOURCE ?= 6_final
 VIEWS_STAGE      = $(ABSTRACT_SOURCE)_views
 VIEW_CORNERS     = slow typ fast
 PARTITION_LEF    = $(call pnr_results,dde_partition)/dde_partition.lef
+
+# Flow variant of a report on a saved stage
+stage_variant = FLOW_VARIANT=$(if $(filter 6_final,$(2)),$(FINAL_VARIANT_$(1)),base)
 
 # DEF of a saved stage
 pnr_def = $(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=write_$(2)_def \
@@ -98,28 +108,37 @@ globalroute-$(1): cts-$(1)
 	$(call pnr_def,$(1),5_1_grt)
 
 # Detailed route, fill, the final database with its DEF, the GDS (the top's
-# merged with the partition's) and a picture of the routed level
+# merged with the partition's), the ECO where the level takes one, and a
+# picture of the routed level
 route-$(1): globalroute-$(1)
 	$(call pnr_make,$(1)) route
 	$(call pnr_make,$(1)) finish
+	$(if $(filter $(ECO_VARIANT),$(FINAL_VARIANT_$(1))),$(MAKE) --no-print-directory $(call pnr_final,$(1))/6_final.odb)
 	$(MAKE) --no-print-directory picture-$(1) PICTURE_STAGE=6_final
+
+# ECO on the routed database, then its final report and GDS
+$(call pnr_work,$(1))/results/ihp-sg13g2/$(1)/$(ECO_VARIANT)/6_final.odb: \
+  $(call pnr_results,$(1))/6_final.odb flow/scripts/eco.tcl flow/scripts/post_route.tcl
+	$(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) \
+	  ECO_RESULTS_DIR=$$(@D)
+	$(call pnr_make,$(1)) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # A target of the flow itself, such as flow-LEVEL-clean_cts to redo a stage
 flow-$(1)-%:
 	$(call pnr_make,$(1)) $$*
 
 picture-$(1):
-	QT_QPA_PLATFORM=offscreen $(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=picture \
+	QT_QPA_PLATFORM=offscreen $(call pnr_make,$(1)) $$(call stage_variant,$(1),$$(PICTURE_STAGE)) run RUN_LOG_NAME_STEM=picture \
 	  OPENROAD_EXE=$(PICTURE_EXE) \
 	  RUN_SCRIPT=$(abspath flow/scripts/picture.tcl) STAGE=$(PICTURE_STAGE)
 
 timing-$(1):
-	$(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=timing_$(CHECK_STAGE)_$(TIMING_MODE) \
+	$(call pnr_make,$(1)) $$(call stage_variant,$(1),$$(CHECK_STAGE)) run RUN_LOG_NAME_STEM=timing_$(CHECK_STAGE)_$(TIMING_MODE) \
 	  RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) STAGE=$(CHECK_STAGE) \
 	  TIMING_MODE=$(TIMING_MODE) FLOW_SDC_FILE=$(abspath constraints/$(1).$(TIMING_MODE).sdc)
 
 clock-tree-$(1):
-	$(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=clock_tree_$(CHECK_STAGE) \
+	$(call pnr_make,$(1)) $$(call stage_variant,$(1),$$(CHECK_STAGE)) run RUN_LOG_NAME_STEM=clock_tree_$(CHECK_STAGE) \
 	  RUN_SCRIPT=$(abspath flow/scripts/report_clock_tree.tcl) STAGE=$(CHECK_STAGE)
 
 check-floorplan-$(1):
@@ -140,7 +159,7 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 # capacitance scaled as sign-off scales it at that corner.
 .PHONY: abstract-dde_partition abstract-dde_top views
 abstract-dde_partition: $(PARTITION_LEF)
-abstract-dde_top: $(call pnr_results,dde_top)/dde_top.lef
+abstract-dde_top: $(call pnr_final,dde_top)/dde_top.lef
 
 VIEWS_DIR = $(BUILD)/views
 
@@ -148,29 +167,30 @@ define pnr_views
 $(call pnr_results,$(1))/6_final.odb:
 	$(MAKE) --no-print-directory route-$(1)
 
-$(call pnr_results,$(1))/$(1).lef: $(call pnr_results,$(1))/$(ABSTRACT_SOURCE).odb
-	cp $$< $(call pnr_results,$(1))/$(VIEWS_STAGE).odb
-	sed '/^set_driving_cell/d' $$(<:.odb=.sdc) > $(call pnr_results,$(1))/$(VIEWS_STAGE).sdc
+$(call pnr_final,$(1))/$(1).lef: $(call pnr_final,$(1))/$(ABSTRACT_SOURCE).odb
+	cp $$< $(call pnr_final,$(1))/$(VIEWS_STAGE).odb
+	sed '/^set_driving_cell/d' $$(<:.odb=.sdc) > $(call pnr_final,$(1))/$(VIEWS_STAGE).sdc
 	for corner in $(VIEW_CORNERS); do \
 	  scale=$$$$(echo "$(RC_CORNER_SCALES)" | awk -v corner=$$$$corner '{for (i = 1; i < NF; i += 2) if ($$$$i == corner) print $$$$(i + 1)}'); \
-	  sed "s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$$${scale:-1} PF/" $$(<:.odb=.spef) > $(call pnr_results,$(1))/$(VIEWS_STAGE).spef; \
-	  grep -q "^\*C_UNIT $$$${scale:-1} PF$$$$" $(call pnr_results,$(1))/$(VIEWS_STAGE).spef || exit 1; \
-	  $(call pnr_make,$(1)) do-generate_abstract ABSTRACT_SOURCE=$(VIEWS_STAGE) CORNERS=$$$$corner || exit 1; \
+	  sed "s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$$${scale:-1} PF/" $$(<:.odb=.spef) > $(call pnr_final,$(1))/$(VIEWS_STAGE).spef; \
+	  grep -q "^\*C_UNIT $$$${scale:-1} PF$$$$" $(call pnr_final,$(1))/$(VIEWS_STAGE).spef || exit 1; \
+	  $(call pnr_make,$(1)) FLOW_VARIANT=$(FINAL_VARIANT_$(1)) do-generate_abstract \
+	    ABSTRACT_SOURCE=$(VIEWS_STAGE) CORNERS=$$$$corner || exit 1; \
 	done
 
 # The routed layout of the level as handed on: GDS, LEF abstract, Liberty
 # at each corner, netlist, extracted parasitics and constraints
 .PHONY: views-$(1)
-views-$(1): $(call pnr_results,$(1))/$(1).lef
+views-$(1): $(call pnr_final,$(1))/$(1).lef
 	mkdir -p $(VIEWS_DIR)/$(1)
-	cp $(call pnr_results,$(1))/6_final.gds $(VIEWS_DIR)/$(1)/$(1).gds
-	cp $(call pnr_results,$(1))/$(1).lef $(VIEWS_DIR)/$(1)/$(1).lef
+	cp $(call pnr_final,$(1))/6_final.gds $(VIEWS_DIR)/$(1)/$(1).gds
+	cp $(call pnr_final,$(1))/$(1).lef $(VIEWS_DIR)/$(1)/$(1).lef
 	for corner in $(VIEW_CORNERS); do \
-	  cp $(call pnr_results,$(1))/$(1)_$$$$corner.lib $(VIEWS_DIR)/$(1)/ || exit 1; \
+	  cp $(call pnr_final,$(1))/$(1)_$$$$corner.lib $(VIEWS_DIR)/$(1)/ || exit 1; \
 	done
-	cp $(call pnr_results,$(1))/6_final.v $(VIEWS_DIR)/$(1)/$(1).v
-	cp $(call pnr_results,$(1))/6_final.spef $(VIEWS_DIR)/$(1)/$(1).spef
-	cp $(call pnr_results,$(1))/6_final.sdc $(VIEWS_DIR)/$(1)/$(1).sdc
+	cp $(call pnr_final,$(1))/6_final.v $(VIEWS_DIR)/$(1)/$(1).v
+	cp $(call pnr_final,$(1))/6_final.spef $(VIEWS_DIR)/$(1)/$(1).spef
+	cp $(call pnr_final,$(1))/6_final.sdc $(VIEWS_DIR)/$(1)/$(1).sdc
 	ls -l $(VIEWS_DIR)/$(1)
 endef
 

@@ -8,7 +8,7 @@ patience = 3
 design = "designs/dde_top.json"
 
 [vars]
-layout = "build/pnr/dde_top/results/ihp-sg13g2/dde_top/base"
+layout = "build/pnr/dde_top/results/ihp-sg13g2/dde_top/eco"
 partition = "build/pnr/dde_partition/results/ihp-sg13g2/dde_partition/base"
 
 [files]

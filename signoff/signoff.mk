@@ -14,9 +14,9 @@ EARLY_INPUT_dde_top       = $(BUILD)/synth/dde_top/synth.v
 lock:
 	signoff lock
 
-# Bench, design description and lock
+# Bench, coverage, design description and lock
 $(LEVELS:%=signoff-function-%): signoff-function-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage \
 	  --out $(BUILD)/signoff/$*.function
 
 # Mutants of the whole RTL, drawn at the top

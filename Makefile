@@ -12,7 +12,7 @@ all: test
 
 # The continuous-integration run: bench, mutants, the partition through
 # global placement with its checks, equivalence, and early sign-off
-CI_STEPS := lock signoff-function-dde_top signoff-function-dde_partition mutants \
+CI_STEPS := lock signoff-function-dde_top signoff-function-dde_partition bench-partition-verilator mutants \
   platform synth-dde_partition synth-dde_top ci-flow check-faults \
   equiv-place-dde_partition equiv-fault-dde_partition \
   early-dde_partition early-dde_top check-xprop check-xprop-fault

@@ -3,7 +3,10 @@
 # Place-and-route targets of the partition and the top
 # ============================================================================
 
-PNR_THREADS   ?= 8
+# Layout runs repeat exactly at a fixed thread count, so each level has its
+# own.
+PNR_THREADS_dde_partition := 8
+PNR_THREADS_dde_top       := 4
 PNR_PLATFORM  ?= $(BUILD)/platform/ihp-sg13g2-dde
 PNR_LEVELS    := dde_partition dde_top
 PICTURE_EXE   ?= $(shell command -v openroad)
@@ -38,7 +41,7 @@ pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
   WORK_HOME=$(call pnr_work,$(1)) \
   PLATFORM_DIR=$(abspath $(PNR_PLATFORM)) \
-  NUM_CORES=$(PNR_THREADS) \
+  NUM_CORES=$(PNR_THREADS_$(1)) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST_$(1))) \
   SDC_FILE=$(abspath $(SDC_$(1))) \
   PARTITION_VIEWS=$(call pnr_results,dde_partition) \
@@ -67,8 +70,11 @@ pnr_def = $(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=write_$(2)_def \
 # level again from its floorplan
 PARTITION_VIEW_FILES = $(PARTITION_LEF) $(VIEW_CORNERS:%=$(call pnr_results,dde_partition)/dde_partition_%.lib) \
   $(call pnr_results,dde_partition)/6_final.gds
+REPORT_SCRIPTS = $(addprefix flow/scripts/,check_placed.tcl picture.tcl report_clock_tree.tcl \
+  report_timing.tcl write_stage_def.tcl)
 pnr_inputs = $(NETLIST_$(1)) $(SDC_$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc \
-  flow/$(1)/config.mk flow/scripts tools/hooks $(PNR_PLATFORM) \
+  flow/$(1)/config.mk $(filter-out $(REPORT_SCRIPTS),$(wildcard flow/scripts/*.tcl)) tools/hooks \
+  $(PNR_PLATFORM) \
   $(if $(filter dde_top,$(1)),$(PARTITION_VIEW_FILES))
 
 define pnr_level

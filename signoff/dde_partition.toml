@@ -32,6 +32,14 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# Bench at the partition's own pins, over every window offset that the pins
+# allow, including those that the top forms only with more lanes
+[[extra_bench]]
+top = "dde_partition_tb"
+files = ["model/dde_model_pkg.sv", "tb/dde_bench_pkg.sv", "tb/partition/dde_partition_bench_pkg.sv", "tb/partition/dde_partition_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=placed", "+test=offsets", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=reset"]
+
 # Port budgets, derived from the top floorplan in the specification
 [[timing.port]]
 name = ["*"]

@@ -154,6 +154,12 @@ endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
+# Pictures of both routed levels for the documents, 800 pixels wide
+.PHONY: pictures
+pictures: $(PNR_LEVELS:%=route-%)
+	$(foreach level,$(PNR_LEVELS),convert $(call pnr_work,$(level))/$(level)_6_final.png -resize 800x \
+	  doc/pictures/$(level)_routed.png &&) true
+
 # ============================================================================
 # Timing views and hand-off
 # ============================================================================

@@ -140,6 +140,7 @@ export GATE_TAP_PERCENTILE           = 20
 export GATE_TAP_TOLERANCE            = 0.03
 export GATE_TAP_WIRE_DELAY           = 0.1
 export GATE_TAP_ROUNDS               = 4
+export GATE_TAP_MAX_FANOUT           = $(CTS_CLUSTER_SIZE)
 
 # Hold into the SRAMs needs 0.1 ns of margin at the fast corner, and the
 # result outputs 0.15 ns: extraction read their hold 0.15 ns worse than the

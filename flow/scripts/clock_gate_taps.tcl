@@ -5,12 +5,15 @@
 
 # The tree builder taps each clock gate too deep in the tree for the branch
 # that it builds behind the gate, so the registers behind the large gates of
-# the top arrive up to 0.45 ns after the ungated ones. Each gate whose
-# registers are late by more than GATE_TAP_TOLERANCE is joined instead to the
-# net of an earlier buffer on its own path to the root, chosen by arrival,
-# which leaves the placement as it is. Arrivals are late ones at the slow
-# corner, with the wire from the new driver counted at GATE_TAP_WIRE_DELAY
-# ns a millimetre.
+# the top arrive up to 0.45 ns after the ungated ones. Each gate or leaf
+# buffer whose registers are late by more than GATE_TAP_TOLERANCE is joined
+# instead to the net of an earlier buffer on its own way to the root, chosen
+# by arrival, which leaves the placement as it is. A net takes a new load
+# only below GATE_TAP_MAX_FANOUT, the library's fanout limit. Arrivals are
+# late ones at the slow corner, with the wire from the new driver counted at
+# GATE_TAP_WIRE_DELAY ns a millimetre. On a routed design (GATE_TAP_ROUTED =
+# 1) the arrivals come from the parasitics already read, one round is made,
+# and the nets that change are left in ::tap_changed_nets for routing again.
 
 set ::tap_clock     [get_clocks $::env(GATE_TAP_CLOCK)]
 set ::tap_tolerance $::env(GATE_TAP_TOLERANCE)
@@ -53,6 +56,16 @@ proc tap_pin {iterm} {
     utl::error FLW 131 "No single pin $name in the timer."
   }
   return $pin
+}
+
+proc tap_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
 }
 
 proc tap_is_gate {inst} {
@@ -167,11 +180,16 @@ proc tap_target {} {
 # Rounds
 # ============================================================================
 
-estimate_parasitics -placement
+set ::tap_routed [env_var_equals GATE_TAP_ROUTED 1]
+set ::tap_changed_nets {}
+set rounds [expr {$::tap_routed ? 1 : $::env(GATE_TAP_ROUNDS)}]
+if {!$::tap_routed} {
+  estimate_parasitics -placement
+}
 set target [tap_target]
 puts [format "Clock gate taps: registers of %s aimed at %.3f ns, percentile %s of their arrivals" [get_name $::tap_clock] $target $::env(GATE_TAP_PERCENTILE)]
 
-for {set round 1} {$round <= $::env(GATE_TAP_ROUNDS)} {incr round} {
+for {set round 1} {$round <= $rounds} {incr round} {
   set moved 0
   foreach gate [tap_gates] {
     set clock_pin [$gate findITerm [expr {[tap_is_gate $gate] ? "CLK" : "A"}]]
@@ -192,8 +210,8 @@ for {set round 1} {$round <= $::env(GATE_TAP_ROUNDS)} {incr round} {
       continue
     }
 
-    # Earlier nets on the gate's way to the root, with the arrival that the
-    # gate would see on each
+    # Earlier nets on the way to the root, with the arrival that the gate or
+    # buffer would see on each
     set now [tap_arrival [tap_pin $clock_pin]]
     set wanted [expr {$now - $late}]
     lassign [tap_location $clock_pin] gate_x gate_y
@@ -214,6 +232,9 @@ for {set round 1} {$round <= $::env(GATE_TAP_ROUNDS)} {incr round} {
       if {$arrival eq ""} {
         break
       }
+      if {[tap_loads $net] >= $::env(GATE_TAP_MAX_FANOUT)} {
+        continue
+      }
       lassign [tap_location $source] source_x source_y
       set distance [expr {abs($source_x - $gate_x) + abs($source_y - $gate_y)}]
       set expected [expr {$arrival + $::tap_wire * $distance / 1000.0}]
@@ -229,11 +250,15 @@ for {set round 1} {$round <= $::env(GATE_TAP_ROUNDS)} {incr round} {
     if {$best eq "" || $best eq [$clock_pin getNet]} {
       continue
     }
-    puts [format "Clock gate taps: round %d, %s registers %.3f ns late, from %s to %s" $round \
+    puts [format "Clock gate taps: round %d, %s registers %+.3f ns from the aim, from %s to %s" $round \
       [$gate getName] $late [[$clock_pin getNet] getName] [$best getName]]
+    lappend ::tap_changed_nets [$clock_pin getNet] $best
     $clock_pin disconnect
     $clock_pin connect $best
     incr moved
+  }
+  if {$::tap_routed} {
+    break
   }
   estimate_parasitics -placement
   if {$moved == 0} {
@@ -242,7 +267,7 @@ for {set round 1} {$round <= $::env(GATE_TAP_ROUNDS)} {incr round} {
 }
 
 # Result by gate
-foreach gate [tap_gates] {
+foreach gate [expr {$::tap_routed ? {} : [tap_gates]}] {
   if {![tap_is_gate $gate]} {
     continue
   }

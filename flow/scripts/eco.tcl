@@ -22,7 +22,32 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
 }
 
 remove_fillers
+set ::post_route_later 1
 source [file dirname [info script]]/post_route.tcl
+
+# Clock taps on the extracted tree
+# The taps of the tree stage were chosen on estimated wires, and routing
+# moves register arrivals by up to 0.15 ns, so the late branches are tapped
+# again on the extracted tree and only the nets that change are routed anew.
+if {[env_var_exists_and_non_empty GATE_TAP_CLOCK]} {
+  extract_parasitics -for_timing -ext_model_file $::routed_rules
+  read_repair_constraints
+  global_route -start_incremental
+  set ::env(GATE_TAP_ROUTED) 1
+  source [file dirname [info script]]/clock_gate_taps.tcl
+  foreach net [lsort -unique $::tap_changed_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+}
+
+# Repair on the extracted wires, from the tools folder
+if {[info exists ::env(PNR_POST_ROUTE_HOOK)]} {
+  source $::env(PNR_POST_ROUTE_HOOK)
+}
 
 # Fill, supplies and checks
 filler_placement $::env(FILL_CELLS)

@@ -26,7 +26,8 @@ proc read_repair_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
-# Tool-specific repair on extracted wires, from the tools folder
-if {[info exists ::env(PNR_POST_ROUTE_HOOK)]} {
+# Tool-specific repair on extracted wires, from the tools folder, unless a
+# caller runs it later itself
+if {[info exists ::env(PNR_POST_ROUTE_HOOK)] && ![info exists ::post_route_later]} {
   source $::env(PNR_POST_ROUTE_HOOK)
 }

@@ -15,7 +15,7 @@ all: test
 CI_STEPS := lock signoff-function-dde_top signoff-function-dde_partition bench-partition-verilator mutants \
   platform synth-dde_partition synth-dde_top ci-flow check-faults \
   equiv-place-dde_partition equiv-fault-dde_partition \
-  early-dde_partition early-dde_top check-xprop check-xprop-fault
+  early-dde_partition early-dde_top check-xprop check-xprop-fault owncheck-antenna-fault
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -29,4 +29,5 @@ include tools/tools.mk
 -include signoff/signoff.mk
 -include checks/checks.mk
 -include checks/owncheck.mk
+-include checks/antenna.mk
 -include tools/equiv.mk

@@ -35,7 +35,7 @@ $(LEVELS:%=early-%): early-%:
 $(LEVELS:%=signoff-run-%): signoff-run-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
 
-OWN_CHECKS := owncheck-flat owncheck-rc owncheck-margins owncheck-ir owncheck-scan \
+OWN_CHECKS := owncheck-flat owncheck-rc owncheck-margins owncheck-ir owncheck-scan owncheck-antenna \
   check-xprop check-xprop-netlist
 
 signoff: route-dde_partition abstract-dde_partition route-dde_top

@@ -3,81 +3,312 @@
 .. Notes for placing the engine in the chip
 .. ===========================================================================
 
-==================================
+============================
 Senlis-DDE integration notes
-==================================
+============================
 
 Senlis-DDE is delivered as one hard block, ``dde_top``, which holds four
-placements of the hardened partition ``dde_partition``. These notes give
-what the chip must provide around it. Port behaviour is in the Senlis-DDE
-interface document and the structure in the specification.
+placements of the hardened partition ``dde_partition`` and the table and
+transpose SRAMs. These notes give what the chip needs to place, power and
+time the block. Port behaviour is defined in the Senlis-DDE interface
+document and the structure in the Senlis-DDE specification.
 
-1. Clocks and resets
-====================
-
-Table 1 lists what the block expects at its clock and reset pins.
-
-==============  ============================================================
-Pin             Requirement
-==============  ============================================================
-core_clk        133 MHz, shared with the tile fetcher and the boxcar block
-                without retiming; insertion inside the block at most 5.1 ns
-hclk            50 MHz fabric clock, asynchronous to core_clk
-core_rst_n      asynchronous, at least 8 core_clk and 4 hclk cycles long
-ahb_hresetn     the fabric's HRESETn, released in step with hclk, at least
-                2 hclk cycles long
-==============  ============================================================
-
-Because the fetcher and the boxcar block take core_clk without retiming,
-the chip's clock tree must balance them against the block's insertion,
-which the block's timing views give for each corner.
-
-2. Port timing
-==============
-
-Port budgets count from the mean clock arrival at the block's port
-registers. Table 2 gives them as the block's constraints state them.
-
-===========================  ========  ===========  ===========
-Interface                    Clock     Input delay  Output delay
-===========================  ========  ===========  ===========
-Tile stream (``s_axis_*``)   core_clk  3.4 ns       3.4 ns
-Result stream (``m_axis_*``) core_clk  3.0 ns       3.0 ns
-Register port (``ahb_*``)    hclk      11.0 ns      11.0 ns
-Scan, shift mode             both      10.0 ns      10.0 ns
-===========================  ========  ===========  ===========
-
-Every input is taken into a register close to its pin, and every output
-comes from a register, so the block presents one flip-flop stage at each
-port. The ports assume a driver no stronger than sg13g2_buf_2 and a load of
-20 fF.
-
-3. Floorplan and power
-======================
-
-The block is a rectangle of about 4.1 by 1.86 mm. The tile stream pins are
-on its west edge, the result stream pins on its east edge, and the AHB-Lite
-pins and hclk on its south edge. core_clk and core_rst_n enter on the south
-edge below the vertical channel between the partitions, where the clock
-tree and the reset synchronizer start. Signals use Metal1 to TopMetal1. The
-block's power grid ends on TopMetal2, which the chip's grid joins. The
-static IR drop inside the block is budgeted at 1.0% for the top level and
-2.0% for each partition, so the chip may add no more than its own share to
-reach the chip's total.
-
-4. Test
-=======
-
-Scan uses mux-D flip-flops in nine chains. Chains 0 to 7 are on core_clk
-and chain 8 on hclk. In shift mode, ``scan_en`` and ``scan_mode`` are 1
-and both clocks run at 25 MHz. ``scan_out`` is 0 whenever ``scan_mode`` is
-0, so it can share pins with functional outputs.
-
-5. Hand-off views
+1. Hand-off views
 =================
 
-``make views`` builds the hand-off views of both levels under
-``build/views/``: GDS, LEF, Liberty for the slow, typical and fast corners,
-gate netlist, SPEF and SDC. None of them are committed. The partition's
-Liberty views are written one corner per session, from constraints without
-driving cells, and are the views that the top was built and signed off on.
+``make views`` writes the views of both levels to ``build/views/dde_top/``
+and ``build/views/dde_partition/`` from the signed-off databases of run 09.
+None of them is committed. The top's views come from the 6_final stage of
+the ``eco`` variant, which is the routed layout after its timing ECO stage.
+The partition's views come from the 6_final stage of the ``base`` variant
+and are the views that the top was built and signed off on.
+
+Table 1 lists the views of each level, where LEVEL stands for the level's
+name.
+
+=================  ================  ===============  ==========================================
+View               File              Corner           Source
+=================  ================  ===============  ==========================================
+Layout             LEVEL.gds         n/a              6_final GDS, merged with the SRAM
+                                                      layouts and at the top with the
+                                                      partition's
+Abstract           LEVEL.lef         n/a              6_final
+Timing, slow       LEVEL_slow.lib    slow_1p08V_125C  6_final, extracted capacitance x 1.12
+Timing, typical    LEVEL_typ.lib     typ_1p20V_25C    6_final, nominal parasitics
+Timing, fast       LEVEL_fast.lib    fast_1p32V_m40C  6_final, extracted capacitance x 0.88
+Gate netlist       LEVEL.v           n/a              6_final
+Parasitics         LEVEL.spef        nominal          6_final extraction
+Constraints        LEVEL.sdc         n/a              6_final, func mode
+=================  ================  ===============  ==========================================
+
+Each Liberty view is written in a session of its own with one corner
+loaded, because with several corners loaded the fast view took the slow
+corner's clock-to-output. The session reads a copy of the 6_final
+constraints without ``set_driving_cell``, which would otherwise add the
+driving cell's delay to every arc, and the extracted parasitics scaled to
+its corner.
+
+The SPEF is written at nominal RC. Sign-off scales extracted capacitance by
+1.12 at the slow corner and by 0.88 at the fast corner and keeps resistance
+nominal, and chip timing must apply the same factors to this file.
+
+The SDC holds the functional mode with its reference registers resolved
+on the final layout. The shift mode has no view. Its constraints are the
+committed ``dde_top.shift.sdc`` and ``dde_partition.shift.sdc``, which find
+their reference registers through the sign-off command's clock arrival
+helper, so they can only be read where that helper is installed.
+
+2. Outline
+==========
+
+Table 2 gives the outline of both levels as read from the routed layout.
+Each core is inset from the die by 10.08 um at the sides and 11.34 um at
+the top and bottom.
+
+=============  ===================  ===================  ==========
+Level          Die (um)             Core (um)            Area (mm2)
+=============  ===================  ===================  ==========
+dde_top        4111.20 x 1863.54    4091.04 x 1840.86    7.661
+dde_partition  1620.48 x 824.04     1600.32 x 801.36     1.335
+=============  ===================  ===================  ==========
+
+The top is the 2x2 array of partitions with 40 um channels, a 360 um west
+strip, a 450 um east strip and a 150 um south strip (specification, section
+7.3). The west partitions are placed R0 and the east ones MY, so each
+partition's pin edge faces an outer strip.
+
+Table 3 gives the edge and layer of the top's pins. The pin placer sets the
+position of each pin along its edge, except for core_clk and core_rst_n,
+so positions are taken from the abstract.
+
+=============================  ======  =========  ==========================
+Pins                           Edge    Layer      Position
+=============================  ======  =========  ==========================
+``s_axis_*``                   west    Metal3     along the edge
+``m_axis_*``                   east    Metal3     along the edge
+``ahb_*``, hclk                south   Metal2     along the edge
+``scan_*``                     south   Metal2     along the edge
+core_clk                       south   Metal2     2010.72 um from the west end
+core_rst_n                     south   Metal2     2030.40 um from the west end
+VDD, VSS                       face    TopMetal2  stripes (section 3)
+=============================  ======  =========  ==========================
+
+core_clk enters below the vertical channel between the partitions, where
+the clock tree starts, and core_rst_n enters about 20 um east of it, above
+the core reset synchronizer. Inside the top, every signal pin of a
+partition is on its pin edge between the two SRAM rows, on Metal3.
+
+3. Power and routing
+====================
+
+3.1 Supply pins
+---------------
+
+Table 4 gives the supply pins of both levels. VDD and VSS stripes
+alternate, and at the top the lowest VSS stripe starts at y = 21.44 um and
+the lowest VDD stripe at y = 31.44 um.
+
+=============  =========  ==========  ==========  ==========  ===========================
+Level          Layer      Direction   Width (um)  Pitch (um)  Extent
+=============  =========  ==========  ==========  ==========  ===========================
+dde_top        TopMetal2  horizontal  5.0         50.4        the core, x = 10.08 to
+                                                              4101.12 um
+dde_partition  TopMetal1  vertical    4.0         50.4        the core height
+=============  =========  ==========  ==========  ==========  ===========================
+
+Inside the top, TopMetal1 stripes of the same pitch join the Metal1 rails
+to TopMetal2 and stop at the partitions, whose TopMetal1 pins are reached
+from TopMetal2 by vias. The SRAMs' Metal4 supply pins are reached from
+TopMetal1 at the top and from Metal5 stripes in the partitions.
+
+TopMetal2 is the kit's top metal, so nothing can reach the block's stripes
+from above. The chip's grid joins them on TopMetal2 at the west and east
+ends, with stripes on the same tracks. Note that the stripes end at the
+core's edge, 10.08 um inside the outline, and that the abstract's TopMetal2
+obstruction covers that margin.
+
+3.2 IR drop
+-----------
+
+Sign-off measures static IR drop at the typical corner with the power of
+the workload run, feeding each level at its own supply pins. Table 5 gives
+the budgets and the figures measured in run 06.
+
+=============  ========  ========
+Level          Budget    Measured
+=============  ========  ========
+dde_top        1.0%      0.15%
+dde_partition  2.0%      0.03%
+Total          3.0%      0.18%
+=============  ========  ========
+
+The block takes 3% of the supply behind its TopMetal2 pins. The chip's grid
+must hold its own drop to those pins within what is left of the chip's
+total after that 3%.
+
+3.3 Routing blockages
+---------------------
+
+The abstract obstructs Metal1 to TopMetal2 over the whole outline, so the
+chip routes no signal and no supply across the block and reaches its pins
+only at the edges. Inside, signals are routed on Metal2 to TopMetal1 at the
+top and on Metal2 to Metal5 in the partitions, and TopMetal2 carries only
+the supply.
+
+4. Clock arrival
+================
+
+The tile fetcher and the boxcar block take core_clk without retiming, so
+their registers that face the block must see each edge when the block's
+port registers do. The chip's tree must therefore reach the block's
+core_clk pin earlier than those registers by the block's mean arrival. The
+AHB-Lite fabric must be balanced against the hclk arrival in the same way.
+
+Table 6 gives the arrivals at the slow corner with the 5% late derate, on
+the routed top with its capacitance scaled by 1.12. The mean is taken over
+every register of the clock, halfway between early and late arrival, with
+clock gates and macros left out. Sign-off holds every register on a port
+path within 0.5 ns of that mean.
+
+=========  =====================================  =====================================
+Clock      Mean arrival at the registers (ns)     Largest port register offset (ns)
+=========  =====================================  =====================================
+core_clk   to be filled from the release run      to be filled from the release run
+hclk       to be filled from the release run      to be filled from the release run
+=========  =====================================  =====================================
+
+The insertion of core_clk from the pin to the latest register, the
+partitions' own trees included, is limited to 5.1 ns (specification,
+section 7). The Liberty views carry the block's clock insertion at each
+corner for the chip's tree builder.
+
+Port budgets count from the mean arrival. The constraints take as their
+reference the register whose arrival lies nearest the mean at every corner.
+The budget of a port is the time
+left to the chip's side of the path, counted from the edge at the mean
+arrival. For an input, the data must be valid at the pin no later than the
+maximum after that edge and must not change earlier than the minimum after
+it. For an output, the chip's path from the pin to its capturing register,
+setup included, may take up to the maximum before the next edge, and the
+output changes no earlier than the minimum after the edge.
+
+5. Port budgets
+===============
+
+Table 7 gives the budgets in func mode, with core_clk at 7.518 ns and hclk
+at 20 ns.
+
+==========================================  ========  =========  =========  ==========  ==========
+Ports                                       Clock     Input max  Input min  Output max  Output min
+                                                      (ns)       (ns)       (ns)        (ns)
+==========================================  ========  =========  =========  ==========  ==========
+Tile stream (``s_axis_*``)                  core_clk  3.4        0.2        3.4         0.0
+Result stream (``m_axis_*``)                core_clk  3.0        0.2        3.0         0.0
+Register port (``ahb_*``)                   hclk      11.0       0.5        11.0        0.0
+``scan_en``, ``scan_mode``, chains 0-7      core_clk  3.0        0.2        3.0         0.0
+Chain 8 (``scan_in[8]``, ``scan_out[8]``)   hclk      3.0        0.2        3.0         0.0
+==========================================  ========  =========  =========  ==========  ==========
+
+The register port's budget includes ``ahb_hresetn``, which is released in
+step with hclk. The scan pins are static in func mode and ``scan_out`` is
+0, and their budgets are the project's own, since the specification gives
+none outside shift. core_rst_n has no budget. It is asynchronous, and the
+block bounds its spread from the pin to the reset synchronizers to 7.5 ns.
+Every output is driven from a register of its own clock, except
+``scan_out``, which is gated by ``scan_mode`` (interface, section 1).
+
+Table 8 gives the budgets in shift mode, with both clocks at 40 ns.
+
+=====================================  ========  =========  =========  ==========  ==========
+Ports                                  Clock     Input max  Input min  Output max  Output min
+                                                 (ns)       (ns)       (ns)        (ns)
+=====================================  ========  =========  =========  ==========  ==========
+Streams, ``scan_en``, ``scan_mode``,   core_clk  10.0       0.5        10.0        0.0
+chains 0-7
+Register port, chain 8                 hclk      10.0       0.5        10.0        0.0
+=====================================  ========  =========  =========  ==========  ==========
+
+core_rst_n and ``ahb_hresetn`` are held at 1 in shift mode and are not
+timed there.
+
+Table 9 gives the port environment under which both levels were timed in
+both modes.
+
+============  ===================================
+Item          Assumption
+============  ===================================
+Input driver  sg13g2_buf_2, output pin X
+Output load   20 fF
+============  ===================================
+
+A driver weaker than sg13g2_buf_2, or a load above 20 fF, comes out of the
+chip's side of the budget.
+
+6. Resets
+=========
+
+Table 10 gives the reset pins, their shortest pulse with both clocks
+running (interface, section 5.3) and what each reset does alone.
+
+===========  ==========================  =======================  ==========================================
+Pin          Assertion and release       Minimum length           Effect alone
+===========  ==========================  =======================  ==========================================
+core_rst_n   asynchronous, released      8 core_clk and 4 hclk    Clears CTRL, STATUS and ERRORS, sets
+             through a synchronizer in   cycles, whichever is     STATUS.ALIGN and drops every pair in the
+             the block                   longer (80 ns in func    engine. The delay table keeps its contents.
+                                         mode)                    ``s_axis_tready`` and ``m_axis_tvalid``
+                                                                  are 0 and register transfers end with
+                                                                  ERROR while it lasts.
+ahb_hresetn  asynchronous, released in   2 hclk cycles            Resets the AHB-Lite slave alone. While it
+             step with hclk                                       is 0, ``ahb_hreadyout`` is 1 and
+                                                                  ``ahb_hresp`` is 0, and the engine keeps
+                                                                  streaming with its last configuration.
+===========  ==========================  =======================  ==========================================
+
+After a core reset, ``s_axis_tready`` stays 0 until software sets
+CTRL.ENABLE, and the engine discards beats up to the next pair boundary, so
+a source that restarts at a pair boundary loses its first pair. The
+register port sees the core reset end at the second or third hclk edge
+after core_rst_n rises. A transfer whose address phase ends before then
+ends with ERROR, and one that ends at the fourth edge or later is carried
+out. A register write under way when ``ahb_hresetn`` is asserted may or may
+not take effect.
+
+The two resets may overlap in any way, and after both are released the
+engine is as after a core reset alone. The logic of each reset is undefined
+until that reset has been applied once, so the chip must apply both after
+power-up.
+
+7. Latencies and throughput
+===========================
+
+Table 11 gives the latencies at the streams at L = 8, in core_clk cycles.
+
+======================  =======================================  =====================================
+Figure                  Value                                    Basis
+======================  =======================================  =====================================
+Tile write latency      4 cycles from the edge that accepts a    Limit of 5 from the fetcher's credit
+                        beat to its write into the scratchpad    pool, held by RTL assertions
+                        of every partition                       (specification, section 3.2)
+First result latency    407 cycles from the edge that accepts    Testbench, core reset run, from an
+                        the last beat of a pair to the edge      idle engine with a sink that never
+                        that accepts its first result beat       stalls
+Throughput              1 output sample per cycle                Sustained-workload run, 1000 samples
+                        (L/8 in general)                         per 1000 cycles against at least 990
+======================  =======================================  =====================================
+
+A pair of 512 tile beats gives 128 result beats of four samples. With a
+source and a sink that never stall, ``s_axis_tready`` never falls and the
+engine takes one beat every cycle. When the sink stalls, backpressure
+reaches the tile stream only at a pair boundary, and no data is dropped.
+
+8. Test
+=======
+
+Scan uses mux-D flip-flops in nine chains. Chain j (0 to 7) runs on
+core_clk through the top's own registers and chain j of each partition, and
+chain 8 holds the hclk registers. In shift mode ``scan_en`` and
+``scan_mode`` are 1, both clocks run at 25 MHz and both resets are held at
+1. In scan mode both resets come straight from their pins. In func mode
+``scan_en`` and ``scan_mode`` must be held at 0. ``scan_out`` is 0
+whenever ``scan_mode`` is 0, so it can share pins with functional outputs.

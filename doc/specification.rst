@@ -392,8 +392,16 @@ The margins are 0.50 ns at placement, 0.20 ns after the clock tree and
 from a 7.1 ns critical path with a quarter of its delay in wire. They cover
 the wire estimate before routing (0.18 ns), the detours of detailed routing
 (0.09 ns), local clock skew before the tree (0.18 ns) and the derate on the
-unshared half of the tree (0.12 ns). They are estimates until a full run compares
-each stage with extracted sign-off endpoint by endpoint.
+unshared half of the tree (0.12 ns). Run 07 compared each stage with
+extracted sign-off endpoint by endpoint.
+
+The margins cover an estimate whose error is spread thinly along a path.
+They do not cover a gate of drive 1 left on a long wire, because the
+estimate gives wires in the partition's middle band about half their
+extracted capacitance per micron (0.13 against 0.21 to 0.25 fF/um on the
+write data) and such a gate doubles that error in delay. Repair after the
+tree and at global route therefore keeps the long-wire buffers of
+placement, so that no wire over 400 um hangs on one gate.
 
 7.3 Top strips
 --------------
@@ -410,6 +418,28 @@ for 3.9 mm with no place for a repeater, and carries only power. core_clk
 and core_rst_n enter on the south edge below the vertical channel, which
 halves the clock's run to the farthest partition pin.
 
+7.4 Top clock tree
+------------------
+
+The tree builder taps each clock gate of the top too deep for the branch
+it builds behind the gate. With 40 to 143 registers behind one gate, that
+branch is three to four buffers deep, and its registers arrived up to
+0.47 ns after the ungated ones. After the tree, each gate or leaf buffer
+whose registers are late by more than 0.03 ns is joined to the net of an
+earlier buffer on its own path to the root, chosen by arrival, aiming at
+the 20th percentile of the top's register arrivals. The taps only make a
+branch earlier, so the aim lies low in the spread. The gates stay beside
+their registers and the RTL is unchanged.
+
+7.5 RC correlation
+------------------
+
+Estimated net capacitance is judged on a net's wire capacitance, ground
+and coupling together, on every net with more than 50 um of routed wire,
+at the typical corner. The load of the pins is reported beside it but not
+judged, because it is the same in the estimate and the extraction and
+would hide the estimate's error in proportion to a net's fanout.
+
 8. RTL freeze
 =============
 
@@ -418,4 +448,9 @@ that routing of the top called for. Both levels were signed off on this
 RTL. From here an RTL change needs a reason from a report, a review or a
 failing test, and a change asked for as an ECO is made as a patch and a
 script on the routed database, leaving this RTL as it is.
+
+The top's final layout comes from a timing ECO stage on its routed
+database, which repairs setup and hold once more on the extracted wires at
+the slow corner's capacitance and routes only the nets that it changes. It
+changes no function.
 

@@ -6,26 +6,26 @@ dde_partition,core_area_um2,1.27638e+06
 dde_partition,die_area_um2,1.32921e+06
 dde_partition,excepted_endpoints,0
 dde_partition,exceptions,5
-dde_partition,hold_slack_ns,0.077995
+dde_partition,hold_slack_ns,0.096138
 dde_partition,period_ns,7.518
-dde_partition,power_mw,20.1435
-dde_partition,setup_slack_ns,0.058376
+dde_partition,power_mw,20.833
+dde_partition,setup_slack_ns,1.00997
 dde_partition,synth_cells,17754
 dde_partition,timed_endpoints,15313
 dde_partition,wire_length_um,1.72313e+06
 dde_top,bench_lanes,8
 dde_top,bench_results_per_kcycle,1000
-dde_top,cell_area_um2,196592
-dde_top,core_area_um2,7.5001e+06
-dde_top,die_area_um2,7.6303e+06
+dde_top,cell_area_um2,199646
+dde_top,core_area_um2,7.53103e+06
+dde_top,die_area_um2,7.66139e+06
 dde_top,excepted_endpoints,392
 dde_top,exceptions,16
-dde_top,hold_slack_ns,0.119475
+dde_top,hold_slack_ns,0.108368
 dde_top,max_delays_ns,7.5
 dde_top,period_ns,7.518
-dde_top,power_mw,97.214
+dde_top,power_mw,17.5149
 dde_top,results_per_kcycle_per_lane,125
-dde_top,setup_slack_ns,0.152172
-dde_top,synth_cells,3222
+dde_top,setup_slack_ns,0.251757
+dde_top,synth_cells,3223
 dde_top,timed_endpoints,10086
-dde_top,wire_length_um,2.58314e+06
+dde_top,wire_length_um,2.64848e+06

@@ -4,7 +4,7 @@
 # ============================================================================
 
 LEVELS        := dde_partition dde_top
-SIGNOFF_JOBS  ?= 4
+SIGNOFF_JOBS  ?= 8
 PLACED_DEF_dde_partition = $(call pnr_results,dde_partition)/3_3_place_gp.def
 EARLY_INPUT_dde_partition = $(PLACED_DEF_dde_partition)
 EARLY_INPUT_dde_top       = $(BUILD)/synth/dde_top/synth.v

@@ -121,11 +121,18 @@ owncheck-rc:
 # then each pre-route stage of the same level on that list
 MARGIN_STAGES := 3_place 4_cts 5_1_grt
 
+# The top reads the partition's slow view, so that the paths to and from
+# the partitions are compared too. MARGIN_WINDOW can be widened to compare
+# more endpoints than the target judges.
+MARGIN_WINDOW               ?= 0.1
+MARGIN_LIBS_dde_partition    = $(call corner_libs,slow)
+MARGIN_LIBS_dde_top          = $(call corner_libs,slow) $(LAYOUTS_dde_partition)/dde_partition_slow.lib
+
 # $(1): level, $(2): stage or extracted, $(3): endpoint list
-margin_session = MARGIN_LEVEL=$(1) MARGIN_STAGE=$(2) MARGIN_LIBS='$(call corner_libs,slow)' \
+margin_session = MARGIN_LEVEL=$(1) MARGIN_STAGE=$(2) MARGIN_LIBS='$(MARGIN_LIBS_$(1))' \
   MARGIN_SDC=constraints/$(1).func.sdc MARGIN_LIST=$(3) \
   $(if $(filter extracted,$(2)), \
-    MARGIN_LAYOUT=$(LAYOUTS_$(1))/6_final.odb MARGIN_SPEF=$(call final_spef,$(1),slow) MARGIN_WINDOW=0.1, \
+    MARGIN_LAYOUT=$(LAYOUTS_$(1))/6_final.odb MARGIN_SPEF=$(call final_spef,$(1),slow) MARGIN_WINDOW=$(MARGIN_WINDOW), \
     MARGIN_LAYOUT=$(STAGES_$(1))/$(2).odb MARGIN_SETRC=$(OWNCHECK_PLATFORM)/setRC.tcl MARGIN_VALUE=$(MARGIN_$(2))) \
   $(OWNCHECK_PNR) scripts/stage_margins.tcl
 

@@ -165,7 +165,8 @@ core_clk pin earlier than those registers by the block's mean arrival. The
 AHB-Lite fabric must be balanced against the hclk arrival in the same way.
 
 Table 6 gives the arrivals at the slow corner with the 5% late derate, on
-the routed top with its capacitance scaled by 1.12. The mean is taken over
+the routed top of run 09 with its capacitance scaled by 1.12
+(``make clock-tree-dde_top CHECK_STAGE=6_final``). The mean is taken over
 every register of the clock, halfway between early and late arrival, with
 clock gates and macros left out. Sign-off holds every register on a port
 path within 0.5 ns of that mean.
@@ -173,8 +174,8 @@ path within 0.5 ns of that mean.
 =========  =====================================  =====================================
 Clock      Mean arrival at the registers (ns)     Largest port register offset (ns)
 =========  =====================================  =====================================
-core_clk   to be filled from the release run      to be filled from the release run
-hclk       to be filled from the release run      to be filled from the release run
+core_clk   3.322                                  -0.067
+hclk       0.638                                  +0.014
 =========  =====================================  =====================================
 
 The insertion of core_clk from the pin to the latest register, the

@@ -30,6 +30,15 @@ $(PLATFORM_OUT).stamp: FORCE
 $(PLATFORM_OUT)/config.mk: $(PLATFORM_OUT).stamp
 	tclsh flow/platform/make_platform.tcl $(STOCK_PLATFORM) $(RCX_RULES) $(PLATFORM_OUT)
 
+# Digests of the platform's settings and of the set-up that make platform
+# writes from them, for the record of a run
+PLATFORM_WRITTEN := setRC.tcl settings.mk config.mk dont_use.txt repair_hold.tcl make_tracks.tcl fastroute.tcl
+
+.PHONY: platform-digest
+platform-digest: $(PLATFORM_OUT)/config.mk
+	@sha256sum $(sort $(wildcard flow/platform/*))
+	@cd $(PLATFORM_OUT) && sha256sum $(PLATFORM_WRITTEN) | sed 's|  |  $(PLATFORM_OUT)/|'
+
 # Wire capacitance per layer, fitted to the routed levels and their
 # typical-corner extraction, into the platform's fit data
 RC_FIT := $(BUILD)/rc-fit

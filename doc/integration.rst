@@ -37,8 +37,11 @@ Timing, slow       LEVEL_slow.lib    slow_1p08V_125C  6_final, extracted capacit
 Timing, typical    LEVEL_typ.lib     typ_1p20V_25C    6_final, nominal parasitics
 Timing, fast       LEVEL_fast.lib    fast_1p32V_m40C  6_final, extracted capacitance x 0.88
 Gate netlist       LEVEL.v           n/a              6_final
-Parasitics         LEVEL.spef        nominal          6_final extraction
-Constraints        LEVEL.sdc         n/a              6_final, func mode
+Parasitics, slow   LEVEL_slow.spef   slow_1p08V_125C  6_final extraction, capacitance x 1.12
+Parasitics, typ.   LEVEL_typ.spef    typ_1p20V_25C    6_final extraction, nominal
+Parasitics, fast   LEVEL_fast.spef   fast_1p32V_m40C  6_final extraction, capacitance x 0.88
+Constraints, func  LEVEL.func.sdc    n/a              6_final, func mode
+Constraints, shift LEVEL.shift.sdc   n/a              committed shift-mode constraints
 =================  ================  ===============  ==========================================
 
 Each Liberty view is written in a session of its own with one corner
@@ -48,15 +51,16 @@ constraints without ``set_driving_cell``, which would otherwise add the
 driving cell's delay to every arc, and the extracted parasitics scaled to
 its corner.
 
-The SPEF is written at nominal RC. Sign-off scales extracted capacitance by
+The flow extracts at nominal RC. Sign-off scales extracted capacitance by
 1.12 at the slow corner and by 0.88 at the fast corner and keeps resistance
-nominal, and chip timing must apply the same factors to this file.
+nominal, so the SPEF of each corner is the nominal extraction with its
+capacitance unit scaled by that factor.
 
-The SDC holds the functional mode with its reference registers resolved
-on the final layout. The shift mode has no view. Its constraints are the
-committed ``dde_top.shift.sdc`` and ``dde_partition.shift.sdc``, which find
-their reference registers through the sign-off command's clock arrival
-helper, so they can only be read where that helper is installed.
+The functional SDC holds the functional mode with its reference registers
+resolved on the final layout. The shift-mode SDC is the committed
+constraint file of that mode, which finds its reference registers through
+the sign-off command's clock arrival helper, so it can only be read where
+that helper is installed.
 
 2. Outline
 ==========

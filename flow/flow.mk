@@ -190,8 +190,9 @@ $(call pnr_final,$(1))/$(1).lef: $(call pnr_final,$(1))/$(ABSTRACT_SOURCE).odb
 	    ABSTRACT_SOURCE=$(VIEWS_STAGE) CORNERS=$$$$corner || exit 1; \
 	done
 
-# The routed layout of the level as handed on: GDS, LEF abstract, Liberty
-# at each corner, netlist, extracted parasitics and constraints
+# The routed layout of the level as handed on: GDS, LEF abstract, Liberty,
+# netlist and extracted parasitics at each corner (capacitance scaled as
+# sign-off scales it), and the constraints of each mode
 .PHONY: views-$(1)
 views-$(1): $(call pnr_final,$(1))/$(1).lef
 	mkdir -p $(VIEWS_DIR)/$(1)
@@ -201,8 +202,13 @@ views-$(1): $(call pnr_final,$(1))/$(1).lef
 	  cp $(call pnr_final,$(1))/$(1)_$$$$corner.lib $(VIEWS_DIR)/$(1)/ || exit 1; \
 	done
 	cp $(call pnr_final,$(1))/6_final.v $(VIEWS_DIR)/$(1)/$(1).v
-	cp $(call pnr_final,$(1))/6_final.spef $(VIEWS_DIR)/$(1)/$(1).spef
-	cp $(call pnr_final,$(1))/6_final.sdc $(VIEWS_DIR)/$(1)/$(1).sdc
+	for corner in $(VIEW_CORNERS); do \
+	  scale=$$$$(echo "$(RC_CORNER_SCALES)" | awk -v corner=$$$$corner '{for (i = 1; i < NF; i += 2) if ($$$$i == corner) print $$$$(i + 1)}'); \
+	  sed "s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$$${scale:-1} PF/" $(call pnr_final,$(1))/6_final.spef > $(VIEWS_DIR)/$(1)/$(1)_$$$$corner.spef; \
+	  grep -q "^\*C_UNIT $$$${scale:-1} PF$$$$" $(VIEWS_DIR)/$(1)/$(1)_$$$$corner.spef || exit 1; \
+	done
+	cp $(call pnr_final,$(1))/6_final.sdc $(VIEWS_DIR)/$(1)/$(1).func.sdc
+	cp constraints/$(1).shift.sdc $(VIEWS_DIR)/$(1)/$(1).shift.sdc
 	ls -l $(VIEWS_DIR)/$(1)
 endef
 

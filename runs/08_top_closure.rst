@@ -117,7 +117,7 @@ Register skew in the top          0.444 ns            0.326 ns
 Register skew in a partition      0.162 ns            0.109 ns
 ================================  ==================  ==================
 
-The top's own power at sign-off reads 17.5 mW where run 06 read 97.2 mW;
-the partitions' timing views carry no power, and each partition reads
-20.8 mW on its own, 101 mW for the engine in all. The run-06 figure was
-not broken down, so the change is noted, not explained.
+Power is not compared in Table 2. A run of the power check without the
+partition's sign-off beside it counts the partitions as nothing and read
+17.5 mW; the whole run of run 09, with the partition signed off first, reads
+100.85 mW for the engine (97.2 mW in run 06).

@@ -28,6 +28,10 @@ Run  Level           Commit      Stage        WNS (ns)  TNS (ns)   Hold      Ove
 06   dde_top         10f4943     6_final      +0.20     0.00       +0.12     3 tracks  0           5,796,080
 06   dde_top         10f4943     sign-off     +0.152    0.00       +0.119    \-        0           5,796,080
 06   dde_partition   740914d     sign-off     +0.058    0.00       +0.078    \-        0           764,921
+07   dde_partition   98ad45b     6_final      +0.97     0.00       +0.10     \-        0           398,140
+07   dde_partition   98ad45b     sign-off     +1.010    0.00       +0.096    \-        0           398,140
+08   dde_top         fcf5859     6_final      +0.28     0.00       +0.06     \-        0           199,646
+08   dde_top         fcf5859     sign-off     +0.252    0.00       +0.108    \-        \-          199,646
 ===  ==============  ==========  ===========  ========  =========  ========  ========  ==========  ===========
 
 Sign-off rows are the sign-off command's extracted figures. Overflow "1
@@ -37,4 +41,8 @@ sign-off row is the placed cell and macro area from its report.
 
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_partition_route.rst``,
-``05_top_route.rst``, ``06_signoff.rst``.
+``05_top_route.rst``, ``06_signoff.rst``, ``07_partition_flow.rst``,
+``08_top_closure.rst``, ``09_closing_run.rst``.
+
+From run 07 on, the Area column gives the standard-cell area that
+sign-off reports (cell_area_um2), without the macros.

@@ -23,7 +23,7 @@ dde_top,exceptions,16
 dde_top,hold_slack_ns,0.108368
 dde_top,max_delays_ns,7.5
 dde_top,period_ns,7.518
-dde_top,power_mw,17.5149
+dde_top,power_mw,100.847
 dde_top,results_per_kcycle_per_lane,125
 dde_top,setup_slack_ns,0.251757
 dde_top,synth_cells,3223

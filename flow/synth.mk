@@ -36,7 +36,7 @@ PLATFORM_WRITTEN := setRC.tcl settings.mk config.mk dont_use.txt repair_hold.tcl
 
 .PHONY: platform-digest
 platform-digest: $(PLATFORM_OUT)/config.mk
-	@sha256sum $(sort $(wildcard flow/platform/*))
+	@sha256sum $(sort $(filter-out %.rst,$(wildcard flow/platform/*)))
 	@cd $(PLATFORM_OUT) && sha256sum $(PLATFORM_WRITTEN) | sed 's|  |  $(PLATFORM_OUT)/|'
 
 # Wire capacitance per layer, fitted to the routed levels and their

@@ -32,6 +32,10 @@ Run  Level           Commit      Stage        WNS (ns)  TNS (ns)   Hold      Ove
 07   dde_partition   98ad45b     sign-off     +1.010    0.00       +0.096    \-        0           398,140
 08   dde_top         fcf5859     6_final      +0.28     0.00       +0.06     \-        0           199,646
 08   dde_top         fcf5859     sign-off     +0.252    0.00       +0.108    \-        \-          199,646
+09   dde_partition   fcf5859     sign-off     +1.010    0.00       +0.096    \-        0           398,140
+09   dde_top         fcf5859     sign-off     +0.252    0.00       +0.108    \-        0           199,646
+10   dde_partition   fb4051a     sign-off     +1.010    0.00       +0.096    \-        0           398,140
+10   dde_top         fb4051a     sign-off     +0.252    0.00       +0.108    \-        0           199,646
 ===  ==============  ==========  ===========  ========  =========  ========  ========  ==========  ===========
 
 Sign-off rows are the sign-off command's extracted figures. Overflow "1

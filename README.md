@@ -11,11 +11,11 @@ partition, `dde_partition`, and 19 SRAMs.
 
 ![Top level after routing](doc/pictures/dde_top_routed.png)
 
-The picture is the routed top level, made by `make route-dde_top`
-(`flow/scripts/picture.tcl` at stage 6_final) and scaled to 800 pixels
-wide: the four partitions in a 2x2 array, the delay table in the west
-strip, the two transpose SRAMs in the east strip and the transport in the
-south strip.
+The picture is the routed top level of run 10 (`make pictures`, from the
+final stage of each level, 800 pixels wide; `doc/pictures/` also holds the
+partition's): the four partitions in a 2x2 array, the delay table in the
+west strip, the two transpose SRAMs in the east strip and the transport in
+the south strip.
 
 ## Status
 
@@ -23,32 +23,32 @@ south strip.
 one of the project's own checks misses: RC correlation (45.2% and 43.6% of
 nets within 10% against 90%; see `signoff/pending` for its cause in
 numbers). Every other own check passes. The RTL is frozen at commit
-`e49c49e`. The figures below come from run 09, the closing `make signoff`
-from a clean checkout and an empty build folder at commit {{COMMIT}}, unless
+`e49c49e`. The figures below come from run 10, the closing `make signoff`
+from a clean checkout and an empty build folder at commit `fb4051a`, unless
 the Run column names another run; `runs/runs.rst` has the table of runs
 and `signoff/reports/` the verdict lines. Release 1.0 has not been made.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, slow corner, 5% OCV, 0.23 ns uncertainty | >= 0 | partition +1.010 ns, top {{TOP_SETUP}}, flat {{FLAT_SETUP}} | 09 |
-| Hold slack, fast corner | >= 0 | partition +0.096 ns, top {{TOP_HOLD}}, flat {{FLAT_HOLD}} | 09 |
-| Shift mode, both corners | >= 0 | met at both levels and flat | 09 |
-| Throughput | >= 99% of L/8 samples per cycle | 1000 results per 1000 cycles at L = 8 (100%) | 09 |
+| Setup slack, slow corner, 5% OCV, 0.23 ns uncertainty | >= 0 | partition +1.010 ns, top +0.252 ns, flat +0.318 ns | 10 |
+| Hold slack, fast corner | >= 0 | partition +0.096 ns, top +0.108 ns, flat +0.088 ns | 10 |
+| Shift mode, both corners | >= 0 | met at both levels and flat | 10 |
+| Throughput | >= 99% of L/8 samples per cycle | 1000 results per 1000 cycles at L = 8 (100%) | 10 |
 | Lanes per partition | 6 to 9 | 8 | 01 |
-| Placed cells | about 80,000 | {{CELLS}} | 09 |
-| Partition outline | 1.26 to 1.40 mm2 (53% start) | 1.335 mm2, 1620.48 x 824.04 um | 09 |
-| Top outline | at most 8.0 mm2 | 7.661 mm2, 4111.20 x 1863.54 um | 09 |
+| Placed cells | about 80,000 | 97,980 (4 x 22,035 + 9,860) | 10 |
+| Partition outline | 1.26 to 1.40 mm2 (53% start) | 1.335 mm2, 1620.48 x 824.04 um | 10 |
+| Top outline | at most 8.0 mm2 | 7.661 mm2, 4111.20 x 1863.54 um | 10 |
 | Top channels | at most 40 um | 40 um | 03 |
 | Tile write latency | at most 5 cycles | 4 cycles, held by RTL assertions | bench |
-| core_clk insertion, flat | at most 5.1 ns | {{INSERTION}} | 09 (own check) |
-| core_clk skew, flat | at most 0.7 ns | {{FLATSKEW}} | 09 (own check) |
-| Skew budget per level | 0.35 ns each | top {{TOPSKEW}}, partition {{PARTSKEW}} | 09 (own check) |
-| Static IR drop | 3% (top 1.0%, partition 2.0%) | {{IR}} | 09 |
-| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck {{ANT}} | 09 |
-| RC correlation | 10% on 90% of nets over 50 um | 45.2% (partition), 43.6% (top) (missed) | 09 (own check) |
-| Stage margins | no endpoint near failing gains slack after margin | met at both levels | 09 (own check) |
-| Mutants | 85% and 70% | top 28/30 and 20/20, partition 29/30 and 20/20 | 09 |
-| Coverage | 90% of lines and branches | 100% and 98.5% | 06 |
+| core_clk insertion, flat | at most 5.1 ns | 3.575 ns | 10 (own check) |
+| core_clk skew, flat | at most 0.7 ns | 0.341 ns | 10 (own check) |
+| Skew budget per level | 0.35 ns each | top 0.326 ns, partition 0.109 ns | 10 (own check) |
+| Static IR drop | 3% (top 1.0%, partition 2.0%) | top 0.08%, partition 0.02% (0.10% in all) | 10 |
+| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck no net over 200 | 10 |
+| RC correlation | 10% on 90% of nets over 50 um | 45.2% (partition), 43.6% (top) (missed) | 10 (own check) |
+| Stage margins | no endpoint near failing gains slack after margin | met at both levels | 10 (own check) |
+| Mutants | 85% and 70% | top 27/30 and 20/20, partition 29/30 and 20/20 | 10 |
+| Coverage | 90% of lines and branches | top 100% and 98.5%, partition 100% and 100% | 10 |
 
 Closed: specification and interface, design review, reference model, RTL
 (frozen), self-checking testbenches of the top and of the partition at its
@@ -67,9 +67,9 @@ the tag) has not been made.
 ## Verification
 
 The top bench (12 runs) and the partition bench (5 runs at the
-partition's pins) check every output against the reference model. Three
+partition's pins) check every output against the reference model. Four
 mutants survive, because no port sequence that the interface allows
-reaches them:
+reaches them (run 10):
 
 - Partition, bit 5 of `5 + wr_offset` stuck at 0 in the write keep logic.
   That bit is 1 only for window offsets of 27 or more; the interface limits
@@ -81,6 +81,10 @@ reaches them:
   of the same pair, by which time partition 1 has started that pair, so the
   extra pop finds its index at zero and changes nothing. The partition bench
   checks at the partition's pins that `res_valid` falls after the last word.
+- Top, `u_drain.part` without its reset. The drain loads `part` with 0 at
+  each `sum_start` before its first take, and between a reset and that
+  start the pops it has seen are 0, so no word is taken whatever `part`
+  holds.
 - Top, `u_read_relay_east.relay_valid` without its reset. The core reset
   holds the sequencer's `trunk_valid` at 0, so the register differs only
   between the reset's assertion and the first clock edge during it, and the
@@ -99,12 +103,14 @@ checks (and their planted faults), proves the placed partition netlist
 equal to the RTL, runs the early sign-off on both levels and the four-state
 reset check, and prints `N passed, N failed`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-sign-off command on the partition and then the top, and runs the project's
-own checks, each step running even when one before it fails. It runs
-outside CI. Its steps were run one by one for the figures above (about 10
-minutes of layout, 12 and 15 minutes of sign-off); the target has not yet
-been run in one piece from a clean checkout.
+`make signoff` rebuilds both levels from a clean checkout to GDS, the
+top's ECO stage included, runs the sign-off command on the partition and
+then the top, and runs the project's own checks (flat timing and clock
+tree, RC correlation, stage margins, IR split, scan shift, strict antenna
+deck, four-state reset), each step running even when one before it fails.
+It runs outside CI. Run 10 ran it in one piece from a fresh clone and an
+empty build folder in 43 minutes (layout 3 minutes, sign-off
+12 and 16 minutes, own checks 12 minutes).
 
 ## Tools
 

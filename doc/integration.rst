@@ -17,7 +17,7 @@ document and the structure in the Senlis-DDE specification.
 =================
 
 ``make views`` writes the views of both levels to ``build/views/dde_top/``
-and ``build/views/dde_partition/`` from the signed-off databases of run 09.
+and ``build/views/dde_partition/`` from the signed-off databases of run 10.
 None of them is committed. The top's views come from the 6_final stage of
 the ``eco`` variant, which is the routed layout after its timing ECO stage.
 The partition's views come from the 6_final stage of the ``base`` variant
@@ -115,8 +115,8 @@ the lowest VDD stripe at y = 31.44 um.
 =============  =========  ==========  ==========  ==========  ===========================
 Level          Layer      Direction   Width (um)  Pitch (um)  Extent
 =============  =========  ==========  ==========  ==========  ===========================
-dde_top        TopMetal2  horizontal  5.0         50.4        the core, x = 10.08 to
-                                                              4101.12 um
+dde_top        TopMetal2  horizontal  5.0         50.4        the die, x = 0 to
+                                                              4111.20 um
 dde_partition  TopMetal1  vertical    4.0         50.4        the core height
 =============  =========  ==========  ==========  ==========  ===========================
 
@@ -127,23 +127,22 @@ TopMetal1 at the top and from Metal5 stripes in the partitions.
 
 TopMetal2 is the kit's top metal, so nothing can reach the block's stripes
 from above. The chip's grid joins them on TopMetal2 at the west and east
-ends, with stripes on the same tracks. Note that the stripes end at the
-core's edge, 10.08 um inside the outline, and that the abstract's TopMetal2
-obstruction covers that margin.
+edges of the outline, which the stripes reach, with stripes on the same
+tracks.
 
 3.2 IR drop
 -----------
 
 Sign-off measures static IR drop at the typical corner with the power of
 the workload run, feeding each level at its own supply pins. Table 5 gives
-the budgets and the figures measured in run 06.
+the budgets and the figures measured in run 10.
 
 =============  ========  ========
 Level          Budget    Measured
 =============  ========  ========
-dde_top        1.0%      0.15%
-dde_partition  2.0%      0.03%
-Total          3.0%      0.18%
+dde_top        1.0%      0.08%
+dde_partition  2.0%      0.02%
+Total          3.0%      0.10%
 =============  ========  ========
 
 The block takes 3% of the supply behind its TopMetal2 pins. The chip's grid
@@ -169,7 +168,7 @@ core_clk pin earlier than those registers by the block's mean arrival. The
 AHB-Lite fabric must be balanced against the hclk arrival in the same way.
 
 Table 6 gives the arrivals at the slow corner with the 5% late derate, on
-the routed top of run 09 with its capacitance scaled by 1.12
+the routed top of run 10 with its capacitance scaled by 1.12
 (``make clock-tree-dde_top CHECK_STAGE=6_final``). The mean is taken over
 every register of the clock, halfway between early and late arrival, with
 clock gates and macros left out. Sign-off holds every register on a port

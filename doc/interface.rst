@@ -417,3 +417,23 @@ is taken at edge N + 1 when ``res_pop`` was 1 at edge N and ``res_valid`` is
 edge, and the next word, or ``res_valid`` = 0 after the last, is offered
 from edge N + 1. Holding ``res_pop`` at 1 therefore takes one word in every
 cycle, and a pop that meets ``res_valid`` = 0 is ignored.
+
+7.4 Input conditions
+--------------------
+
+The partition's function is defined for the input sequences that the top
+forms, which the partition bench also drives. Other sequences are outside
+this interface.
+
+* ``wr_offset`` and ``rd_phase`` come from the same placement p. Offsets up
+  to 13 are allowed, so that the partition serves every lane count from 6
+  to 9; at eight lanes the top forms at most 11.
+* A half may be summed from the cycle after its last write beat, and
+  loaded again from the cycle after its ``rd_last``. It is never loaded and
+  summed in the same cycle.
+* ``rd_first`` of the next pair may come in the cycle after the edge that
+  takes the last word of the previous pair.
+* ``core_rst_n`` is low for at least 9 edges of core_clk, which the top's
+  reset synchronizer gives from the 8-cycle minimum at the top (section
+  5.3), with ``wr_valid``, ``rd_valid`` and ``res_pop`` at 0. ``res_valid``
+  is 0 from the first edge in reset.

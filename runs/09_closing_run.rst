@@ -62,6 +62,21 @@ Four-state reset, RTL and netlist      1 s             pass
     FAIL rc correlation dde_top wire capacitance: 43.6% of 5248 nets over 50 um within 10% (limit 90%), median error +1.1%, global routing estimate, judged
     PASS ir split: dde_partition 0.02% + dde_top 0.08% = 0.10% (limit 3%)
 
+Release runs
+============
+
+``signoff run --release`` was then run at each level on the build of run
+10, with nothing changed: SIGNOFF PASS dde_partition (30 checks, 5
+minutes) and SIGNOFF PASS dde_top (31 checks, 16 minutes). At a release of
+over 10,000 cells the kit's extra DRC rules are left out; they passed in
+run 10. ``make views`` then built the hand-off views of both levels from
+that build in 7 s.
+
+::
+
+    SIGNOFF PASS dde_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dde_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 Flow against sign-off
 =====================
 

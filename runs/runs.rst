@@ -36,6 +36,8 @@ Run  Level           Commit      Stage        WNS (ns)  TNS (ns)   Hold      Ove
 09   dde_top         fcf5859     sign-off     +0.252    0.00       +0.108    \-        0           199,646
 10   dde_partition   fb4051a     sign-off     +1.010    0.00       +0.096    \-        0           398,140
 10   dde_top         fb4051a     sign-off     +0.252    0.00       +0.108    \-        0           199,646
+R1   dde_partition   fb4051a     release      +1.010    0.00       +0.096    \-        0           398,140
+R1   dde_top         fb4051a     release      +0.252    0.00       +0.108    \-        0           199,646
 ===  ==============  ==========  ===========  ========  =========  ========  ========  ==========  ===========
 
 Sign-off rows are the sign-off command's extracted figures. Overflow "1
@@ -46,7 +48,8 @@ sign-off row is the placed cell and macro area from its report.
 Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_partition_route.rst``,
 ``05_top_route.rst``, ``06_signoff.rst``, ``07_partition_flow.rst``,
-``08_top_closure.rst``, ``09_closing_run.rst``.
+``08_top_closure.rst``, ``09_closing_run.rst`` (runs 09, 10 and the
+release runs R1).
 
 From run 07 on, the Area column gives the standard-cell area that
 sign-off reports (cell_area_um2), without the macros.

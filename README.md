@@ -26,7 +26,7 @@ numbers). Every other own check passes. The RTL is frozen at commit
 `e49c49e`. The figures below come from run 10, the closing `make signoff`
 from a clean checkout and an empty build folder at commit `fb4051a`, unless
 the Run column names another run; `runs/runs.rst` has the table of runs
-and `signoff/reports/` the verdict lines. Release 1.0 has not been made.
+and `signoff/reports/` the verdict lines.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -61,8 +61,20 @@ four-state reset and the strict antenna deck.
 
 Open: RC correlation, in `signoff/pending` with its best figure and cause
 (no per-layer value can reach 90%, since the spread comes from each net's
-surroundings). Release 1.0 (the release run, `signoff run --release` and
-the tag) has not been made.
+surroundings).
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its
+design, flow and platform settings are those of commit `fb4051a`, which
+run 10 built from a clean checkout. `signoff run --release` on the build of
+run 10 gave SIGNOFF PASS at both levels (partition 30 checks and
+top 31 checks, `signoff/reports/release_*.txt`; the kit's extra DRC rules
+are left out at a release of over 10,000 cells, and were run and passed in
+run 10). `make views` builds the hand-off views from that build
+(`doc/integration.rst`). The design is **not signed off**: the own check of RC
+correlation misses (45.2% and 43.6% against 90%), as `signoff/pending`
+states with its cause. Everything else in the status table above is met.
 
 ## Verification
 

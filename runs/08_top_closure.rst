@@ -81,6 +81,20 @@ The top's TopMetal2 supply stripes stopped 10 um inside the outline while
 its abstract blocks TopMetal2 up to the outline, which left the chip's grid
 no legal join. The stripes now reach the die edge.
 
+Strict antenna deck
+===================
+
+Sign-off does not see antenna violations on nets that cross the
+partition's edge, and the kit's deck passes most of them. The new own
+check (``make owncheck-antenna``) runs a stricter copy of the deck, written
+at run time, on both levels' GDS and fails above a ratio of 220. On the
+run-06 layouts it found no net over 200 at either level. On a copy of the
+run-06 top with its 1,092 partition-edge diodes taken out, it found 81 nets
+over 200 (66 over 220, worst 928, 72 of them first over the limit on
+Metal4), where the kit's deck found none, which shows that the diodes are
+what protects those nets. A generated GDS with an inverter on 400 um of
+Metal2 (ratio 331) is its planted fault.
+
 Results
 =======
 

@@ -31,3 +31,4 @@ include tools/tools.mk
 -include checks/owncheck.mk
 -include checks/antenna.mk
 -include tools/equiv.mk
+-include eco/eco.mk

@@ -13,7 +13,12 @@ measure (DM), and sends 16-bit dedispersed time series. This document gives
 what is seen at the ports of ``dde_top`` and of its hardened partition
 ``dde_partition``, and the outcome wherever two requests meet on one address
 or resource. Every figure that verification needs is stated here once. The
-sizing parameter ``LANES`` (L) is 8 in this release.
+sizing parameter ``LANES`` (L) is 8.
+
+This document describes release 1.1. It differs from release 1.0 only in
+subband excision (section 3.4), which adds the EXCISE register and the
+REVISION field of INFO. Where the two releases differ, the text gives what
+release 1.0 does, and section 4.4 sums up what a release 1.0 driver sees.
 
 1. Top ports
 ============
@@ -150,18 +155,22 @@ boundary, with no pair lost.
 ---------------
 
 Table entry s holds K(s) in bits 13 to 0, the delay step per trial DM in
-units of 2^-16 sample. Bits 31 to 14 are stored and read back, and have no
-effect. The delay of trial DM d (0 to 8L - 1) in subband s is
+units of 2^-16 sample, and the excise bit of subband s in bit 31. Bits 30
+to 14 are stored and read back, and have no effect. The delay of trial DM d
+(0 to 8L - 1) in subband s is
 
    D(d, s) = floor(d K(s) / 2^16)
 
 and output sample t (0 to 7) of DM d for a pair is
 
-   y(d, t) = sum over s = 0 to 255 of x(s, t + D(d, s))
+   y(d, t) = sum over s = 0 to 255, s not excised, of x(s, t + D(d, s))
 
-as an unsigned 16-bit number. The sum never overflows, since 256 x 255 is
-below 2^16. Because K(s) is below 2^14, D(d, s) is at most 17 and
-t + D(d, s) stays within the 32 samples of the pair.
+as an unsigned 16-bit number. Subband s is excised when ``EXCISE.ENABLE``
+is 1 and bit 31 of TABLE[s] is 1. In release 1.0 no subband is excised, so
+bit 31 has no effect and the sum runs over all 256 subbands. The sum never
+overflows, since 256 x 255 is below 2^16. Because K(s) is below 2^14,
+D(d, s) is at most 17 and t + D(d, s) stays within the 32 samples of the
+pair.
 
 3.2 Result stream
 -----------------
@@ -194,6 +203,30 @@ sink that never stall, and reports it as ``FIGURE results_per_kcycle N``,
 where N is the number of 16-bit output samples per 1,000 core_clk cycles.
 The required rate is at least 99% of 125 L.
 
+3.4 Excision
+------------
+
+Radio-frequency interference can corrupt some subbands for hours at a
+time, and the subband stage ahead of the engine has no per-subband mask.
+Release 1.1 therefore lets software leave such subbands out of every sum.
+Bit 31 of a table entry selects the subband for excision, and
+``EXCISE.ENABLE`` switches excision on for every selected subband at once.
+An excised subband contributes nothing to any sum (section 3.1).
+``EXCISE.ENABLE`` is 0 after a core reset, and excision stays off until
+software sets it.
+
+A beat of an excised subband is accepted, counted and checked for
+``s_axis_tlast`` and group faults like any other beat, and it is written
+into the scratchpad of every partition as zeros. K(s) of an excised subband
+still sets its window offsets, which then address zeros. The result beats,
+their order, ``m_axis_tuser`` and ``m_axis_tlast``, the rate of one beat
+per cycle, backpressure, alignment and the error bits are as without
+excision.
+
+The table and EXCISE can be changed only while the engine is idle (section
+4.3). Every pair is therefore loaded under one mask, and a change made
+while the engine is idle takes effect from the next pair loaded.
+
 4. Register port
 ================
 
@@ -217,14 +250,15 @@ since.
 
 Table 4 lists the cases that end with ERROR. Such a transfer changes nothing.
 
-=====================================================  =======================
-Case                                                   Effect
-=====================================================  =======================
+======================================================  =======================
+Case                                                    Effect
+======================================================  =======================
 ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` != 0  none
 address that is not in Table 5                          none
 table read or write while ``STATUS.BUSY`` = 1           none
+EXCISE read or write while ``STATUS.BUSY`` = 1          none
 any transfer while the core_clk logic is in reset       none
-=====================================================  =======================
+======================================================  =======================
 
 4.2 Registers
 -------------
@@ -238,13 +272,22 @@ Offset         Name      Access    Reset (core reset)       Fields
 0x000          CTRL      RW        0x0000_0000              [0] ENABLE
 0x004          STATUS    RO        0x0000_0002              [0] BUSY, [1] ALIGN
 0x008          ERRORS    RW1C      0x0000_0000              [0] LAST, [1] GROUP
-0x00C          INFO      RO        L                        [3:0] LANES
-0x400 - 0x7FC  TABLE[s]  RW        unchanged                [31:0], K = [13:0]
+0x00C          INFO      RO        0x10 + L                 [3:0] LANES,
+                                                            [7:4] REVISION
+0x010          EXCISE    RW        0x0000_0000              [0] ENABLE
+0x400 - 0x7FC  TABLE[s]  RW        unchanged                [31:0], K = [13:0],
+                                                            excise = [31]
 =============  ========  ========  =======================  ==================
 
-TABLE[s] is at 0x400 + 4s. Unused bits of CTRL, STATUS, ERRORS and INFO
-read 0. A write of 1 to a bit of ERRORS clears it. A fault seen in the same
-cycle as the clearing write leaves the bit set.
+TABLE[s] is at 0x400 + 4s. Offsets 0x014 to 0x3FC are not mapped. Unused
+bits of CTRL, STATUS, ERRORS, INFO and EXCISE read 0. A write of 1 to a bit
+of ERRORS clears it. A fault seen in the same cycle as the clearing write
+leaves the bit set.
+
+``INFO.REVISION`` is 1 in release 1.1 and 0 in release 1.0, so INFO reads
+0x0000_0018 at L = 8 in release 1.1 and 0x0000_0008 in release 1.0. EXCISE
+is present in release 1.1 only. In release 1.0 a transfer to offset 0x010
+ends with ERROR as one to an unmapped address.
 
 4.3 Requests that meet
 ----------------------
@@ -254,9 +297,10 @@ which reads K(s) when a beat of subband s is loaded, and the sequencer,
 which reads it again when the pair is summed. Because a pair reads each
 entry twice, table accesses from the register port are carried out only
 while the engine is idle, and end with ERROR otherwise. A table access
-therefore never meets a read by the engine. A write to CTRL that sets
-ENABLE while a table access is waiting for the core side is carried out
-after it, because transfers are answered in order, one at a time.
+therefore never meets a read by the engine. EXCISE is accessed under the
+same rule (section 3.4). A write to CTRL that sets ENABLE while a table or
+EXCISE access is waiting for the core side is carried out after it, because
+transfers are answered in order, one at a time.
 
 A write to CTRL while the engine stops takes effect at once. Clearing
 ENABLE a second time has no further effect, and setting it resumes the
@@ -266,6 +310,23 @@ goes idle returns either value of BUSY.
 The scratchpad halves and the transpose buffers are never shared between
 requests: each half is either loaded or summed, never both, and each
 transpose buffer is either collecting or sending.
+
+4.4 Release 1.0 compatibility
+-----------------------------
+
+A driver written for release 1.0 may hold any value in bits 31 to 14 of
+the table entries, since release 1.0 ignores them. On release 1.1 such a
+driver sees the following:
+
+* It never writes EXCISE, so ``EXCISE.ENABLE`` stays 0 and every sum is the
+  sum of release 1.0, whatever bit 31 of the table holds.
+* INFO reads 0x0000_0018 instead of 0x0000_0008 at L = 8. A driver that
+  reads LANES as ``INFO[3:0]`` is unaffected, but one that compares the
+  whole word is not.
+* A transfer to offset 0x010, which ended with ERROR in release 1.0, now
+  reaches EXCISE.
+
+Everything else is as in release 1.0.
 
 5. Resets
 =========
@@ -277,11 +338,12 @@ transpose buffer is either collecting or sending.
 synchronizer in the core_clk domain. While the core_clk logic is in reset,
 ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and register transfers end
 with ERROR. A core reset clears CTRL, STATUS and ERRORS, sets
-``STATUS.ALIGN``, and drops every pair in the engine. Results not yet
-accepted by the sink are lost. The delay table keeps its contents. Since
-CTRL.ENABLE is 0 after the reset, ``s_axis_tready`` stays 0 until software
-sets it again. The register port sees the core reset end at the second or third hclk edge
-after ``core_rst_n`` rises, since the two are asynchronous. A transfer whose
+``STATUS.ALIGN``, and drops every pair in the engine. In release 1.1 it
+also clears EXCISE. Results not yet accepted by the sink are lost. The
+delay table keeps its contents. Since CTRL.ENABLE is 0 after the reset,
+``s_axis_tready`` stays 0 until software sets it again. The register port
+sees the core reset end at the second or third hclk edge after
+``core_rst_n`` rises, since the two are asynchronous. A transfer whose
 address phase ends before then ends with ERROR, one that ends at the fourth
 edge or later is carried out, and one in between may end either way.
 
@@ -303,8 +365,10 @@ the slave can take a transfer in the first hclk cycle after it rises. While
 it is 0, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0. A transfer started
 right after the release waits (``ahb_hreadyout`` = 0) until the handshake
 is idle, and is then carried out. A register write under way when
-``ahb_hresetn`` is asserted may or may not take effect. The engine keeps
-streaming with its last configuration while the register port is in reset.
+``ahb_hresetn`` is asserted may or may not take effect. The register port
+reset changes no register, CTRL and EXCISE included, since every register
+lives on the core_clk side. The engine keeps streaming with its last
+configuration while the register port is in reset.
 
 5.3 Minimum lengths
 -------------------
@@ -363,7 +427,8 @@ wr_half       in     1      scratchpad half being loaded
 wr_addr       in     8      pair subband s = {group, subband in tile}
 wr_beat       in     1      beat b of the subband (samples 16b to 16b + 15)
 wr_offset     in     5      window offset o(p, s) of this partition
-wr_data       in     128    the tile beat, as on s_axis_tdata
+wr_data       in     128    the tile beat, as on s_axis_tdata, or zeros
+                            for an excised subband (section 3.4)
 rd_valid      in     1      sum a subband in this cycle
 rd_half       in     1      scratchpad half being summed
 rd_addr       in     8      pair subband s

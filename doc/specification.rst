@@ -19,13 +19,18 @@ requests that meet are given in the Senlis-DDE interface document, which is
 part of this specification. This document gives the function, the
 structure, the floorplan, the clocking and the budgets.
 
+This document describes release 1.1, which adds subband excision to
+release 1.0 as an ECO on the routed top. Where the two releases differ, the
+text also gives what release 1.0 does, and section 9 says which figures
+belong to which release.
+
 1. Sizes
 ========
 
 The engine is one top, ``dde_top``, holding four placements of one hardened
 partition, ``dde_partition``. The sizing parameter is ``LANES`` (L), the DM
-lanes in each partition, set in ``dde_pkg``. It may be 6 to 9, and this
-release uses 8. Table 1 gives the figures that follow from it.
+lanes in each partition, set in ``dde_pkg``. It may be 6 to 9, and both
+releases use 8. Table 1 gives the figures that follow from it.
 
 ==============================  ===============  ==========
 Figure                          Value            L = 8
@@ -61,7 +66,9 @@ of 2^-16 sample. K(s) is below 2^14, a quarter of a sample. Trial DM d is
 delayed by D(d, s) = floor(d K(s) / 2^16) samples in subband s, and output
 sample t (0 to 7) of DM d is the sum over the 256 subbands of sample
 t + D(d, s). The fetcher has already removed the delay of the first trial
-DM, and consecutive pairs advance the output time by 8 samples.
+DM, and consecutive pairs advance the output time by 8 samples. In release
+1.1 a subband can also be excised, and it then adds nothing to any sum
+(interface document, section 3.4). Release 1.0 has no excision.
 
 2.2 Partition windows
 ---------------------
@@ -173,10 +180,11 @@ E4     scratchpad write, with rotation and mask between E3 and the pins
 The delay generator keeps port A of the table addressed with the subband of
 the next beat to be accepted, and reads it at every edge at which a beat can
 be accepted. The edge that accepts beat n therefore also loads the address
-of beat n + 1, K(s) of beat n is captured at the macro pins at E1, and the
-four window offsets are formed between E1 and E2 in the copy beside each
-partition. While the source stalls the address holds and the macro reads
-the same entry again.
+of beat n + 1, the whole entry of beat n is captured at the macro pins at
+E1, and the four window offsets are formed from its K(s) between E1 and E2
+in the copy beside each partition. While the source stalls the address
+holds and the macro reads the same entry again. In release 1.1 the beat of
+an excised subband is also cleared between E1 and E2 (section 3.5).
 
 3.3 Read path
 -------------
@@ -226,18 +234,46 @@ pair arrive in 16L consecutive cycles. A read of the sending buffer is
 issued only while the queue's entries plus the reads in flight are fewer
 than five, which is the queue depth plus the output register.
 
+3.5 Excision
+------------
+
+Release 1.1 excises a subband by clearing its beats before they leave the
+west strip. The delay generator's capture register (``u_delay_gen.capture``)
+takes all 32 bits of the port A read data at E1, beside the first
+broadcast register (``u_broadcast.trunk_data``), and both load on
+``beat_valid``. Bit 31 of the capture register, ANDed with
+``EXCISE.ENABLE``, is therefore the excise bit of the beat held in
+``trunk_data``. Between E1 and E2, 128 AND gates at the source of the trunk
+force the beat to zero while that bit is 1.
+
+The gates sit in the west strip ahead of the long trunk, so the four
+second-stage copies and the partitions are those of release 1.0. They add
+no register stage. The scratchpad write therefore stays at E4, four cycles
+after acceptance against the limit of five, and the RTL assertion holds it
+as before.
+
+The alternative was to clear the beat in the four second-stage copies,
+with 512 gates and the excise bit carried across the die to each copy. It
+was timed on the routed database and not taken. The ECO's run record gives
+the figures of both.
+
+``EXCISE.ENABLE`` is the only register that release 1.1 adds. It is a scan
+flip-flop of the register bridge, clocked from an existing core_clk leaf
+net beside the bridge, reset by the core reset tree, and threaded into a
+core_clk scan chain.
+
 4. Memories
 ===========
 
 Table 6 lists the 19 macros.
 
-===================  ================================  ========  ============
-Instances            Macro                             Use       Ports
-===================  ================================  ========  ============
-4 in each partition  RM_IHPSG13_1P_256x64_c2_bm_bist   scratch   core_clk
-2 in the top         RM_IHPSG13_1P_256x64_c2_bm_bist   transpose core_clk
-1 in the top         RM_IHPSG13_2P_256x32_c2_bm_bist   table     core_clk, 2
-===================  ================================  ========  ============
+===================  ================================  =========  ===========
+Instances            Macro                             Use        Ports
+===================  ================================  =========  ===========
+4 in each partition  RM_IHPSG13_1P_256x64_c2_bm_bist   scratch    core_clk
+2 in the top         RM_IHPSG13_1P_256x64_c2_bm_bist   transpose  core_clk
+1 in the top         RM_IHPSG13_2P_256x32_c2_bm_bist   table      core_clk, 2
+===================  ================================  =========  ===========
 
 Every macro sits behind a wrapper that ties A_DLY and B_DLY to 1 and the
 BIST inputs off. Address and data inputs come from registers without reset,
@@ -289,7 +325,7 @@ Reset          Assertion and release                Clears
 =============  ===================================  =========================
 core_rst_n     asynchronous, released through a     core_clk logic, partition
                two-flop synchronizer                logic, table port control
-ahb_hresetn    asynchronous, released in step      AHB-Lite slave
+ahb_hresetn    asynchronous, released in step       AHB-Lite slave
                with hclk, no synchronizer
 =============  ===================================  =========================
 
@@ -444,13 +480,33 @@ would hide the estimate's error in proportion to a net's fanout.
 =============
 
 The RTL is frozen at commit e49c49e, which added the read relay stages
-that routing of the top called for. Both levels were signed off on this
-RTL. From here an RTL change needs a reason from a report, a review or a
-failing test, and a change asked for as an ECO is made as a patch and a
-script on the routed database, leaving this RTL as it is.
+that routing of the top called for. Both levels of release 1.0 were signed
+off on this RTL. From here an RTL change needs a reason from a report, a
+review or a failing test, and a change asked for as an ECO is made as a
+patch and a script on the routed database, leaving this RTL as it is.
 
 The top's final layout comes from a timing ECO stage on its routed
 database, which repairs setup and hold once more on the extracted wires at
 the slow corner's capacitance and routes only the nets that it changes. It
 changes no function.
+
+Release 1.1 is a change made as an ECO. The RTL, model, testbench and
+bench descriptions of release 1.0 stay frozen, and make applies the patch
+of release 1.1 to a copy of them. A script on release 1.0's final routed top
+database inserts the new gates on the routed nets and routes only the
+changed nets again.
+
+9. Releases
+===========
+
+Release 1.0 is built from commit fb4051a, and its figures are those of
+run 10 at that commit. Release 1.1 changes only the top, by the ECO of
+section 8, and its figures are those of the ECO's run, which the run table
+lists with its commit. The partition and its four placements are the same
+in both releases, and the figures of the partition are those of run 10 in
+both.
+
+The budgets and limits of this document hold for both releases. Every
+measured figure in this document, the cell counts of Table 1 among them,
+was taken on the design of release 1.0.
 

@@ -237,25 +237,27 @@ than five, which is the queue depth plus the output register.
 3.5 Excision
 ------------
 
-Release 1.1 excises a subband by clearing its beats before they leave the
-west strip. The delay generator's capture register (``u_delay_gen.capture``)
+Release 1.1 excises a subband by writing its beats into the scratchpads as
+zeros. The delay generator's capture register (``u_delay_gen.capture``)
 takes all 32 bits of the port A read data at E1, beside the first
 broadcast register (``u_broadcast.trunk_data``), and both load on
 ``beat_valid``. Bit 31 of the capture register, ANDed with
 ``EXCISE.ENABLE``, is therefore the excise bit of the beat held in
-``trunk_data``. Between E1 and E2, 128 AND gates at the source of the trunk
-force the beat to zero while that bit is 1.
+``trunk_data``. Between E1 and E2, an AND gate ahead of each data input of
+the four second-stage copies forces the beat to zero while that bit is 1
+(512 gates). The excise bit is carried to the copies on a buffered net of
+its own, beside the trunk.
 
-The gates sit in the west strip ahead of the long trunk, so the four
-second-stage copies and the partitions are those of release 1.0. They add
-no register stage. The scratchpad write therefore stays at E4, four cycles
-after acceptance against the limit of five, and the RTL assertion holds it
-as before.
+The gates add no register stage. The scratchpad write therefore stays at
+E4, four cycles after acceptance against the limit of five, and the RTL
+assertion holds it as before. The partitions are those of release 1.0.
 
-The alternative was to clear the beat in the four second-stage copies,
-with 512 gates and the excise bit carried across the die to each copy. It
-was timed on the routed database and not taken. The ECO's run record gives
-the figures of both.
+The alternative was one gate behind each of the 128 first broadcast
+registers. Eight of those registers lie in the east half of the die, so the
+excise bit would cross the die before their gates and the trunk would cross
+it again after them. Both options were built on the routed database and
+timed on its extracted wires, and the gates in the copies were taken. The
+ECO's run record gives the figures of both.
 
 ``EXCISE.ENABLE`` is the only register that release 1.1 adds. It is a scan
 flip-flop of the register bridge, clocked from an existing core_clk leaf

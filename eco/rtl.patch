@@ -17,6 +17,25 @@
    assign refused  = (ahb_hsize != 3'd2) | (ahb_haddr[1:0] != 2'd0) | unmapped | ~core_ready;
  
    always_comb begin
+--- a/rtl/dde_broadcast_copy.sv
++++ b/rtl/dde_broadcast_copy.sv
+@@ -17,6 +17,7 @@
+   input  logic [7:0]        trunk_subband,
+   input  logic              trunk_index,
+   input  logic [127:0]      trunk_data,
++  input  logic              trunk_excise,
+   input  logic [K_BITS-1:0] trunk_step,
+ 
+   output logic              wr_valid,
+@@ -49,7 +50,7 @@
+     wr_addr   <= trunk_subband;
+     wr_beat   <= trunk_index;
+     wr_offset <= window_offset;
+-    wr_data   <= trunk_data;
++    wr_data   <= trunk_data & ~{128{trunk_excise}};
+   end
+ 
+   always_ff @(posedge core_clk or negedge rst_n) begin
 --- a/rtl/dde_pkg.sv
 +++ b/rtl/dde_pkg.sv
 @@ -20,4 +20,7 @@
@@ -105,60 +124,54 @@
  endmodule
 --- a/rtl/dde_top.sv
 +++ b/rtl/dde_top.sv
-@@ -216,6 +216,16 @@
+@@ -216,6 +216,14 @@
    logic [4:0]            wr_offset [PARTITIONS];
    logic [127:0]          wr_data   [PARTITIONS];
  
-+  // Excision at the trunk's source
-+  // Bit 31 of the table entry is captured with the beat at E1, so an excised
-+  // subband's beat leaves the west strip as zeros.
-+  logic         excise_enable;
-+  logic         trunk_excise;
-+  logic [127:0] trunk_beat;
++  // Excise bit of the beat at E1
++  // Bit 31 of the table entry is captured with the beat, and each copy
++  // writes an excised subband's beat as zeros.
++  logic excise_enable;
++  logic trunk_excise;
 +
 +  assign trunk_excise = table_rdata[31] & excise_enable;
-+  assign trunk_beat   = trunk_data & ~{128{trunk_excise}};
 +
    dde_broadcast_copy #(.PART(0)) u_bcast_p0 (
      .core_clk      (core_clk),
      .rst_n         (core_reset_n),
-@@ -224,7 +234,7 @@
-     .trunk_half    (trunk_half),
+@@ -225,6 +233,7 @@
      .trunk_subband (trunk_subband),
      .trunk_index   (trunk_index),
--    .trunk_data    (trunk_data),
-+    .trunk_data    (trunk_beat),
+     .trunk_data    (trunk_data),
++    .trunk_excise  (trunk_excise),
      .trunk_step    (beat_step),
      .wr_valid      (wr_valid[0]),
      .wr_half       (wr_half[0]),
-@@ -242,7 +252,7 @@
-     .trunk_half    (trunk_half),
+@@ -243,6 +252,7 @@
      .trunk_subband (trunk_subband),
      .trunk_index   (trunk_index),
--    .trunk_data    (trunk_data),
-+    .trunk_data    (trunk_beat),
+     .trunk_data    (trunk_data),
++    .trunk_excise  (trunk_excise),
      .trunk_step    (beat_step),
      .wr_valid      (wr_valid[1]),
      .wr_half       (wr_half[1]),
-@@ -260,7 +270,7 @@
-     .trunk_half    (trunk_half),
+@@ -261,6 +271,7 @@
      .trunk_subband (trunk_subband),
      .trunk_index   (trunk_index),
--    .trunk_data    (trunk_data),
-+    .trunk_data    (trunk_beat),
+     .trunk_data    (trunk_data),
++    .trunk_excise  (trunk_excise),
      .trunk_step    (beat_step),
      .wr_valid      (wr_valid[2]),
      .wr_half       (wr_half[2]),
-@@ -278,7 +288,7 @@
-     .trunk_half    (trunk_half),
+@@ -279,6 +290,7 @@
      .trunk_subband (trunk_subband),
      .trunk_index   (trunk_index),
--    .trunk_data    (trunk_data),
-+    .trunk_data    (trunk_beat),
+     .trunk_data    (trunk_data),
++    .trunk_excise  (trunk_excise),
      .trunk_step    (beat_step),
      .wr_valid      (wr_valid[3]),
      .wr_half       (wr_half[3]),
-@@ -701,6 +711,7 @@
+@@ -701,6 +713,7 @@
      .last_fault     (last_fault),
      .group_fault    (group_fault),
      .enable         (enable),

@@ -23,8 +23,36 @@ gds = "$layout/6_final.gds"
 [frozen]
 start = "$release/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_reg_bridge.excise_enable*", "FILLER_*"]
-reason = "the EXCISE.ENABLE register is the one new flip-flop, on a leaf net of the register bridge's clock; filler cells give way where the new cells are placed"
+except = ["u_reg_bridge.excise_enable*"]
+reason = "the EXCISE.ENABLE register is the one new flip-flop, on a leaf net of the register bridge's clock"
+
+# The required rate holds with a mask as well
+[[goal]]
+figure = "masked_results_per_kcycle_per_lane"
+value = "bench_masked_results_per_kcycle / bench_lanes"
+min = 123.75
+
+# The ECO's own targets, derived in its run record from the synthesized
+# difference and the excise bit's buffers: 512 copy gates, 13 cells of
+# register decode and the new flip-flop, 72 tree buffers at a fanout of 8
+# and up to 40 repeaters on the branches that cross the die
+[[goal]]
+figure = "cells_added"
+max = 640
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Two nets for each gate, the tree's and the decode's, and a fifth more for
+# nets that the global router moves aside round the new ones
+[[goal]]
+figure = "nets_rerouted"
+max = 1400
 
 [[mode]]
 name = "func"

@@ -144,3 +144,89 @@ state, half reuse, the drain window of about 248 cycles against at most 144
 words, transpose sizing, single-port use per cycle, the SRAM read path, the
 partition outline, pin counts, the south strip, the tile-bus stages, the
 accumulate path, the port budgets and the IR-drop split.
+
+3. Review of ECO 1, subband excision
+====================================
+
+The change plan of release 1.1 was reviewed once, before any work on it, by
+a reviewer who had no part in it and saw the requirements, the plan and
+release 1.0's specification, interface and RTL. Ordinary operation, limits,
+mode changes and budgets were worked through concrete cases. The plan and
+the specification carry every fix. Table 2 lists the findings and the test
+or run that covers each. Bench runs are those of the top-level testbench of
+release 1.1, and the ECO run is run 11.
+
+.. list-table:: Table 2. Review findings of ECO 1
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - An ECO that copies the changed logic by register name joins each new
+       gate to ``u_broadcast.trunk_data[i]`` and the copies' data pins, so
+       the routed trunk's long-wire repeaters lose their loads and are
+       removed. 128 nets of 3.5 to 5 mm are left with no repeater, and slew
+       and E1-to-E2 timing fail again.
+     - serious
+     - The ECO inserts gates on the routed nets. Each changed data pin is
+       cut from its net and driven by a new gate whose data input is the
+       old net, so only the excise net and its buffers are new. Equivalence
+       proves the result against the patched netlist.
+     - Run 11: sign-off ``frozen`` (placement, clock tree; no cell removed
+       or moved), ``equiv`` against the patched netlist, and the goals on
+       cells added, removed and moved and on nets rerouted.
+   * - E2
+     - The plan kept the twelve release 1.0 runs and added six, and
+       eighteen runs fail the design check, which allows twelve.
+     - serious
+     - Each new case is appended to the end of an existing run, so each
+       run's release 1.0 part stays as it was. The masked phase of the
+       workload prints its rate as a figure of its own.
+     - Run 11: sign-off ``design`` and ``bench`` of the ECO configuration,
+       also in continuous integration.
+   * - E3
+     - Release 1.0 leaves table bits 31 to 14 free, and its bench draws them
+       at random (run ``extremes`` loads 0xFFFF_FFFF). With bit 31 always
+       the excise bit, that pair gives zeros where release 1.0 gives
+       65,280, with no sign at any port, and software cannot tell the
+       releases apart.
+     - serious
+     - Excision is enabled by a new register EXCISE (0x010, [0] ENABLE),
+       cleared by the core reset and accessed only while idle, and
+       INFO[7:4] REVISION reads 1.
+     - Every release 1.0 run with ENABLE at 0; runs ``stop`` (EXCISE while
+       busy ends with ERROR), ``reset_min`` (core reset clears ENABLE) and
+       ``ahb`` (INFO.REVISION and EXCISE read-back).
+   * - E4
+     - Run ``ahb`` writes the inverse of the held data to TABLE[128], which
+       sets bit 31, so with bit 31 always active subband 128 of the next
+       pair would be excised and the run would no longer match release 1.0.
+     - minor
+     - Resolved by the fix of E3.
+     - The release 1.0 part of each run, compared with release 1.0's
+       results at the same seed.
+   * - E5
+     - Choosing between gates at the trunk's source and gates in the four
+       copies on slack estimated before routing, where these cross-die wires
+       read 20% to 50% light, so a path with the same ends missed by
+       0.14 ns only at the final stage.
+     - minor
+     - The option is chosen on the routed database with the sign-off
+       extraction rules, timing each option's gates and buffers on the
+       routed trunk.
+     - Run 11: both options built and timed on the extracted trunk; the
+       gates in the copies were taken.
+
+The reviewer also worked these cases and found them sound: data and excise
+bit meet at E1 in every case tried (back-to-back beats, a stall between the
+two beats of a subband, ready falling at a pair boundary, the first beat
+after ENABLE is set, after alignment and after a faulty beat), table
+accesses cannot disturb the capture register, both resets, zero data
+through the partition's rotation and masks, the tile write latency of four
+edges with its assertion, no new register besides ``EXCISE.ENABLE``, and
+the keep names of ``[frozen]`` with the patched netlist as the reference of
+equivalence after a functional change.

@@ -11,9 +11,11 @@ export BUILD THREADS
 all: test
 
 # The continuous-integration run: bench, mutants, the partition through
-# global placement with its checks, equivalence, and early sign-off
+# global placement with its checks, equivalence, and early sign-off, with
+# the bench, mutants and synthesis of ECO 1 on the patched sources
 CI_STEPS := lock signoff-function-dde_top signoff-function-dde_partition bench-partition-verilator mutants \
-  platform synth-dde_partition synth-dde_top ci-flow check-faults \
+  signoff-function-dde_top_excise mutants-dde_top_excise \
+  platform synth-dde_partition synth-dde_top synth-eco ci-flow check-faults \
   equiv-place-dde_partition equiv-fault-dde_partition \
   early-dde_partition early-dde_top check-xprop check-xprop-fault owncheck-antenna-fault
 

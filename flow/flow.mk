@@ -173,48 +173,62 @@ pictures: $(PNR_LEVELS:%=route-%)
 abstract-dde_partition: $(PARTITION_LEF)
 abstract-dde_top: $(call pnr_final,dde_top)/dde_top.lef
 
-VIEWS_DIR = $(BUILD)/views
+VIEWS_DIR    = $(BUILD)/views
+pnr_variant  = $(call pnr_work,$(1))/results/ihp-sg13g2/$(1)/$(2)
 
-define pnr_views
+# A level's routed database, when no layout run has made it yet
+define pnr_routed
 $(call pnr_results,$(1))/6_final.odb:
 	$(MAKE) --no-print-directory route-$(1)
+endef
 
-$(call pnr_final,$(1))/$(1).lef: $(call pnr_final,$(1))/$(ABSTRACT_SOURCE).odb
-	cp $$< $(call pnr_final,$(1))/$(VIEWS_STAGE).odb
-	sed '/^set_driving_cell/d' $$(<:.odb=.sdc) > $(call pnr_final,$(1))/$(VIEWS_STAGE).sdc
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_routed,$(level))))
+
+# $(1): level, $(2): flow variant of the routed layout, $(3): views folder
+define pnr_views
+$(call pnr_variant,$(1),$(2))/$(1).lef: $(call pnr_variant,$(1),$(2))/$(ABSTRACT_SOURCE).odb
+	cp $$< $(call pnr_variant,$(1),$(2))/$(VIEWS_STAGE).odb
+	sed '/^set_driving_cell/d' $$(<:.odb=.sdc) > $(call pnr_variant,$(1),$(2))/$(VIEWS_STAGE).sdc
 	for corner in $(VIEW_CORNERS); do \
 	  scale=$$$$(echo "$(RC_CORNER_SCALES)" | awk -v corner=$$$$corner '{for (i = 1; i < NF; i += 2) if ($$$$i == corner) print $$$$(i + 1)}'); \
-	  sed "s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$$${scale:-1} PF/" $$(<:.odb=.spef) > $(call pnr_final,$(1))/$(VIEWS_STAGE).spef; \
-	  grep -q "^\*C_UNIT $$$${scale:-1} PF$$$$" $(call pnr_final,$(1))/$(VIEWS_STAGE).spef || exit 1; \
-	  $(call pnr_make,$(1)) FLOW_VARIANT=$(FINAL_VARIANT_$(1)) do-generate_abstract \
+	  sed "s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$$${scale:-1} PF/" $$(<:.odb=.spef) > $(call pnr_variant,$(1),$(2))/$(VIEWS_STAGE).spef; \
+	  grep -q "^\*C_UNIT $$$${scale:-1} PF$$$$" $(call pnr_variant,$(1),$(2))/$(VIEWS_STAGE).spef || exit 1; \
+	  $(call pnr_make,$(1)) FLOW_VARIANT=$(2) do-generate_abstract \
 	    ABSTRACT_SOURCE=$(VIEWS_STAGE) CORNERS=$$$$corner || exit 1; \
 	done
 
 # The routed layout of the level as handed on: GDS, LEF abstract, Liberty,
 # netlist and extracted parasitics at each corner (capacitance scaled as
 # sign-off scales it), and the constraints of each mode
-.PHONY: views-$(1)
-views-$(1): $(call pnr_final,$(1))/$(1).lef
-	mkdir -p $(VIEWS_DIR)/$(1)
-	cp $(call pnr_final,$(1))/6_final.gds $(VIEWS_DIR)/$(1)/$(1).gds
-	cp $(call pnr_final,$(1))/$(1).lef $(VIEWS_DIR)/$(1)/$(1).lef
+.PHONY: views-$(3)
+views-$(3): $(call pnr_variant,$(1),$(2))/$(1).lef
+	mkdir -p $(VIEWS_DIR)/$(3)
+	cp $(call pnr_variant,$(1),$(2))/6_final.gds $(VIEWS_DIR)/$(3)/$(1).gds
+	cp $(call pnr_variant,$(1),$(2))/$(1).lef $(VIEWS_DIR)/$(3)/$(1).lef
 	for corner in $(VIEW_CORNERS); do \
-	  cp $(call pnr_final,$(1))/$(1)_$$$$corner.lib $(VIEWS_DIR)/$(1)/ || exit 1; \
+	  cp $(call pnr_variant,$(1),$(2))/$(1)_$$$$corner.lib $(VIEWS_DIR)/$(3)/ || exit 1; \
 	done
-	cp $(call pnr_final,$(1))/6_final.v $(VIEWS_DIR)/$(1)/$(1).v
+	cp $(call pnr_variant,$(1),$(2))/6_final.v $(VIEWS_DIR)/$(3)/$(1).v
 	for corner in $(VIEW_CORNERS); do \
 	  scale=$$$$(echo "$(RC_CORNER_SCALES)" | awk -v corner=$$$$corner '{for (i = 1; i < NF; i += 2) if ($$$$i == corner) print $$$$(i + 1)}'); \
-	  sed "s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$$${scale:-1} PF/" $(call pnr_final,$(1))/6_final.spef > $(VIEWS_DIR)/$(1)/$(1)_$$$$corner.spef; \
-	  grep -q "^\*C_UNIT $$$${scale:-1} PF$$$$" $(VIEWS_DIR)/$(1)/$(1)_$$$$corner.spef || exit 1; \
+	  sed "s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$$${scale:-1} PF/" $(call pnr_variant,$(1),$(2))/6_final.spef > $(VIEWS_DIR)/$(3)/$(1)_$$$$corner.spef; \
+	  grep -q "^\*C_UNIT $$$${scale:-1} PF$$$$" $(VIEWS_DIR)/$(3)/$(1)_$$$$corner.spef || exit 1; \
 	done
-	cp $(call pnr_final,$(1))/6_final.sdc $(VIEWS_DIR)/$(1)/$(1).func.sdc
-	cp constraints/$(1).shift.sdc $(VIEWS_DIR)/$(1)/$(1).shift.sdc
-	ls -l $(VIEWS_DIR)/$(1)
+	cp $(call pnr_variant,$(1),$(2))/6_final.sdc $(VIEWS_DIR)/$(3)/$(1).func.sdc
+	cp constraints/$(1).shift.sdc $(VIEWS_DIR)/$(3)/$(1).shift.sdc
+	ls -l $(VIEWS_DIR)/$(3)
 endef
 
-$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_views,$(level))))
+# Release 1.0 from each level's final layout
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_views,$(level),$(FINAL_VARIANT_$(level)),$(level))))
 
-views: $(PNR_LEVELS:%=views-%)
+# Release 1.1 from the subband excision ECO, which writes its layout of the
+# top as the flow variant excise. The partition is unchanged, so its views
+# are those of release 1.0. The folder is named here from the variant,
+# because eco/eco.mk, which names it for the ECO, is read after this file.
+$(eval $(call pnr_views,dde_top,excise,dde_top-1.1))
+
+views: $(PNR_LEVELS:%=views-%) views-dde_top-1.1
 
 # ============================================================================
 # Continuous integration

@@ -1,21 +1,23 @@
 # ============================================================================
 # signoff/signoff.mk
-# Sign-off runs of both levels
+# Sign-off runs of both levels and of ECO 1
 # ============================================================================
 
-LEVELS        := dde_partition dde_top
-SIGNOFF_JOBS  ?= 8
+LEVELS          := dde_partition dde_top
+EXCISE_CONFIG   := dde_top_excise
+SIGNOFF_CONFIGS := $(LEVELS) $(EXCISE_CONFIG)
+SIGNOFF_JOBS    ?= 8
 PLACED_DEF_dde_partition = $(call pnr_results,dde_partition)/3_3_place_gp.def
 EARLY_INPUT_dde_partition = $(PLACED_DEF_dde_partition)
 EARLY_INPUT_dde_top       = $(BUILD)/synth/dde_top/synth.v
 
-.PHONY: lock $(LEVELS:%=signoff-function-%) $(LEVELS:%=early-%) mutants
+.PHONY: lock $(SIGNOFF_CONFIGS:%=signoff-function-%) $(LEVELS:%=early-%) mutants mutants-$(EXCISE_CONFIG)
 
 lock:
 	signoff lock
 
 # Bench, coverage, design description and lock
-$(LEVELS:%=signoff-function-%): signoff-function-%:
+$(SIGNOFF_CONFIGS:%=signoff-function-%): signoff-function-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage \
 	  --out $(BUILD)/signoff/$*.function
 
@@ -24,19 +26,58 @@ mutants:
 	signoff run signoff/dde_top.toml -j $(SIGNOFF_JOBS) --only mutants \
 	  --out $(BUILD)/signoff/dde_top.mutants
 
+mutants-$(EXCISE_CONFIG):
+	signoff run signoff/$(EXCISE_CONFIG).toml -j $(SIGNOFF_JOBS) --only mutants \
+	  --out $(BUILD)/signoff/$(EXCISE_CONFIG).mutants
+
+# The ECO's configuration reads the patched sources, and its whole run
+# the patched netlist too
+signoff-function-$(EXCISE_CONFIG) mutants-$(EXCISE_CONFIG): eco-sources
+signoff-run-$(EXCISE_CONFIG): eco-sources synth-eco
+
 # Constraints and taps before routing
 $(LEVELS:%=early-%): early-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT_$*) \
 	  --out $(BUILD)/signoff/$*.early
 
-# Whole sign-off of both levels from a clean checkout, then the own checks.
-# Each step runs even when one before it fails, and the summary counts them.
-.PHONY: signoff $(LEVELS:%=signoff-run-%)
-$(LEVELS:%=signoff-run-%): signoff-run-%:
+# ============================================================================
+# Sign-off runs
+# ============================================================================
+
+.PHONY: signoff $(SIGNOFF_CONFIGS:%=signoff-run-%)
+$(SIGNOFF_CONFIGS:%=signoff-run-%): signoff-run-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
+
+# ============================================================================
+# Own checks of the ECO's layout
+# ============================================================================
+
+# Each check runs again in a make of its own, reading the ECO's sign-off
+# outputs and layout in place of release 1.0's top and writing to its own
+# folder. Stage margins are left out, because the ECO starts from the routed
+# top and has no placement, clock tree or global route stage to compare.
+EXCISE_OWNCHECK        := $(BUILD)/owncheck-excise
+EXCISE_OWN_CHECKS      := owncheck-flat owncheck-rc owncheck-ir owncheck-scan owncheck-antenna check-xprop-netlist
+EXCISE_OWNCHECK_INPUTS  = SIGNOFF_OUT_dde_top=$(BUILD)/signoff/$(EXCISE_CONFIG) \
+  LAYOUTS_dde_top=$(ECO_LAYOUT) STAGES_dde_top=$(ECO_LAYOUT) OWNCHECK=$(EXCISE_OWNCHECK) \
+  ANTENNA_OUT=$(EXCISE_OWNCHECK)/antenna ANTENNA_LEVELS=dde_top ANTENNA_GDS_dde_top=$(ECO_LAYOUT)/6_final.gds
+
+.PHONY: owncheck-excise $(EXCISE_OWN_CHECKS:%=%-excise)
+$(EXCISE_OWN_CHECKS:%=%-excise): %-excise:
+	$(MAKE) --no-print-directory $* $(EXCISE_OWNCHECK_INPUTS)
+
+owncheck-excise:
+	scripts/run_steps.sh $(EXCISE_OWN_CHECKS:%=%-excise)
+
+# ============================================================================
+# Whole sign-off of both releases
+# ============================================================================
 
 OWN_CHECKS := owncheck-flat owncheck-rc owncheck-margins owncheck-ir owncheck-scan owncheck-antenna \
   check-xprop check-xprop-netlist
 
+# Release 1.0 from a clean checkout, then the ECO on its routed top. Each
+# step runs even when one before it fails, and the summary counts them.
 signoff: route-dde_partition abstract-dde_partition route-dde_top
-	scripts/run_steps.sh signoff-run-dde_partition signoff-run-dde_top $(OWN_CHECKS)
+	scripts/run_steps.sh signoff-run-dde_partition signoff-run-dde_top $(OWN_CHECKS) \
+	  route-excise signoff-run-$(EXCISE_CONFIG) $(EXCISE_OWN_CHECKS:%=%-excise)

@@ -13,14 +13,22 @@ source $::env(ECO_FLOW_SCRIPTS)/corner_parasitics.tcl
 
 set rules $::env(RESULTS_DIR)/rcx_timing_slow.rules
 write_scaled_rules $::env(RCX_RULES) $rules [corner_scale slow]
-extract_parasitics -for_timing -ext_model_file $rules
+extract_parasitics -ext_model_file $rules
+set spef $::env(RESULTS_DIR)/$::env(EXCISE_TIMING_STAGE)_timing_slow.spef
+write_spef $spef
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Slack of the worst path in a group, or "none" where it holds no path
+# Slack of the worst path in a group, or "none" where the layout holds no
+# such start point or path (release 1.0 has no excise bit)
 proc worst {label args} {
-  set paths [find_timing_paths -path_delay max -scene slow -sort_by_slack -group_path_count 1 {*}$args]
+  if {[lsearch -exact $args {}] >= 0} {
+    set paths {}
+  } else {
+    set paths [find_timing_paths -path_delay max -scene slow -sort_by_slack -group_path_count 1 {*}$args]
+  }
   if {[llength $paths] == 0} {
     puts [format "EXCISE %-12s none" $label]
     return

@@ -26,23 +26,23 @@ and are the views that the top was built and signed off on.
 Table 1 lists the views of each level, where LEVEL stands for the level's
 name.
 
-=================  ================  ===============  ==========================================
-View               File              Corner           Source
-=================  ================  ===============  ==========================================
-Layout             LEVEL.gds         n/a              6_final GDS, merged with the SRAM
-                                                      layouts and at the top with the
-                                                      partition's
-Abstract           LEVEL.lef         n/a              6_final
-Timing, slow       LEVEL_slow.lib    slow_1p08V_125C  6_final, extracted capacitance x 1.12
-Timing, typical    LEVEL_typ.lib     typ_1p20V_25C    6_final, nominal parasitics
-Timing, fast       LEVEL_fast.lib    fast_1p32V_m40C  6_final, extracted capacitance x 0.88
-Gate netlist       LEVEL.v           n/a              6_final
-Parasitics, slow   LEVEL_slow.spef   slow_1p08V_125C  6_final extraction, capacitance x 1.12
-Parasitics, typ.   LEVEL_typ.spef    typ_1p20V_25C    6_final extraction, nominal
-Parasitics, fast   LEVEL_fast.spef   fast_1p32V_m40C  6_final extraction, capacitance x 0.88
-Constraints, func  LEVEL.func.sdc    n/a              6_final, func mode
-Constraints, shift LEVEL.shift.sdc   n/a              committed shift-mode constraints
-=================  ================  ===============  ==========================================
+==================  ================  ===============  ==========================================
+View                File              Corner           Source
+==================  ================  ===============  ==========================================
+Layout              LEVEL.gds         n/a              6_final GDS, merged with the SRAM
+                                                       layouts and at the top with the
+                                                       partition's
+Abstract            LEVEL.lef         n/a              6_final
+Timing, slow        LEVEL_slow.lib    slow_1p08V_125C  6_final, extracted capacitance x 1.12
+Timing, typical     LEVEL_typ.lib     typ_1p20V_25C    6_final, nominal parasitics
+Timing, fast        LEVEL_fast.lib    fast_1p32V_m40C  6_final, extracted capacitance x 0.88
+Gate netlist        LEVEL.v           n/a              6_final
+Parasitics, slow    LEVEL_slow.spef   slow_1p08V_125C  6_final extraction, capacitance x 1.12
+Parasitics, typ.    LEVEL_typ.spef    typ_1p20V_25C    6_final extraction, nominal
+Parasitics, fast    LEVEL_fast.spef   fast_1p32V_m40C  6_final extraction, capacitance x 0.88
+Constraints, func   LEVEL.func.sdc    n/a              6_final, func mode
+Constraints, shift  LEVEL.shift.sdc   n/a              committed shift-mode constraints
+==================  ================  ===============  ==========================================
 
 Each Liberty view is written in a session of its own with one corner
 loaded, because with several corners loaded the fast view took the slow
@@ -257,10 +257,11 @@ running (interface, section 5.3) and what each reset does alone.
 ===========  ==========================  =======================  ==========================================
 Pin          Assertion and release       Minimum length           Effect alone
 ===========  ==========================  =======================  ==========================================
-core_rst_n   asynchronous, released      8 core_clk and 4 hclk    Clears CTRL, STATUS and ERRORS, sets
-             through a synchronizer in   cycles, whichever is     STATUS.ALIGN and drops every pair in the
-             the block                   longer (80 ns in func    engine. The delay table keeps its contents.
-                                         mode)                    ``s_axis_tready`` and ``m_axis_tvalid``
+core_rst_n   asynchronous, released      8 core_clk and 4 hclk    Clears CTRL, STATUS, ERRORS and, in
+             through a synchronizer in   cycles, whichever is     release 1.1, EXCISE, sets STATUS.ALIGN
+             the block                   longer (80 ns in func    and drops every pair in the engine. The
+                                         mode)                    delay table keeps its contents.
+                                                                  ``s_axis_tready`` and ``m_axis_tvalid``
                                                                   are 0 and register transfers end with
                                                                   ERROR while it lasts.
 ahb_hresetn  asynchronous, released in   2 hclk cycles            Resets the AHB-Lite slave alone. While it

@@ -3,9 +3,9 @@
 .. Partition floorplan and placement
 .. ===========================================================================
 
-=====================================
+=========================================
 Run 02: partition floorplan and placement
-=====================================
+=========================================
 
 The partition was taken from its synthesized netlist through placement with
 ``make place-dde_partition`` at eight threads, with the project's platform.

@@ -3,9 +3,9 @@
 .. Top floorplan and placement
 .. ===========================================================================
 
-=================================
+===================================
 Run 03: top floorplan and placement
-=================================
+===================================
 
 The top was placed on the placed partition's abstract (LEF and Liberty from
 ``3_place``), so its figures are estimates until the routed views exist.

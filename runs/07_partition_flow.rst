@@ -22,14 +22,14 @@ The two endpoints were ``A_DIN[63]`` of ``u_sram_h1_w1`` and
 beside the partition's input pins on the west edge. Table 1 follows the last
 stages of that path in the run-06 database.
 
-===============  ===============  ===============  ============================
-Stage            Driver           Load (wire)      What changed
-===============  ===============  ===============  ============================
-3_3_place_gp     a22oi_1          2 gates nearby   none yet
-3_4 (repair)     a22oi_1, inv_1   buffer at 1020   long-wire buffer added
-4_cts            a22oi_1, inv_1   760 um to inv_16 buffer removed by repair
-6_final          a22oi_1, inv_1   619 and 760 um   routed as estimated
-===============  ===============  ===============  ============================
+===============  ===============  ================  ============================
+Stage            Driver           Load (wire)       What changed
+===============  ===============  ================  ============================
+3_3_place_gp     a22oi_1          2 gates nearby    none yet
+3_4 (repair)     a22oi_1, inv_1   buffer at 1020    long-wire buffer added
+4_cts            a22oi_1, inv_1   760 um to inv_16  buffer removed by repair
+6_final          a22oi_1, inv_1   619 and 760 um    routed as estimated
+===============  ===============  ================  ============================
 
 The routed lengths matched the estimate within 7%, and the route held no
 detour round the SRAM halo or blockage. The error was the capacitance per

@@ -3,9 +3,9 @@
 .. ECO 1, subband excision, on the routed top
 .. ===========================================================================
 
-===========================================
+=============================================
 Run 11: ECO 1, subband excision (release 1.1)
-===========================================
+=============================================
 
 Release 1.1 adds subband excision (specification, section 3.5) to release
 1.0 as an ECO on its routed top. The start is release 1.0's final top

@@ -18,14 +18,14 @@ The core is two SRAMs plus a 31 um gap wide, and its height follows from
 gives a die of 1620.48 x 820.26 um and a core of 1600.32 x 797.58 um. The
 plan's estimate was about 1,600 x 890 um. Table 1 gives the SRAM positions.
 
-=============  ======  ===================================  =========
-SRAM           Orient  Lower left to upper right (um)       Pins face
-=============  ======  ===================================  =========
-u_sram_h0_w0   R0      (10.08, 690.14) to (794.56, 808.92)  south
+=============  ======  =====================================  =========
+SRAM           Orient  Lower left to upper right (um)         Pins face
+=============  ======  =====================================  =========
+u_sram_h0_w0   R0      (10.08, 690.14) to (794.56, 808.92)    south
 u_sram_h0_w1   R0      (825.92, 690.14) to (1610.40, 808.92)  south
-u_sram_h1_w0   MX      (10.08, 11.34) to (794.56, 130.12)   north
-u_sram_h1_w1   MX      (825.92, 11.34) to (1610.40, 130.12)  north
-=============  ======  ===================================  =========
+u_sram_h1_w0   MX      (10.08, 11.34) to (794.56, 130.12)     north
+u_sram_h1_w1   MX      (825.92, 11.34) to (1610.40, 130.12)   north
+=============  ======  =====================================  =========
 
 The capture registers, found from the SRAMs' A_DOUT nets, are held in a
 15.12 um band at each pin edge, and the eight lane strips are regions found

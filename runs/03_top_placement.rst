@@ -18,14 +18,14 @@ Fixes along the way
 Table 1 gives the runs that changed the design or the floorplan, each
 judged at placement.
 
-=========================================  ==========  ==========
-Change                                     Before      After
-=========================================  ==========  ==========
-Transposes side by side, facing           -0.93 ns    +0.27 ns
-Long-wire buffering in placement repair    -2.59 ns    +0.51 ns
-ahb_hrdata from an hclk register (68e8f63)  -4.0 ns    met
-Table read enable off the tile valid      -0.38 ns    -0.22 ns
-=========================================  ==========  ==========
+==========================================  ==========  ==========
+Change                                      Before      After
+==========================================  ==========  ==========
+Transposes side by side, facing             -0.93 ns    +0.27 ns
+Long-wire buffering in placement repair     -2.59 ns    +0.51 ns
+ahb_hrdata from an hclk register (68e8f63)  -4.0 ns     met
+Table read enable off the tile valid        -0.38 ns    -0.22 ns
+==========================================  ==========  ==========
 
 The read data of the register port came straight from the core-side held
 response, so the 7.5 ns crossing bound met the 11 ns output budget with no

@@ -17,7 +17,9 @@ document and the structure in the Senlis-DDE specification.
 =================
 
 ``make views`` writes the views of both levels to ``build/views/dde_top/``
-and ``build/views/dde_partition/`` from the signed-off databases of run 10.
+and ``build/views/dde_partition/`` from the signed-off databases of run 10,
+and release 1.1's views of the top to ``build/views/dde_top-1.1/`` (section
+9).
 None of them is committed. The top's views come from the 6_final stage of
 the ``eco`` variant, which is the routed layout after its timing ECO stage.
 The partition's views come from the 6_final stage of the ``base`` variant
@@ -317,3 +319,36 @@ chain 8 holds the hclk registers. In shift mode ``scan_en`` and
 1. In scan mode both resets come straight from their pins. In func mode
 ``scan_en`` and ``scan_mode`` must be held at 0. ``scan_out`` is 0
 whenever ``scan_mode`` is 0, so it can share pins with functional outputs.
+
+9. Release 1.1
+==============
+
+Release 1.1 adds subband excision (interface, sections 3.4 and 4.2) as an
+ECO on release 1.0's routed top. The partition and its views are those of
+release 1.0. Table 12 lists what changed for the chip.
+
+==============================  ==============================================
+Item                            Release 1.1 against release 1.0
+==============================  ==============================================
+Registers                       EXCISE at 0x010 added, INFO[7:4] REVISION
+                                reads 1 (INFO = 0x18 at L = 8)
+Ports, pins and pin order       unchanged
+Outline, supplies, power grid   unchanged
+Routing blockages               unchanged
+Clock tree                      unchanged but for one new register on an
+                                existing core_clk leaf of the register bridge
+Port budgets and constraints    unchanged
+Views of the top                ``build/views/dde_top-1.1/``, from the 6_final
+                                stage of the ``excise`` variant
+Views of the partition          unchanged
+==============================  ==============================================
+
+Sign-off's ``frozen`` check holds the ports, pin shapes, pin order, outline,
+placement and clock tree of release 1.1 to those of release 1.0's final
+layout, and its ``grid`` check holds the supply connections. The mean
+core_clk arrival at the registers that sign-off measures at the slow corner
+moved from 3.2556 ns to 3.2564 ns, and hclk's stayed at 0.6297 ns, so the
+clock arrival of section 4 holds for both releases. A release 1.0 driver
+runs on release 1.1 unchanged as long as it reads LANES as INFO[3:0]
+(interface, section 4.4).
+

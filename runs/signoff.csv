@@ -29,3 +29,21 @@ dde_top,setup_slack_ns,0.251757
 dde_top,synth_cells,3223
 dde_top,timed_endpoints,10086
 dde_top,wire_length_um,2.64848e+06
+dde_top_excise,bench_lanes,8
+dde_top_excise,bench_masked_results_per_kcycle,1000
+dde_top_excise,bench_results_per_kcycle,1000
+dde_top_excise,cell_area_um2,205481
+dde_top_excise,core_area_um2,7.53103e+06
+dde_top_excise,die_area_um2,7.66139e+06
+dde_top_excise,excepted_endpoints,400
+dde_top_excise,exceptions,16
+dde_top_excise,hold_slack_ns,0.10857
+dde_top_excise,masked_results_per_kcycle_per_lane,125
+dde_top_excise,max_delays_ns,7.5
+dde_top_excise,period_ns,7.518
+dde_top_excise,power_mw,100.569
+dde_top_excise,results_per_kcycle_per_lane,125
+dde_top_excise,setup_slack_ns,0.20843
+dde_top_excise,synth_cells,3385
+dde_top_excise,timed_endpoints,10091
+dde_top_excise,wire_length_um,2.67265e+06

@@ -20,8 +20,10 @@ def level_drop(level, path):
             data = json.load(report)
     except (OSError, ValueError) as error:
         cannot_run(f"{path}: {error}")
-    if data.get("name") != level:
-        cannot_run(f"{path} is the report of {data.get('name')!r}, not {level}")
+    # A configuration of its own, such as an ECO's, names the same top
+    design = data.get("top", data.get("name"))
+    if design != level:
+        cannot_run(f"{path} is the report of {design!r}, not {level}")
     drop = data.get("figures", {}).get("ir_drop_pct")
     if isinstance(drop, bool) or not isinstance(drop, (int, float)):
         cannot_run(f"{path} has no ir_drop_pct figure")

@@ -138,7 +138,69 @@ cells_resized 0.
 Sign-off of run 11
 ==================
 
-FIGURES_OF_RUN_11
+The whole sign-off of the ECO's configuration, with ``--record``, gave
+SIGNOFF PASS (31 checks, 15 minutes). The lines of its report that bear on
+the ECO:
+
+::
+
+  PASS  equiv        6 of 6 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  frozen       7 of 7 items passed
+          note: clock_tree: frozen.except allows 1 changes
+  PASS  goals        9 of 9 items passed
+  PASS  drc          3 of 3 items passed, 898 s
+  SIGNOFF PASS dde_top_excise: 31 passed; not applicable: rebuilt, faults, record
+
+Table 3 compares the top's sign-off figures with release 1.0's (run 10).
+
+.. list-table:: Table 3. Top sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 10)
+     - Release 1.1 (run 11)
+   * - Setup slack, slow corner
+     - +0.252 ns
+     - +0.208 ns
+   * - Hold slack, fast corner
+     - +0.108 ns
+     - +0.109 ns
+   * - Placed cells
+     - 9,860
+     - 10,490
+   * - Cell area
+     - 199,646 um2
+     - 205,481 um2
+   * - Wire length
+     - 2,648,478 um
+     - 2,672,649 um
+   * - Power, workload, with the partitions
+     - 100.85 mW
+     - 100.57 mW
+   * - Mean core_clk arrival, slow corner
+     - 3.2556 ns
+     - 3.2564 ns
+   * - Clock skew at the registers
+     - 0.3105 ns
+     - 0.3120 ns
+
+The own checks on the ECO's layout (``make owncheck-excise``) passed but
+for RC correlation: flat timing func slow +0.209 / +0.212 ns, func fast
+hold +0.088 ns, shift met at both corners; flat clock tree insertion
+3.577 ns, skew 0.343 ns, top level skew 0.328 ns; IR split 0.02% + 0.08%;
+scan shift of nine chains holding all 15,918 scan flops (one more than
+release 1.0's 15,917: chain 0 grew from 1,976 to 1,977 flops, with EXCISE.ENABLE behind CTRL.ENABLE), strict antenna deck
+with no violation, four-state reset. RC correlation of the top's wire
+capacitance reads 43.0% (release 1.0 43.6%) and stays listed.
+
+The first whole run of this configuration was stopped in DRC after 30
+minutes: the partition's sign-off beside it was an older failing report,
+so the top's DRC took the partition's inside as well (a checked layout of
+160 MB and 209 cells against 130 MB and 53), and the kit's extra rules ran
+for over half an hour on it. With the partition's passing sign-off in
+place, the DRC took 15 minutes. This is also the likely cause of the long
+DRC of an aborted run noted in the record of runs 09 and 10.
 
 Not run or not applicable
 =========================

@@ -38,6 +38,8 @@ Run  Level           Commit      Stage        WNS (ns)  TNS (ns)   Hold      Ove
 10   dde_top         fb4051a     sign-off     +0.252    0.00       +0.108    \-        0           199,646
 R1   dde_partition   fb4051a     release      +1.010    0.00       +0.096    \-        0           398,140
 R1   dde_top         fb4051a     release      +0.252    0.00       +0.108    \-        0           199,646
+11   dde_top ECO     d643612     6_final      +0.28     0.00       +0.05     \-        0           205,481
+11   dde_top ECO     d643612     sign-off     +0.208    0.00       +0.109    \-        0           205,481
 ===  ==============  ==========  ===========  ========  =========  ========  ========  ==========  ===========
 
 Sign-off rows are the sign-off command's extracted figures. Overflow "1
@@ -49,7 +51,12 @@ Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_partition_route.rst``,
 ``05_top_route.rst``, ``06_signoff.rst``, ``07_partition_flow.rst``,
 ``08_top_closure.rst``, ``09_closing_run.rst`` (runs 09, 10 and the
-release runs R1).
+release runs R1), ``11_eco_excision.rst`` (ECO 1, release 1.1).
+
+Rows marked ECO are the layout of release 1.1, made by ECO 1 on run 10's
+routed top. Their 6_final slack is the E1-to-E2 and design slack of
+``make eco-timing`` on the extracted wires, and their hold the routed
+repair's reading.
 
 From run 07 on, the Area column gives the standard-cell area that
 sign-off reports (cell_area_um2), without the macros.

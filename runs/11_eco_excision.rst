@@ -12,7 +12,7 @@ Release 1.1 adds subband excision (specification, section 3.5) to release
 database as ``make route-dde_top`` rebuilds it from commit fb4051a's design
 (bit for bit the layout of run 10). ``eco/excise.tcl`` edits a copy and
 writes the flow variant ``excise``; ``make route-excise`` runs it in about
-80 seconds at the top's pinned four threads, and a second build gave the
+15 seconds at the top's pinned four threads, and a second build gave the
 same final DEF digest. The sign-off configuration is
 ``signoff/dde_top_excise.toml``.
 

@@ -40,6 +40,11 @@ R1   dde_partition   fb4051a     release      +1.010    0.00       +0.096    \- 
 R1   dde_top         fb4051a     release      +0.252    0.00       +0.108    \-        0           199,646
 11   dde_top ECO     d643612     6_final      +0.28     0.00       +0.05     \-        0           205,481
 11   dde_top ECO     d643612     sign-off     +0.208    0.00       +0.109    \-        0           205,481
+12   dde_partition   d643612     sign-off     +1.010    0.00       +0.096    \-        0           398,141
+12   dde_top         d643612     sign-off     +0.252    0.00       +0.108    \-        0           199,646
+12   dde_top ECO     d643612     sign-off     +0.208    0.00       +0.109    \-        0           205,481
+R2   dde_partition   d643612     release      +1.010    0.00       +0.096    \-        0           398,141
+R2   dde_top ECO     d643612     release      +0.208    0.00       +0.109    \-        0           205,481
 ===  ==============  ==========  ===========  ========  =========  ========  ========  ==========  ===========
 
 Sign-off rows are the sign-off command's extracted figures. Overflow "1
@@ -51,7 +56,8 @@ Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_top_placement.rst``, ``04_partition_route.rst``,
 ``05_top_route.rst``, ``06_signoff.rst``, ``07_partition_flow.rst``,
 ``08_top_closure.rst``, ``09_closing_run.rst`` (runs 09, 10 and the
-release runs R1), ``11_eco_excision.rst`` (ECO 1, release 1.1).
+release runs R1), ``11_eco_excision.rst`` (ECO 1, release 1.1), ``12_release_1_1.rst``
+(run 12 and the release runs R2 of release 1.1).
 
 Rows marked ECO are the layout of release 1.1, made by ECO 1 on run 10's
 routed top. Their 6_final slack is the E1-to-E2 and design slack of

@@ -11,77 +11,119 @@ partition, `dde_partition`, and 19 SRAMs.
 
 ![Top level after routing](doc/pictures/dde_top_routed.png)
 
-The picture is the routed top level of run 10 (`make pictures`, from the
-final stage of each level, 800 pixels wide; `doc/pictures/` also holds the
-partition's): the four partitions in a 2x2 array, the delay table in the
-west strip, the two transpose SRAMs in the east strip and the transport in
-the south strip.
+The picture is the routed top level of release 1.0 (run 10, `make
+pictures`, from the final stage of each level, 800 pixels wide;
+`doc/pictures/` also holds the partition's): the four partitions in a 2x2
+array, the delay table in the west strip, the two transpose SRAMs in the
+east strip and the transport in the south strip. Release 1.1 adds 630
+cells to this layout and moves none.
 
 ## Status
 
-**Both levels give SIGNOFF PASS, but the design is not signed off**, because
-one of the project's own checks misses: RC correlation (45.2% and 43.6% of
-nets within 10% against 90%; see `signoff/pending` for its cause in
-numbers). Every other own check passes. The RTL is frozen at commit
-`e49c49e`. The figures below come from run 10, the closing `make signoff`
-from a clean checkout and an empty build folder at commit `fb4051a`, unless
-the Run column names another run; `runs/runs.rst` has the table of runs
-and `signoff/reports/` the verdict lines.
+There are two releases. Release 1.0 is the engine as first handed off.
+Release 1.1 adds subband excision (an EXCISE register and bit 31 of each
+table entry; interface, sections 3.4 and 4.2) as an ECO on release 1.0's
+routed top, with the partition unchanged.
+
+**Every level and the ECO give SIGNOFF PASS, but the design is not signed
+off**, because one of the project's own checks misses in both releases: RC
+correlation (45.2% of the partition's nets and 43.0% of release 1.1's top
+nets within 10% against 90%; `signoff/pending` gives its cause in numbers).
+Every other own check passes. The figures below are release 1.1's and come
+from run 12, the closing `make signoff` from a clean checkout and an empty
+build folder at commit `d643612`, unless the Run column names another
+run. Run 12 rebuilt release 1.0 bit for bit and then the ECO; its layouts
+are those of run 11, where the ECO was built and first signed off.
+`runs/runs.rst` has the table of runs and `signoff/reports/` the verdict
+lines.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, slow corner, 5% OCV, 0.23 ns uncertainty | >= 0 | partition +1.010 ns, top +0.252 ns, flat +0.318 ns | 10 |
-| Hold slack, fast corner | >= 0 | partition +0.096 ns, top +0.108 ns, flat +0.088 ns | 10 |
-| Shift mode, both corners | >= 0 | met at both levels and flat | 10 |
-| Throughput | >= 99% of L/8 samples per cycle | 1000 results per 1000 cycles at L = 8 (100%) | 10 |
+| Setup slack, slow corner, 5% OCV, 0.23 ns uncertainty | >= 0 | partition +1.010 ns, top +0.208 ns, flat +0.209 ns | 12 |
+| Hold slack, fast corner | >= 0 | partition +0.096 ns, top +0.109 ns, flat +0.088 ns | 12 |
+| Shift mode, both corners | >= 0 | met at both levels and flat | 12 |
+| Throughput | >= 99% of L/8 samples per cycle | 1000 results per 1000 cycles at L = 8 (100%), also with 180 of 256 subbands excised | 12 |
 | Lanes per partition | 6 to 9 | 8 | 01 |
-| Placed cells | about 80,000 | 97,980 (4 x 22,035 + 9,860) | 10 |
-| Partition outline | 1.26 to 1.40 mm2 (53% start) | 1.335 mm2, 1620.48 x 824.04 um | 10 |
-| Top outline | at most 8.0 mm2 | 7.661 mm2, 4111.20 x 1863.54 um | 10 |
+| Placed cells | about 80,000 | 98,630 (4 x 22,035 + 10,490) | 12 |
+| Partition outline | 1.26 to 1.40 mm2 (53% start) | 1.335 mm2, 1620.48 x 824.04 um | 12 |
+| Top outline | at most 8.0 mm2 | 7.661 mm2, 4111.20 x 1863.54 um | 12 |
 | Top channels | at most 40 um | 40 um | 03 |
 | Tile write latency | at most 5 cycles | 4 cycles, held by RTL assertions | bench |
-| core_clk insertion, flat | at most 5.1 ns | 3.575 ns | 10 (own check) |
-| core_clk skew, flat | at most 0.7 ns | 0.341 ns | 10 (own check) |
-| Skew budget per level | 0.35 ns each | top 0.326 ns, partition 0.109 ns | 10 (own check) |
-| Static IR drop | 3% (top 1.0%, partition 2.0%) | top 0.08%, partition 0.02% (0.10% in all) | 10 |
-| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck no net over 200 | 10 |
-| RC correlation | 10% on 90% of nets over 50 um | 45.2% (partition), 43.6% (top) (missed) | 10 (own check) |
-| Stage margins | no endpoint near failing gains slack after margin | met at both levels | 10 (own check) |
-| Mutants | 85% and 70% | top 27/30 and 20/20, partition 29/30 and 20/20 | 10 |
-| Coverage | 90% of lines and branches | top 100% and 98.5%, partition 100% and 100% | 10 |
+| core_clk insertion, flat | at most 5.1 ns | 3.577 ns | 12 (own check) |
+| core_clk skew, flat | at most 0.7 ns | 0.343 ns | 12 (own check) |
+| Skew budget per level | 0.35 ns each | top 0.328 ns, partition 0.109 ns | 12, 10 (own check) |
+| Static IR drop | 3% (top 1.0%, partition 2.0%) | top 0.08%, partition 0.02% (0.10% in all) | 12 |
+| Power, workload | none | 100.57 mW with the partitions | 12 |
+| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck no net over 200 | 12 |
+| RC correlation | 10% on 90% of nets over 50 um | 45.2% (partition), 43.0% (top) (missed) | 12 (own check) |
+| Stage margins | no endpoint near failing gains slack after margin | met at both levels of release 1.0; not applicable to the ECO, which has no stage before routing | 12 (own check) |
+| Mutants | 85% and 70% | top 27/30 and 20/20 on the patched RTL, partition 29/30 and 20/20 | 12 |
+| Coverage | 90% of lines and branches | top 100% and 98.6%, partition 100% and 100% | 12 |
+| ECO: cells added, removed, moved | at most 640, 0, 0 (run 11 record) | 630, 0, 0 | 12 |
+| ECO: nets routed again | at most 1,400 | 1,262 | 12 |
 
-Closed: specification and interface, design review, reference model, RTL
-(frozen), self-checking testbenches of the top and of the partition at its
-own pins, constraints for both modes, platform set-up with refitted RC,
-synthesis, floorplans, power grids, scan chains, clock trees with late
-branches tapped earlier, routing, the top's timing ECO stage, GDS and
-hand-off views of both levels, whole sign-off of both levels, and the own
-checks of flat timing, clock tree, stage margins, IR split, scan shift,
-four-state reset and the strict antenna deck.
+Closed: specification and interface of both releases, design review with
+the ECO's findings, reference model, RTL of release 1.0 (frozen) and the
+patch of release 1.1, self-checking testbenches of the top and of the
+partition at its own pins, constraints for both modes, platform set-up with
+refitted RC, synthesis, floorplans, power grids, scan chains, clock trees,
+routing, the top's timing ECO stage, ECO 1 on the routed top, GDS and
+hand-off views of both releases, whole sign-off of both levels and of the
+ECO, and the own checks of flat timing, clock tree, stage margins (release
+1.0), IR split, scan shift, four-state reset and the strict antenna deck.
 
 Open: RC correlation, in `signoff/pending` with its best figure and cause
 (no per-layer value can reach 90%, since the spread comes from each net's
 surroundings).
 
+## Release 1.1
+
+Release 1.1 is commit `d643612`, and its figures are those of run 12
+(the status table above). It changes the top's function only: the EXCISE
+register at 0x010, whose ENABLE bit makes bit 31 of TABLE[s] leave
+subband s out of every sum, and INFO[7:4] REVISION, which reads 1. A
+release 1.0 driver that never writes EXCISE sees release 1.0's sums. The
+release 1.0 RTL, model, testbench and bench descriptions stay as locked;
+`eco/` holds the patches that make applies to a copy under `build/`, and
+the script that inserts the new gates on release 1.0's routed top
+(`eco/excise.tcl`, `make route-excise`). The excise bit gates each data
+input of the four second-stage copies (512 gates); gating at the trunk's
+source was also built and timed, and missed by 2.15 ns (`runs/11_eco_excision.rst`).
+Ports, pins, pin order, outline, supplies, placement and clock tree are
+those of release 1.0, as sign-off's `frozen` check holds them, with the new
+EXCISE.ENABLE flip-flop as its one exception.
+
+`signoff run --release` on run 12's build gave SIGNOFF PASS for the
+partition (30 checks) and the ECO's configuration
+`signoff/dde_top_excise.toml` (32 checks), in
+`signoff/reports/release_1.1_*.txt`. `make views` builds release 1.1's top
+views in `build/views/dde_top-1.1/` beside release 1.0's
+(`doc/integration.rst`, section 9). The design is **not signed off**, on RC
+correlation alone.
+
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its
-design, flow and platform settings are those of commit `fb4051a`, which
-run 10 built from a clean checkout. `signoff run --release` on the build of
-run 10 gave SIGNOFF PASS at both levels (partition 30 checks and
-top 31 checks, `signoff/reports/release_*.txt`; the kit's extra DRC rules
+Release 1.0 is commit `fb4051a`. Its design, flow and platform settings
+are those of that commit, which run 10 built from a clean checkout. Its
+RTL, constraints, flow and platform settings have not changed since, and
+`make signoff` still rebuilds its layouts bit for bit (run 12). `signoff run --release` on the build of
+run 10 gave SIGNOFF PASS at both levels (partition 30 checks and top 31
+checks, `signoff/reports/release_dde_*.txt`; the kit's extra DRC rules
 are left out at a release of over 10,000 cells, and were run and passed in
-run 10). `make views` builds the hand-off views from that build
-(`doc/integration.rst`). The design is **not signed off**: the own check of RC
-correlation misses (45.2% and 43.6% against 90%), as `signoff/pending`
-states with its cause. Everything else in the status table above is met.
+run 10). It is not signed off, on RC correlation (45.2% and 43.6%).
 
 ## Verification
 
 The top bench (12 runs) and the partition bench (5 runs at the
-partition's pins) check every output against the reference model. Four
-mutants survive, because no port sequence that the interface allows
-reaches them (run 10):
+partition's pins) check every output against the reference model. Release
+1.1's bench is release 1.0's with a patch: each run's release 1.0 part is
+unchanged, with EXCISE.ENABLE at 0, apart from the INFO and 0x010 checks,
+and the new cases follow it (masked workload with its own rate figure in
+`workload`, every subband and the group edges excised in `extremes`,
+changes between pairs and EXCISE while busy in `stop`, read-back in `ahb`,
+a malformed tile in an excised subband in `malformed`, and both resets in
+`reset_min`). Four mutants survive, the same on both releases, because no
+port sequence that the interface allows reaches them:
 
 - Partition, bit 5 of `5 + wr_offset` stuck at 0 in the write keep logic.
   That bit is 1 only for window offsets of 27 or more; the interface limits
@@ -103,26 +145,36 @@ reaches them (run 10):
   reset synchronizer keeps the internal reset low for two edges after
   `core_rst_n` rises.
 
+Two further mutant draws on the patched RTL (seeds 2 and 3, outside the
+sign-off configuration) caught every mutant of the ECO's logic and left
+five survivors in release 1.0's logic that have no better test yet:
+`u_ahb_slave.u_core_ready_sync.stage1` and `u_core_reset.stage1` stuck at
+1, `u_sequencer.active` stuck at 1, a state constant of `u_reg_bridge`, and
+`u_drain.pop_seen` without its reset.
+
 ## Test command
 
     make ci
 
-This is what `.ci/run` calls, and it takes about seven minutes. It runs the
-sign-off command's lock, design, bench and coverage checks and its mutants,
-the partition bench, synthesizes both levels, takes the
-partition through global placement with the placed-design and floorplan
-checks (and their planted faults), proves the placed partition netlist
-equal to the RTL, runs the early sign-off on both levels and the four-state
-reset check, and prints `N passed, N failed`.
+This is what `.ci/run` calls, and it takes about seven minutes. It runs
+the sign-off command's lock, design, bench and coverage checks and its
+mutants on release 1.0 and on release 1.1's patched sources, the partition
+bench, synthesizes both levels and the patched top, takes the partition
+through global placement with the placed-design and floorplan checks (and
+their planted faults), proves the placed partition netlist equal to the
+RTL, runs the early sign-off on both levels and the four-state reset check,
+and prints `N passed, N failed`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, the
-top's ECO stage included, runs the sign-off command on the partition and
-then the top, and runs the project's own checks (flat timing and clock
-tree, RC correlation, stage margins, IR split, scan shift, strict antenna
-deck, four-state reset), each step running even when one before it fails.
-It runs outside CI. Run 10 ran it in one piece from a fresh clone and an
-empty build folder in 43 minutes (layout 3 minutes, sign-off
-12 and 16 minutes, own checks 12 minutes).
+`make signoff` rebuilds both levels of release 1.0 from a clean checkout
+to GDS, the top's timing ECO stage included, runs the sign-off command on
+the partition and then the top, and runs the project's own checks (flat
+timing and clock tree, RC correlation, stage margins, IR split, scan shift,
+strict antenna deck, four-state reset). It then builds release 1.1's
+layout from release 1.0's routed top, signs it off with its own
+configuration and runs the same own checks on it, stage margins aside.
+Each step runs even when one before it fails. It runs outside CI. Run 12
+ran it in one piece from a fresh clone and an empty build folder in
+61 minutes.
 
 ## Tools
 
@@ -138,7 +190,8 @@ which tool runs each step.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | Bit-exact reference model |
-| `tb/` | Self-checking top-level testbench |
+| `tb/` | Self-checking testbenches of the top and the partition |
+| `eco/` | Release 1.1: patches to the RTL, model and testbench, the ECO's layout script and make targets |
 | `designs/` | Design descriptions for sign-off |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Platform set-up, synthesis and layout settings and hooks |

@@ -482,8 +482,8 @@ would hide the estimate's error in proportion to a net's fanout.
 =============
 
 The RTL is frozen at commit e49c49e, which added the read relay stages
-that routing of the top called for. Both levels of release 1.0 were signed
-off on this RTL. From here an RTL change needs a reason from a report, a
+that routing of the top called for. Both levels of release 1.0 passed sign-off
+on this RTL. From here an RTL change needs a reason from a report, a
 review or a failing test, and a change asked for as an ECO is made as a
 patch and a script on the routed database, leaving this RTL as it is.
 

@@ -47,7 +47,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+set constraints constraints/$level.func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+  set constraints $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $constraints
 
 # Late derate 5% above sign-off's, so that placement starts with room for
 # its setup margin

@@ -34,3 +34,4 @@ include tools/tools.mk
 -include checks/antenna.mk
 -include tools/equiv.mk
 -include eco/eco.mk
+-include grade/grade.mk

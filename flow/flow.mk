@@ -25,15 +25,20 @@ SDC_dde_top           ?= constraints/dde_top.func.sdc
 # kit's nominal extraction rules
 RC_CORNER_SCALES = slow 1.12 fast 0.88
 
+# A layout level is a design with its own settings and build folder. The
+# 150 MHz grade's levels (grade/grade.mk) lay out the same designs.
+pnr_design  = $(or $(PNR_DESIGN_$(1)),$(1))
+pnr_base    = $(or $(BASE_VARIANT_$(1)),base)
 pnr_work    = $(abspath $(BUILD)/pnr/$(1))
-pnr_results = $(call pnr_work,$(1))/results/ihp-sg13g2/$(1)/base
+pnr_results = $(call pnr_work,$(1))/results/ihp-sg13g2/$(call pnr_design,$(1))/$(call pnr_base,$(1))
 
 # The top's routed database takes a timing ECO (eco.tcl) in a flow variant
 # of its own, which is the level's final layout.
 ECO_VARIANT             = eco
 FINAL_VARIANT_dde_partition = base
 FINAL_VARIANT_dde_top       = $(ECO_VARIANT)
-pnr_final   = $(call pnr_work,$(1))/results/ihp-sg13g2/$(1)/$(FINAL_VARIANT_$(1))
+pnr_eco     = $(call pnr_work,$(1))/results/ihp-sg13g2/$(call pnr_design,$(1))/$(or $(ECO_VARIANT_$(1)),$(ECO_VARIANT))
+pnr_final   = $(call pnr_work,$(1))/results/ihp-sg13g2/$(call pnr_design,$(1))/$(FINAL_VARIANT_$(1))
 
 # The flow's own synthesis step is skipped: the netlist and constraints are
 # copied in, and make is told not to rebuild them.
@@ -42,9 +47,10 @@ pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(call pnr_work,$(1)) \
   PLATFORM_DIR=$(abspath $(PNR_PLATFORM)) \
   NUM_CORES=$(PNR_THREADS_$(1)) \
+  FLOW_VARIANT=$(call pnr_base,$(1)) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST_$(1))) \
   SDC_FILE=$(abspath $(SDC_$(1))) \
-  PARTITION_VIEWS=$(call pnr_results,dde_partition) \
+  PARTITION_VIEWS=$(call pnr_results,$(or $(PARTITION_OF_$(1)),dde_partition)) \
   RC_CORNER_SCALES="$(RC_CORNER_SCALES)" \
   -o $(call pnr_results,$(1))/1_2_yosys.v \
   -o $(call pnr_results,$(1))/1_2_yosys.sdc
@@ -53,10 +59,12 @@ pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ABSTRACT_SOURCE ?= 6_final
 VIEWS_STAGE      = $(ABSTRACT_SOURCE)_views
 VIEW_CORNERS     = slow typ fast
-PARTITION_LEF    = $(call pnr_results,dde_partition)/dde_partition.lef
+partition_lef    = $(call pnr_results,$(1))/$(call pnr_design,$(1)).lef
+PARTITION_LEF    = $(call partition_lef,dde_partition)
+PARTITION_OF_dde_top := dde_partition
 
 # Flow variant of a report on a saved stage
-stage_variant = FLOW_VARIANT=$(if $(filter 6_final,$(2)),$(FINAL_VARIANT_$(1)),base)
+stage_variant = FLOW_VARIANT=$(if $(filter 6_final,$(2)),$(FINAL_VARIANT_$(1)),$(call pnr_base,$(1)))
 
 # DEF of a saved stage
 pnr_def = $(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=write_$(2)_def \
@@ -68,18 +76,18 @@ pnr_def = $(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=write_$(2)_def \
 
 # Inputs of a level's layout: a change of content in any of them starts the
 # level again from its floorplan
-PARTITION_VIEW_FILES = $(PARTITION_LEF) $(VIEW_CORNERS:%=$(call pnr_results,dde_partition)/dde_partition_%.lib) \
-  $(call pnr_results,dde_partition)/6_final.gds
-REPORT_SCRIPTS = $(addprefix flow/scripts/,check_placed.tcl picture.tcl report_clock_tree.tcl \
+partition_view_files = $(call partition_lef,$(1)) $(VIEW_CORNERS:%=$(call pnr_results,$(1))/dde_partition_%.lib) \
+  $(call pnr_results,$(1))/6_final.gds
+REPORT_SCRIPTS = $(addprefix flow/scripts/,check_placed.tcl cross_die_timing.tcl picture.tcl report_clock_tree.tcl \
   report_timing.tcl write_stage_def.tcl)
 pnr_inputs = $(NETLIST_$(1)) $(SDC_$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc \
   flow/$(1)/config.mk $(filter-out $(REPORT_SCRIPTS),$(wildcard flow/scripts/*.tcl)) tools/hooks \
   $(PNR_PLATFORM) \
-  $(if $(filter dde_top,$(1)),$(PARTITION_VIEW_FILES))
+  $(if $(PARTITION_OF_$(1)),$(call partition_view_files,$(PARTITION_OF_$(1))))
 
 define pnr_level
 $(call pnr_work,$(1))/inputs.stamp: $(NETLIST_$(1)) $(PNR_PLATFORM)/config.mk \
-  $(if $(filter dde_top,$(1)),$(PARTITION_LEF)) FORCE
+  $(if $(PARTITION_OF_$(1)),$(call partition_lef,$(PARTITION_OF_$(1)))) FORCE
 	$(STAMP) $$@ $(call pnr_inputs,$(1))
 
 $(call pnr_results,$(1))/1_2_yosys.v: $(call pnr_work,$(1))/inputs.stamp
@@ -91,7 +99,7 @@ $(call pnr_results,$(1))/1_2_yosys.v: $(call pnr_work,$(1))/inputs.stamp
 	rm -f $$(@D)/1_synth.*
 
 .PHONY: floorplan-$(1) place-$(1) globalplace-$(1) picture-$(1) check-floorplan-$(1) timing-$(1) \
-  clock-tree-$(1)
+  clock-tree-$(1) cross-die-timing-$(1)
 floorplan-$(1): $(call pnr_results,$(1))/1_2_yosys.v
 	$(call pnr_make,$(1)) floorplan
 	$(call pnr_def,$(1),2_floorplan)
@@ -119,15 +127,15 @@ globalroute-$(1): cts-$(1)
 route-$(1): globalroute-$(1)
 	$(call pnr_make,$(1)) route
 	$(call pnr_make,$(1)) finish
-	$(if $(filter $(ECO_VARIANT),$(FINAL_VARIANT_$(1))),$(MAKE) --no-print-directory $(call pnr_final,$(1))/6_final.odb)
+	$(if $(filter-out $(call pnr_base,$(1)),$(FINAL_VARIANT_$(1))),$(MAKE) --no-print-directory $(call pnr_final,$(1))/6_final.odb)
 	$(MAKE) --no-print-directory picture-$(1) PICTURE_STAGE=6_final
 
 # ECO on the routed database, then its final report and GDS
-$(call pnr_work,$(1))/results/ihp-sg13g2/$(1)/$(ECO_VARIANT)/6_final.odb: \
+$(call pnr_eco,$(1))/6_final.odb: \
   $(call pnr_results,$(1))/6_final.odb flow/scripts/eco.tcl flow/scripts/post_route.tcl
 	$(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) \
 	  ECO_RESULTS_DIR=$$(@D)
-	$(call pnr_make,$(1)) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(call pnr_make,$(1)) FLOW_VARIANT=$(notdir $(call pnr_eco,$(1))) do-6_report do-gds
 
 # A target of the flow itself, such as flow-LEVEL-clean_cts to redo a stage
 flow-$(1)-%:
@@ -142,6 +150,11 @@ timing-$(1):
 	$(call pnr_make,$(1)) $$(call stage_variant,$(1),$$(CHECK_STAGE)) run RUN_LOG_NAME_STEM=timing_$(CHECK_STAGE)_$(TIMING_MODE) \
 	  RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) STAGE=$(CHECK_STAGE) \
 	  TIMING_MODE=$(TIMING_MODE) FLOW_SDC_FILE=$(abspath constraints/$(1).$(TIMING_MODE).sdc)
+
+cross-die-timing-$(1):
+	$(call pnr_make,$(1)) $$(call stage_variant,$(1),$$(CHECK_STAGE)) run RUN_LOG_NAME_STEM=cross_die_$(CHECK_STAGE) \
+	  RUN_SCRIPT=$(abspath flow/scripts/cross_die_timing.tcl) STAGE=$(CHECK_STAGE) \
+	  FLOW_SDC_FILE=$(abspath constraints/$(1).func.sdc) | grep '^CROSSDIE'
 
 clock-tree-$(1):
 	$(call pnr_make,$(1)) $$(call stage_variant,$(1),$$(CHECK_STAGE)) run RUN_LOG_NAME_STEM=clock_tree_$(CHECK_STAGE) \
@@ -174,7 +187,7 @@ abstract-dde_partition: $(PARTITION_LEF)
 abstract-dde_top: $(call pnr_final,dde_top)/dde_top.lef
 
 VIEWS_DIR    = $(BUILD)/views
-pnr_variant  = $(call pnr_work,$(1))/results/ihp-sg13g2/$(1)/$(2)
+pnr_variant  = $(call pnr_work,$(1))/results/ihp-sg13g2/$(call pnr_design,$(1))/$(2)
 
 # A level's routed database, when no layout run has made it yet
 define pnr_routed
@@ -186,7 +199,7 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_routed,$(level))))
 
 # $(1): level, $(2): flow variant of the routed layout, $(3): views folder
 define pnr_views
-$(call pnr_variant,$(1),$(2))/$(1).lef: $(call pnr_variant,$(1),$(2))/$(ABSTRACT_SOURCE).odb
+$(call pnr_variant,$(1),$(2))/$(call pnr_design,$(1)).lef: $(call pnr_variant,$(1),$(2))/$(ABSTRACT_SOURCE).odb
 	cp $$< $(call pnr_variant,$(1),$(2))/$(VIEWS_STAGE).odb
 	sed '/^set_driving_cell/d' $$(<:.odb=.sdc) > $(call pnr_variant,$(1),$(2))/$(VIEWS_STAGE).sdc
 	for corner in $(VIEW_CORNERS); do \
@@ -201,21 +214,21 @@ $(call pnr_variant,$(1),$(2))/$(1).lef: $(call pnr_variant,$(1),$(2))/$(ABSTRACT
 # netlist and extracted parasitics at each corner (capacitance scaled as
 # sign-off scales it), and the constraints of each mode
 .PHONY: views-$(3)
-views-$(3): $(call pnr_variant,$(1),$(2))/$(1).lef
+views-$(3): $(call pnr_variant,$(1),$(2))/$(call pnr_design,$(1)).lef
 	mkdir -p $(VIEWS_DIR)/$(3)
-	cp $(call pnr_variant,$(1),$(2))/6_final.gds $(VIEWS_DIR)/$(3)/$(1).gds
-	cp $(call pnr_variant,$(1),$(2))/$(1).lef $(VIEWS_DIR)/$(3)/$(1).lef
+	cp $(call pnr_variant,$(1),$(2))/6_final.gds $(VIEWS_DIR)/$(3)/$(call pnr_design,$(1)).gds
+	cp $(call pnr_variant,$(1),$(2))/$(call pnr_design,$(1)).lef $(VIEWS_DIR)/$(3)/$(call pnr_design,$(1)).lef
 	for corner in $(VIEW_CORNERS); do \
-	  cp $(call pnr_variant,$(1),$(2))/$(1)_$$$$corner.lib $(VIEWS_DIR)/$(3)/ || exit 1; \
+	  cp $(call pnr_variant,$(1),$(2))/$(call pnr_design,$(1))_$$$$corner.lib $(VIEWS_DIR)/$(3)/ || exit 1; \
 	done
-	cp $(call pnr_variant,$(1),$(2))/6_final.v $(VIEWS_DIR)/$(3)/$(1).v
+	cp $(call pnr_variant,$(1),$(2))/6_final.v $(VIEWS_DIR)/$(3)/$(call pnr_design,$(1)).v
 	for corner in $(VIEW_CORNERS); do \
 	  scale=$$$$(echo "$(RC_CORNER_SCALES)" | awk -v corner=$$$$corner '{for (i = 1; i < NF; i += 2) if ($$$$i == corner) print $$$$(i + 1)}'); \
-	  sed "s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$$${scale:-1} PF/" $(call pnr_variant,$(1),$(2))/6_final.spef > $(VIEWS_DIR)/$(3)/$(1)_$$$$corner.spef; \
-	  grep -q "^\*C_UNIT $$$${scale:-1} PF$$$$" $(VIEWS_DIR)/$(3)/$(1)_$$$$corner.spef || exit 1; \
+	  sed "s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$$${scale:-1} PF/" $(call pnr_variant,$(1),$(2))/6_final.spef > $(VIEWS_DIR)/$(3)/$(call pnr_design,$(1))_$$$$corner.spef; \
+	  grep -q "^\*C_UNIT $$$${scale:-1} PF$$$$" $(VIEWS_DIR)/$(3)/$(call pnr_design,$(1))_$$$$corner.spef || exit 1; \
 	done
-	cp $(call pnr_variant,$(1),$(2))/6_final.sdc $(VIEWS_DIR)/$(3)/$(1).func.sdc
-	cp constraints/$(1).shift.sdc $(VIEWS_DIR)/$(3)/$(1).shift.sdc
+	cp $(call pnr_variant,$(1),$(2))/6_final.sdc $(VIEWS_DIR)/$(3)/$(call pnr_design,$(1)).func.sdc
+	cp constraints/$(1).shift.sdc $(VIEWS_DIR)/$(3)/$(call pnr_design,$(1)).shift.sdc
 	ls -l $(VIEWS_DIR)/$(3)
 endef
 

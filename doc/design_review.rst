@@ -230,3 +230,93 @@ through the partition's rotation and masks, the tile write latency of four
 edges with its assertion, no new register besides ``EXCISE.ENABLE``, and
 the keep names of ``[frozen]`` with the patched netlist as the reference of
 equivalence after a functional change.
+
+4. Review of the 150 MHz grade
+==============================
+
+The plan of release 2.0, the 150 MHz grade, was reviewed against the
+requirements and the records of releases 1.0 and 1.1. Findings G1 and G2 concern the budgets, G3 ordinary
+operation, and G4 and G5 the limits. The plan and the specification carry
+every fix. Table 3 lists the findings and the check or run that covers
+each. Sign-off checks are those of the grade's configurations.
+
+.. list-table:: Table 3. Review findings of the 150 MHz grade
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan fixed only the tile trunk, but the top's worst path is the
+       result path. It runs from a west partition's drain register through
+       the top's unregistered partition select (``dde_drain``) to the
+       transpose's write register in the east strip, about 3.9 mm in one
+       cycle (run 06), where the specification's section 7.1 budgets
+       400 um of wire. Release 1.1's worst setup slack of +0.208 ns becomes
+       about -0.64 ns at 6.666 ns.
+     - serious
+     - The result path is budgeted as a cross-die path of its own and
+       judged on a trial route. It may take a relay register in the south
+       strip, with ``res_valid``, the pop and the data retimed together and
+       the early pop moved by one cycle. Such a relay is specified and
+       reviewed before it is written.
+     - Sign-off slack of the grade's top. The testbench: 16L words in 16L
+       consecutive cycles, and exactly 125 results per 1,000 cycles per
+       lane.
+   * - G2
+     - The plan decided on a relay at placement, with a threshold of
+       -0.33 ns. Placed paths read up to 0.50 ns better than extracted
+       sign-off, and long top wires 20 to 50% light (run 05), so a path
+       placed at -0.30 ns passes and reaches sign-off near -0.80 ns on a
+       repeated wire that repair cannot shorten.
+     - serious
+     - Cross-die paths are judged on the extracted wires of a trial route,
+       as run 11 timed the trunk.
+     - The grade's run record: placed and extracted slack of both
+       cross-die paths side by side.
+   * - G3
+     - A relay on the tile trunk alone breaks excision and the window
+       offsets. The second-stage copies take K(s) and the excise bit from
+       ``u_delay_gen.capture``, which loads at E1 and does not travel the
+       trunk, so the east partitions would zero and offset each beat with
+       the next beat's entry. A relay of the whole E1 bundle writes at E5,
+       5.49 cycles after the word reaches the port
+       (6 x 6.666 - 3.4 = 36.6 ns), over the requirement's five.
+     - serious
+     - No stage is added to the tile path. The trunk closes in one cycle
+       by region, layer and repeater plan. The release 1.x specification,
+       which counted the write from acceptance, is corrected.
+     - Sign-off slack of the grade's top on E1-to-E2 paths. The RTL's
+       assertion of the write at E4, unchanged. The specification,
+       section 3.2.
+   * - G4
+     - A single period variable cannot keep release 1.x's SDC as it is and
+       meet the grade's crossing bound. That SDC holds the 7.5 ns crossing
+       bound apart from the 7.518 ns period, and the shift-mode SDC goes
+       into the hand-off views.
+     - minor
+     - The grade has SDC files of its own for both modes and both levels
+       (``constraints/*_150.*.sdc``). Release 1.x's files stay byte for
+       byte, and its final DEF and hand-off SDC digests are compared with
+       run 12.
+     - Sign-off ``sdc`` of the grade. The rebuild of releases 1.0 and 1.1,
+       compared by digest.
+   * - G5
+     - A goal of 99% of L/8 passes an engine that drops ``s_axis_tready``
+       for 5 cycles in every 512-cycle pair. It reads 99.0% but delivers
+       148.5 million samples a second and falls 1.46 million beats a
+       second behind the fetcher.
+     - minor
+     - The grade's goal is exactly 125 results per 1,000 cycles per lane in
+       steady state, as release 1.x measures, and the same for the masked
+       rate.
+     - Sign-off ``goals`` of the grade's top.
+
+The review also found these cases sound: the SRAM read path at 6.666 ns
+(read data 5.15 to 5.40 ns after the clock, 5.41 to 5.67 ns derated, which
+leaves 0.67 to 0.93 ns for the capture wire and local skew after about
+0.1 ns of setup, and release 1.0's partition scaled to about +0.16 ns),
+and the limits of the grade against the requirements apart from G5.

@@ -225,14 +225,13 @@ Every output is driven from a register of its own clock, except
 
 Table 8 gives the budgets in shift mode, with both clocks at 40 ns.
 
-=====================================  ========  =========  =========  ==========  ==========
-Ports                                  Clock     Input max  Input min  Output max  Output min
-                                                 (ns)       (ns)       (ns)        (ns)
-=====================================  ========  =========  =========  ==========  ==========
-Streams, ``scan_en``, ``scan_mode``,   core_clk  10.0       0.5        10.0        0.0
-chains 0-7
-Register port, chain 8                 hclk      10.0       0.5        10.0        0.0
-=====================================  ========  =========  =========  ==========  ==========
+================================================  ========  =========  =========  ==========  ==========
+Ports                                             Clock     Input max  Input min  Output max  Output min
+                                                            (ns)       (ns)       (ns)        (ns)
+================================================  ========  =========  =========  ==========  ==========
+Streams, ``scan_en``, ``scan_mode``, chains 0-7   core_clk  10.0       0.5        10.0        0.0
+Register port, chain 8                            hclk      10.0       0.5        10.0        0.0
+================================================  ========  =========  =========  ==========  ==========
 
 core_rst_n and ``ahb_hresetn`` are held at 1 in shift mode and are not
 timed there.
@@ -294,9 +293,11 @@ Table 11 gives the latencies at the streams at L = 8, in core_clk cycles.
 ======================  =======================================  =====================================
 Figure                  Value                                    Basis
 ======================  =======================================  =====================================
-Tile write latency      4 cycles from the edge that accepts a    Limit of 5 from the fetcher's credit
-                        beat to its write into the scratchpad    pool, held by RTL assertions
-                        of every partition                       (specification, section 3.2)
+Tile write latency      4 cycles from the edge that accepts a    Limit of 5 cycles from the beat's
+                        beat to its write into the scratchpad    arrival at the port, from the
+                        of every partition, 4.55 cycles from     fetcher's credit pool, held by RTL
+                        the beat's arrival 3.4 ns after the      assertions (specification, section
+                        fetcher's edge                           3.2)
 First result latency    407 cycles from the edge that accepts    Testbench, core reset run, from an
                         the last beat of a pair to the edge      idle engine with a sink that never
                         that accepts its first result beat       stalls

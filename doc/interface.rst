@@ -95,8 +95,11 @@ source and a sink that never stall, it never falls, so the engine takes one
 beat every cycle.
 
 Each accepted beat is written into the scratchpad of every partition at
-most five core_clk cycles after the edge at which it was accepted. This is
-the limit set by the fetcher's credit pool.
+the fourth core_clk edge after the edge that accepts it. The fetcher's
+credit pool allows at most five cycles from the beat's arrival at the port
+to that write. A beat arrives 3.4 ns after the fetcher's clock edge and is
+accepted at the next edge, so the write comes 4.55 cycles after arrival at
+7.518 ns and 4.49 cycles after it at 6.666 ns. No cycle is spare.
 
 2.3 Malformed tiles
 -------------------
@@ -201,7 +204,8 @@ per cycle at L = 8). The sustained-workload test measures the rate at the
 output over at least eight pairs after the first result, with a source and a
 sink that never stall, and reports it as ``FIGURE results_per_kcycle N``,
 where N is the number of 16-bit output samples per 1,000 core_clk cycles.
-The required rate is at least 99% of 125 L.
+The required rate is at least 99% of 125 L in release 1.x and exactly
+125 L in release 2.0, with and without excision.
 
 3.4 Excision
 ------------
@@ -408,6 +412,11 @@ partition to ``scan_out[j]``. Chain 8 holds the hclk registers. Each
 ``scan_out`` bit is gated by ``scan_mode``, so it is 0 in func mode. In the
 RTL the scan outputs are 0 and the chains are stitched in the layout. In
 shift mode both resets come straight from their pins.
+
+Release 2.0, the 150 MHz grade, runs core_clk at 6.666 ns in func mode.
+The hclk period and shift mode are as in Table 7, and the port delays stay
+the same in nanoseconds, since they are the neighbour blocks' own wire and
+clock-to-output times. Its function and ports are those of release 1.1.
 
 7. Partition ports
 ==================

@@ -22,7 +22,8 @@ structure, the floorplan, the clocking and the budgets.
 This document describes release 1.1, which adds subband excision to
 release 1.0 as an ECO on the routed top. Where the two releases differ, the
 text also gives what release 1.0 does, and section 9 says which figures
-belong to which release.
+belong to which release. Release 2.0 is a 150 MHz grade with the function
+of release 1.1, and section 10 gives where it differs.
 
 1. Sizes
 ========
@@ -163,8 +164,14 @@ dde_sram_2p_256x32      DM delay table SRAM wrapper
 -------------------
 
 Table 4 gives the stages from acceptance to the scratchpad write. The
-requirement is a write no later than five cycles after acceptance, so one
-cycle is spare. Assertions in the RTL hold each step.
+requirement allows at most five cycles from the word's arrival at the input
+port to its write into every scratchpad. A beat reaches the port 3.4 ns
+(the tile stream's input delay) after the fetcher's clock edge and is
+accepted at the next edge (E0). At 7.518 ns the write at E4 therefore comes
+(5 x 7.518 - 3.4) / 7.518 = 4.55 cycles after arrival, and a write at E5
+would come 5.55 cycles after it and miss the limit. At 6.666 ns the figures
+are 4.49 and 5.49 cycles. No cycle is spare, and no stage can be added to
+the tile path in any release. Assertions in the RTL hold each step.
 
 =====  ====================================================================
 Edge   Stage
@@ -249,8 +256,9 @@ the four second-stage copies forces the beat to zero while that bit is 1
 its own, beside the trunk.
 
 The gates add no register stage. The scratchpad write therefore stays at
-E4, four cycles after acceptance against the limit of five, and the RTL
-assertion holds it as before. The partitions are those of release 1.0.
+E4, 4.55 cycles after the beat reaches the port against the limit of five
+(section 3.2), and the RTL assertion holds it as before. The partitions are
+those of release 1.0.
 
 The alternative was one gate behind each of the 128 first broadcast
 registers. Eight of those registers lie in the east half of the die, so the
@@ -377,6 +385,14 @@ on the east edge and AHB-Lite pins on the south edge. Signals use Metal1 to
 TopMetal1, and TopMetal2 carries power, joined to the partitions' TopMetal1
 pins.
 
+No placement region holds the first broadcast stage in the west strip. In
+release 1.0's top layout, eight of the 128 first broadcast registers
+(E1, ``u_broadcast.trunk_data``) therefore lie in the east half of the die,
+and their beats cross the die to reach the west copies. This is a weakness
+of release 1.x, whose layout is frozen and keeps these places. The
+150 MHz grade places the input register, E1 and the table capture in the
+west strip by region.
+
 7. Budgets
 ==========
 
@@ -405,17 +421,23 @@ Of the 7.29 ns that remain after the setup uncertainty, Table 10 gives each
 side what it needs and the budget that follows, which leaves each side at
 least 1.5 ns in hand.
 
-=============================  ========  ===========================  =====================
-Ports                          Budget    Top side needs               Partition side needs
-=============================  ========  ===========================  =====================
-Inputs (write, read, reset,    3.0 ns    1.50 ns: clock to output     0.50 ns: buffer and
-res_pop, scan)                 max,      0.50, wire up to 400 um      wire 0.35, setup 0.15
-                               0.1 ns    0.65, boundary skew 0.35
-                               min
-Outputs (res_valid, res_data,  3.5 ns    1.50 ns: wire 0.65, grant    0.80 ns: clock to
-scan_out)                      max,      multiplexer 0.35, setup      output 0.50, wire 0.30
-                               0 min     0.15, skew 0.35
-=============================  ========  ===========================  =====================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 34 28
+
+   * - Ports
+     - Budget
+     - Top side needs
+     - Partition side needs
+   * - Inputs (write, read, reset, res_pop, scan)
+     - 3.0 ns max, 0.1 ns min
+     - 1.50 ns: clock to output 0.50, wire up to 400 um 0.65, boundary
+       skew 0.35
+     - 0.50 ns: buffer and wire 0.35, setup 0.15
+   * - Outputs (res_valid, res_data, scan_out)
+     - 3.5 ns max, 0 min
+     - 1.50 ns: wire 0.65, grant multiplexer 0.35, setup 0.15, skew 0.35
+     - 0.80 ns: clock to output 0.50, wire 0.30
 
 The input minimum of 0.1 ns is below the fast-corner clock-to-output time
 of 0.13 ns. Shift mode uses 10 ns for every port.
@@ -508,7 +530,157 @@ lists with its commit. The partition and its four placements are the same
 in both releases, and the figures of the partition are those of run 10 in
 both.
 
-The budgets and limits of this document hold for both releases. Every
-measured figure in this document, the cell counts of Table 1 among them,
-was taken on the design of release 1.0.
+Release 2.0 is the 150 MHz grade of section 10. It is built afresh from
+release 1.1's sources, and both levels are synthesized and laid out again.
 
+The budgets and limits of sections 1 to 8 hold for releases 1.0 and 1.1,
+and section 10 gives those of release 2.0 that differ. Every measured
+figure in this document, the cell counts of Table 1 among them, was taken
+on the design of release 1.0.
+
+10. 150 MHz grade
+=================
+
+Release 2.0 runs core_clk at 150 MHz (6.666 ns) with the function of
+release 1.1, excision included. Both levels are laid out afresh on the
+platform set-up of release 1.x. Throughput per cycle is unchanged, so the
+engine delivers 150 million dedispersed samples a second at L = 8.
+Sections 1 to 8 hold for release 2.0 except where this section differs.
+
+10.1 Limits
+-----------
+
+Table 11 gives the limits of the grade beside those of release 1.x.
+
+============================  ========================  ========================
+Limit                         Release 1.x               Release 2.0
+============================  ========================  ========================
+core_clk, func                7.518 ns                  6.666 ns
+hclk, func                    20 ns, asynchronous       20 ns, asynchronous
+Both clocks, shift            40 ns                     40 ns
+Uncertainty, setup and hold   0.23 ns, 0.05 ns          0.23 ns, 0.05 ns
+Tile stream input delay       3.4 ns                    3.4 ns
+Result stream output delay    3.0 ns                    3.0 ns
+AHB-Lite, each way            11 ns                     11 ns
+Crossing and reset bound      7.5 ns                    6.666 ns
+core_clk insertion, flat      5.1 ns (top 2.5,          5.1 ns (top 2.5,
+                              partition 2.4)            partition 2.4)
+core_clk skew, flat           0.7 ns (top 0.35,         0.7 ns (top 0.35,
+                              partition 0.35)           partition 0.35)
+Static IR drop                1.0% top, 2.0% partition  1.0% top, 2.0% partition
+Partition outline             53% of the first          53% of the grade's own
+                              synthesis, 1.26 to        first synthesis, 1.26
+                              1.40 mm2                  to 1.40 mm2
+Top outline                   at most 8.0 mm2,          at most 8.0 mm2,
+                              channels at most 40 um    channels at most 40 um
+Tile write                    E4, at most 5 cycles      E4, at most 5 cycles
+                              after arrival             after arrival
+Throughput, steady state      at least 99% of L/8       exactly L/8 per cycle,
+                              per cycle                 125 results per 1,000
+                                                        cycles per lane, also
+                                                        with excision on
+============================  ========================  ========================
+
+The crossing and reset bound is the longest maximum delay set on the clock
+domain crossings and on the core reset's paths to its synchronizers. The
+port delays stay in nanoseconds because they are the neighbour blocks' own
+wire and clock-to-output times, which do not shrink with the engine's
+period. RC correlation, stage margins, scan, DRC, LVS, antennas, the layer
+limits and the cell ceilings are those of release 1.x.
+
+10.2 Budgets at 6.666 ns
+------------------------
+
+Of the 6.666 ns period, 6.436 ns remain after the setup uncertainty.
+
+The SRAM read path is the floor of the partition. Read data is valid 5.15
+to 5.40 ns after the clock at the slow corner, or 5.41 to 5.67 ns with the
+5% late derate, and the capture register's setup takes about 0.1 ns. That
+leaves 0.67 to 0.93 ns for the wire from A_DOUT into the capture band and
+the local skew between the SRAM's clock pin and the capture register. The
+capture band therefore stays at each SRAM's pin edge, with no logic between
+A_DOUT and the capture register. Release 1.0's partition closed at
++1.010 ns, which scales to about +0.16 ns at 6.666 ns.
+
+The SRAM write path has more room. Table 12 gives the setup of each input
+of the scratchpad and transpose macro (RM_IHPSG13_1P_256x64_c2_bm_bist) to
+A_CLK, as the largest value of its slow-corner Liberty table over all clock
+and data transitions. It also gives what remains of the 6.436 ns for the
+driving register's clock to output, the rotation and mask logic and the
+wire.
+
+=============================  ==============  ==================
+Input                          Setup (ns)      Remaining (ns)
+=============================  ==============  ==================
+A_ADDR (address)               -0.073          6.51
+A_DIN (data)                   -0.308          6.74
+A_BM (bit mask)                -0.308          6.74
+A_WEN (write enable)           0.970           5.47
+A_MEN (macro enable)           0.974           5.46
+A_REN (read enable)            0.646           5.79
+=============================  ==============  ==================
+
+The enables are the tightest inputs and still leave over 5 ns. A negative
+setup means that the input may settle after the clock edge.
+
+Table 13 gives the partition port budgets at 6.666 ns, derived with the
+method of section 7.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 34 28
+
+   * - Ports
+     - Budget
+     - Top side needs
+     - Partition side needs
+   * - Inputs (write, read, reset, res_pop, scan)
+     - 3.0 ns max, 0.1 ns min
+     - 1.50 ns: clock to output 0.50, wire up to 400 um 0.65, boundary
+       skew 0.35
+     - 0.50 ns: buffer and wire 0.35, setup 0.15
+   * - Outputs (res_valid, res_data, scan_out)
+     - 4.0 ns max, 0 min
+     - 2.45 ns: cross-die wire of 3.9 mm with repeaters 1.60, partition
+       select 0.35, setup 0.15, boundary skew 0.35
+     - 0.80 ns: clock to output 0.50, buffer and wire 0.30
+
+On the inputs the partition gets 3.436 ns against the 0.50 ns it needs,
+and the top keeps 1.5 ns in hand as in release 1.x. On the outputs the top
+gets 4.0 ns against 2.45 ns and the partition 2.436 ns against 0.80 ns, so
+each side keeps over 1.5 ns in hand. Shift mode keeps 10 ns for every port.
+
+Table 14 gives the two paths of the top that cross the die.
+
+===============  ===================================  ==================================  ============
+Path             From                                 To                                  Relay stage
+===============  ===================================  ==================================  ============
+Tile trunk       first broadcast stage (E1) in the    second-stage copies beside the      not allowed
+                 west strip                           east partitions (E2)
+Result path      drain register of a west partition,  transpose write register in the     allowed
+                 through the partition select         east strip
+                 (``dde_drain``)
+===============  ===================================  ==================================  ============
+
+Each path runs about 3.9 mm along the south strip, and both must close in
+one cycle. Both are judged on the extracted wires of a trial route, since
+estimates before routing read these wires 20 to 50% light. The tile path
+may take no relay register because it has no cycle to spare (section 3.2).
+The result path has no latency limit and may take a relay register in the
+south strip. In that case ``res_valid``, the pop and the data are retimed
+together and the drain's early pop moves by one cycle, so that the
+transpose still takes the 16L words of a pair in 16L consecutive cycles.
+Such a relay is specified and reviewed before it is written.
+
+10.3 Differences from release 1.x
+---------------------------------
+
+Release 2.0 has constraints of its own for both modes and both levels,
+with the grade's period and crossing bound. Those of release 1.x hold the
+7.5 ns crossing bound apart from the 7.518 ns period and go into its
+hand-off views, so they stay byte for byte as they are. The partition is
+synthesized at 6.666 ns, its outline is set at 53% of that synthesis, and
+it is laid out with the floorplan of section 6.1. The platform set-up
+(don't-use and clock-cell lists, hold-fix cells, fitted RC and stage
+margins) is taken unchanged. The top's floorplan is built from the data
+flow and is described in the run record of the grade.

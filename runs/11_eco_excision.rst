@@ -61,6 +61,14 @@ each gate costs its path about 0.16 ns at the end of the trunk. The copies
 option is the layout of release 1.1, and the RTL patch gates in the copies
 to match.
 
+The eight east registers are a weakness of release 1.0's top, which the
+source option brought to light. The specification places the first
+broadcast stage in the west strip, but no placement region holds it there,
+so the placer was free to pull registers toward the copies. The copies
+option meets timing with them where they are, and release 1.x's layout is
+frozen, so they stay. The 150 MHz grade places the input register, E1 and
+the table capture in the west strip by region.
+
 What failed on the way
 ======================
 
@@ -201,6 +209,88 @@ so the top's DRC took the partition's inside as well (a checked layout of
 for over half an hour on it. With the partition's passing sign-off in
 place, the DRC took 15 minutes. This is also the likely cause of the long
 DRC of an aborted run noted in the record of runs 09 and 10.
+
+Slew at the copy gates
+======================
+
+The trunk path that sign-off read at -0.020 ns belongs to the first build
+of the copies option, the one with the gates outside the fences. The next
+build overwrote its results, but the layout and parasitics that sign-off
+read were still in the build folder and were timed again for this record.
+The path runs from ``u_broadcast.trunk_data[78]`` to
+``u_bcast_p3.wr_data[78]``. Its last trunk net, ``net10886``, is driven by
+one sg13g2_inv_4 (``rebuffer11101``) in the south strip and feeds the gates
+of copies 2 and 3 at the east edge (fanout 2). The slew near 1 ns is the
+one at the driver (1.07 ns). At the gate's input it is 1.63 ns.
+
+In release 1.0 and in the final build this net is 2.65 mm long, 1,095 um
+of it on TopMetal1, with about 1.4 kohm of wire. In the first build the
+gates of bit 78 stood about 160 um east of their registers, and the net
+was routed anew on Metal2 to Metal5 alone (751, 860, 633 and 435 um, 68
+vias). With 2.5 kohm and 588 fF its wire took 0.64 ns to the gate.
+Table 4 gives the path as the router's extraction and sign-off read it.
+
+.. list-table:: Table 4. Path from trunk_data[78] to copy 3 at the slow corner (ns)
+   :header-rows: 1
+
+   * - Figure
+     - First build, router
+     - First build, sign-off
+     - Final build, sign-off
+   * - Slew at ``rebuffer11101/Y``
+     - 1.066
+     - 1.075
+     - 1.027
+   * - Slew at ``eco_copy_gate_3_78/A``
+     - 1.597
+     - 1.626
+     - 1.291
+   * - Wire delay to the gate
+     - 0.622
+     - 0.638
+     - 0.418
+   * - Launch clock arrival
+     - 3.506
+     - 3.462
+     - 3.448
+   * - Data path from the clock pin
+     - 6.386
+     - 6.482
+     - 5.245
+   * - Capture clock arrival
+     - 3.110
+     - 2.982
+     - 3.004
+   * - Setup slack
+     - +0.159
+     - -0.020
+     - +1.303
+
+The slow net and its gate account for 0.02 ns of the 0.18 ns between the
+two readings. Sign-off reads the data path 0.10 ns slower, most of it at
+the three repeaters ahead of the net, and the clocks 0.08 ns worse. Its
+extraction gives the clock nets of copy 3 15 to 22% less capacitance (99
+against 117 fF at ``clkbuf_0__0500_``), so the capture clock arrives
+0.13 ns earlier and the launch clock only 0.04 ns earlier. The router's
+column is a new extraction of that layout with the repair's scaled rules,
+and its +0.159 ns matches the repair's log. The repair's own path reports
+of that build were not kept, so the figures it worked from cannot be
+compared net by net.
+
+In the final build the largest input slew of any copy gate is 2.499 ns, at
+``eco_copy_gate_2_69`` on ``net3448``. One sg13g2_inv_4 (``rebuffer3457``)
+drives 2,994 um of Metal2 to Metal5 (891, 529, 465 and 1,108 um, 117
+vias, 3.7 kohm, 667 fF) to copies 2 and 3 (fanout 2). Its slew is 1.13 ns
+at the driver and is set at the far end by the wire, whose delay is
+1.17 ns at sign-off against 1.14 ns in the router's extraction (slew
+2.455 ns there). Release 1.0 had 2.374 ns on nearly the same route at the
+register's D pin. The path keeps +2.24 ns, but the pin is 0.008 ns under
+the library's limit of 2.507 ns and breaks the 5% slew margin of the
+flow's repair. The ECO's repair holds every start net, so it left the net
+alone. Of the 512 copy gates, 244 see more than 1 ns at their data input.
+The worst path of the final build, through ``eco_copy_gate_2_21``, sees
+0.52 ns from a sg13g2_buf_1 and reads +0.208 ns at sign-off against
++0.285 ns in the router's extraction.
 
 Not run or not applicable
 =========================

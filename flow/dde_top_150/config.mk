@@ -3,10 +3,28 @@
 # Layout settings of the engine top level, 150 MHz grade
 # ============================================================================
 
-# The grade keeps release 1.x's floorplan and flow settings of the top.
-# Only its netlist, constraints and partition views differ, and
-# flow/flow.mk gives those. A placement region for the input stage in the
-# west strip was tried and dropped (runs/13_grade_150.rst): the netlist is
-# flat, so a region holds only the named registers and keeps the logic
-# between them out of the strip.
+# The grade keeps release 1.x's settings of the top except for the west
+# logic region. Its netlist, constraints and partition views are given by
+# flow/flow.mk.
 include $(dir $(DESIGN_CONFIG))/../dde_top/config.mk
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The input register, the first broadcast stage, the delay generator with
+# the table, the sequencer and the register port in the west strip, beside
+# the west stage regions (top_macros_150.tcl)
+export WEST_LOGIC_PREFIXES           = u_input. u_broadcast. u_delay_gen. u_table. u_sequencer. \
+                                       u_ahb_slave. u_reg_bridge. u_port_reset.
+export WEST_LOGIC_PORT_BAND          = 10
+export TABLE_CAPTURE_PREFIXES        = u_delay_gen.capture u_sequencer.trunk_step
+export TABLE_CAPTURE_DEPTH           = 60
+export MACRO_PLACEMENT_TCL           = $(FLOW_SCRIPTS)/top_macros_150.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# The west logic region is dropped before repair (place_repair_150.tcl).
+export POST_RESIZE_TCL               = $(FLOW_SCRIPTS)/place_repair_150.tcl

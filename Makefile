@@ -12,12 +12,17 @@ all: test
 
 # The continuous-integration run: bench, mutants, the partition through
 # global placement with its checks, equivalence, and early sign-off, with
-# the bench, mutants and synthesis of ECO 1 on the patched sources
+# the bench, mutants and synthesis of ECO 1 on the patched sources, and the
+# 150 MHz grade's descriptions, synthesis, partition placement and early
+# sign-off
 CI_STEPS := lock signoff-function-dde_top signoff-function-dde_partition bench-partition-verilator mutants \
   signoff-function-dde_top_excise mutants-dde_top_excise \
-  platform synth-dde_partition synth-dde_top synth-eco ci-flow check-faults \
+  signoff-design-dde_partition_150 signoff-design-dde_top_150 \
+  platform synth-dde_partition synth-dde_top synth-eco synth-dde_partition_150 synth-dde_top_150 \
+  ci-flow check-faults globalplace-dde_partition_150 \
   equiv-place-dde_partition equiv-fault-dde_partition \
-  early-dde_partition early-dde_top check-xprop check-xprop-fault owncheck-antenna-fault
+  early-dde_partition early-dde_top early-dde_partition_150 early-dde_top_150 \
+  check-xprop check-xprop-fault owncheck-antenna-fault
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

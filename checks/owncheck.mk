@@ -20,6 +20,8 @@ LAYOUTS_dde_partition     ?= $(BUILD)/pnr/dde_partition/results/ihp-sg13g2/dde_p
 LAYOUTS_dde_top           ?= $(BUILD)/pnr/dde_top/results/ihp-sg13g2/dde_top/eco
 STAGES_dde_partition      ?= $(LAYOUTS_dde_partition)
 STAGES_dde_top            ?= $(BUILD)/pnr/dde_top/results/ihp-sg13g2/dde_top/base
+OWN_SDC_dde_partition     ?= constraints/dde_partition
+OWN_SDC_dde_top           ?= constraints/dde_top
 final_netlist              = $(SIGNOFF_OUT_$(1))/layout/final.v
 final_spef                 = $(SIGNOFF_OUT_$(1))/parasitics/$(CORNER_$(2)).spef
 
@@ -78,7 +80,7 @@ owncheck-flat:
 	@mkdir -p $(OWNCHECK)/flat
 	@status=0; \
 	$(foreach mode,func shift,$(foreach corner,slow fast, \
-	  $(call flat_session,$(mode),$(corner),constraints/dde_top.$(mode).sdc,$(OWNCHECK)/flat/$(mode).$(corner).log) || status=1; \
+	  $(call flat_session,$(mode),$(corner),$(OWN_SDC_dde_top).$(mode).sdc,$(OWNCHECK)/flat/$(mode).$(corner).log) || status=1; \
 	  $(call show_verdict,$(OWNCHECK)/flat/$(mode).$(corner).log,flat timing $(mode) $(corner));)) \
 	exit $$status
 
@@ -130,7 +132,7 @@ MARGIN_LIBS_dde_top          = $(call corner_libs,slow) $(LAYOUTS_dde_partition)
 
 # $(1): level, $(2): stage or extracted, $(3): endpoint list
 margin_session = MARGIN_LEVEL=$(1) MARGIN_STAGE=$(2) MARGIN_LIBS='$(MARGIN_LIBS_$(1))' \
-  MARGIN_SDC=constraints/$(1).func.sdc MARGIN_LIST=$(3) \
+  MARGIN_SDC=$(OWN_SDC_$(1)).func.sdc MARGIN_LIST=$(3) \
   $(if $(filter extracted,$(2)), \
     MARGIN_LAYOUT=$(LAYOUTS_$(1))/6_final.odb MARGIN_SPEF=$(call final_spef,$(1),slow) MARGIN_WINDOW=$(MARGIN_WINDOW), \
     MARGIN_LAYOUT=$(STAGES_$(1))/$(2).odb MARGIN_SETRC=$(OWNCHECK_PLATFORM)/setRC.tcl MARGIN_VALUE=$(MARGIN_$(2))) \

@@ -117,3 +117,14 @@ eco-timing: $(ECO_LAYOUT)/6_final.odb $(ECO_SOURCE)/6_final.odb
 	@$(call eco_timing,$(ECO_VARIANT),6_final)
 	@$(call eco_timing,$(ECO_NAME),6_final)
 	@$(call eco_timing,$(ECO_NAME)_source,6_final)
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# Release 1.1's routed top with the ECO's added cells marked, 800 pixels wide
+.PHONY: picture-$(ECO_NAME)
+picture-$(ECO_NAME): $(ECO_LAYOUT)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(call pnr_make,dde_top) FLOW_VARIANT=$(ECO_NAME) run RUN_LOG_NAME_STEM=picture_eco \
+	  OPENROAD_EXE=$(PICTURE_EXE) RUN_SCRIPT=$(abspath flow/scripts/picture_eco.tcl) STAGE=6_final \
+	  ECO_START_DEF=$(ECO_START)/6_final.def PICTURE_FILE=$(abspath doc/pictures/dde_top_1.1_routed.png)

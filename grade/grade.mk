@@ -96,3 +96,9 @@ $(eval $(call pnr_views,dde_partition_$(GRADE),$(FINAL_VARIANT_dde_partition_$(G
 $(eval $(call pnr_views,dde_top_$(GRADE),$(FINAL_VARIANT_dde_top_$(GRADE)),dde_top-2.0))
 
 views: views-dde_partition-2.0 views-dde_top-2.0
+
+# Pictures of both routed levels of the grade, 800 pixels wide
+.PHONY: pictures-$(GRADE)
+pictures-$(GRADE): $(GRADE_LEVELS:%=route-%)
+	$(foreach level,$(GRADE_LEVELS),convert $(call pnr_work,$(level))/$(call pnr_design,$(level))_6_final.png -resize 800x \
+	  doc/pictures/$(level)_routed.png &&) true

@@ -1,6 +1,6 @@
 # ============================================================================
 # signoff/signoff.mk
-# Sign-off runs of both levels and of ECO 1
+# Sign-off runs of both levels, of ECO 1 and of the 150 MHz grade
 # ============================================================================
 
 LEVELS          := dde_partition dde_top
@@ -70,14 +70,64 @@ owncheck-excise:
 	scripts/run_steps.sh $(EXCISE_OWN_CHECKS:%=%-excise)
 
 # ============================================================================
-# Whole sign-off of both releases
+# 150 MHz grade
+# ============================================================================
+
+# Both levels of the grade, with every own check on their layouts. The
+# checks read the grade's sign-off outputs, layouts and constraints, and
+# write to a folder of their own.
+GRADE_CONFIGS       := dde_partition_150 dde_top_150
+GRADE_OWNCHECK      := $(BUILD)/owncheck-150
+GRADE_OWN_CHECKS    := owncheck-flat owncheck-rc owncheck-margins owncheck-ir owncheck-scan owncheck-antenna \
+  check-xprop-netlist
+GRADE_OWNCHECK_INPUTS = SIGNOFF_OUT_dde_partition=$(BUILD)/signoff/dde_partition_150 \
+  SIGNOFF_OUT_dde_top=$(BUILD)/signoff/dde_top_150 \
+  LAYOUTS_dde_partition=$(call pnr_final,dde_partition_150) STAGES_dde_partition=$(call pnr_results,dde_partition_150) \
+  LAYOUTS_dde_top=$(call pnr_final,dde_top_150) STAGES_dde_top=$(call pnr_results,dde_top_150) \
+  OWN_SDC_dde_partition=constraints/dde_partition_150 OWN_SDC_dde_top=constraints/dde_top_150 \
+  OWNCHECK=$(GRADE_OWNCHECK) ANTENNA_OUT=$(GRADE_OWNCHECK)/antenna \
+  ANTENNA_GDS_dde_partition=$(call pnr_final,dde_partition_150)/6_final.gds \
+  ANTENNA_GDS_dde_top=$(call pnr_final,dde_top_150)/6_final.gds
+
+.PHONY: $(GRADE_CONFIGS:%=signoff-function-%) $(GRADE_CONFIGS:%=signoff-run-%) \
+  $(GRADE_CONFIGS:%=early-%) owncheck-150 $(GRADE_OWN_CHECKS:%=%-150)
+$(GRADE_CONFIGS:%=signoff-function-%): signoff-function-%: grade-sources
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage \
+	  --out $(BUILD)/signoff/$*.function
+
+# Lock and design description alone, for continuous integration
+.PHONY: $(GRADE_CONFIGS:%=signoff-design-%)
+$(GRADE_CONFIGS:%=signoff-design-%): signoff-design-%: grade-sources
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/$*.design
+
+$(GRADE_CONFIGS:%=signoff-run-%): signoff-run-%: grade-sources synth-%
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
+
+# The grade's partition from its placed DEF, its top from the netlist
+EARLY_INPUT_dde_partition_150 = $(call pnr_results,dde_partition_150)/3_3_place_gp.def
+EARLY_INPUT_dde_top_150       = $(BUILD)/synth/dde_top_150/synth.v
+$(GRADE_CONFIGS:%=early-%): early-%: grade-sources
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT_$*) \
+	  --out $(BUILD)/signoff/$*.early
+
+$(GRADE_OWN_CHECKS:%=%-150): %-150:
+	$(MAKE) --no-print-directory $* $(GRADE_OWNCHECK_INPUTS)
+
+owncheck-150:
+	scripts/run_steps.sh $(GRADE_OWN_CHECKS:%=%-150)
+
+# ============================================================================
+# Whole sign-off of all releases
 # ============================================================================
 
 OWN_CHECKS := owncheck-flat owncheck-rc owncheck-margins owncheck-ir owncheck-scan owncheck-antenna \
   check-xprop check-xprop-netlist
 
-# Release 1.0 from a clean checkout, then the ECO on its routed top. Each
-# step runs even when one before it fails, and the summary counts them.
+# Release 1.0 from a clean checkout, then the ECO on its routed top, then
+# the 150 MHz grade, partition first. Each step runs even when one before
+# it fails, and the summary counts them.
 signoff: route-dde_partition abstract-dde_partition route-dde_top
 	scripts/run_steps.sh signoff-run-dde_partition signoff-run-dde_top $(OWN_CHECKS) \
-	  route-excise signoff-run-$(EXCISE_CONFIG) $(EXCISE_OWN_CHECKS:%=%-excise)
+	  route-excise signoff-run-$(EXCISE_CONFIG) $(EXCISE_OWN_CHECKS:%=%-excise) \
+	  route-dde_partition_150 abstract-dde_partition_150 signoff-run-dde_partition_150 \
+	  route-dde_top_150 signoff-run-dde_top_150 $(GRADE_OWN_CHECKS:%=%-150)

@@ -28,3 +28,17 @@ export MACRO_PLACEMENT_TCL           = $(FLOW_SCRIPTS)/top_macros_150.tcl
 
 # The west logic region is dropped before repair (place_repair_150.tcl).
 export POST_RESIZE_TCL               = $(FLOW_SCRIPTS)/place_repair_150.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The west strip is the farthest from the clock pin. With release 1.x's
+# limit of 0.15 ns the top's registers spread over 0.41 ns on the extracted
+# tree, over the top's share of 0.35 ns, and with 0.10 ns over 0.30 ns. The
+# tighter tree took the transpose SRAMs' read paths to -0.12 ns, so the
+# clock pins of the top's SRAMs are tapped one level up the tree
+# (macro_clock_taps.tcl).
+export CTS_MAX_SKEW                  = 0.10
+export MACRO_TAP_MASTERS             = $(TABLE_MASTER) $(TRANSPOSE_MASTER)
+export MACRO_TAP_LEVELS              = 2

@@ -74,6 +74,23 @@ worst select [get_cells -quiet {u_drain.*}] $transpose
 # Tile stream port to the input register
 worst tile_input [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser*}] [get_pins -quiet {u_input.*/D}]
 
+# Largest slew at the data pins that end the cross-die paths, since a pin
+# near 1 ns read 0.18 ns worse at sign-off than in the flow (run 11)
+proc worst_slew {label pins} {
+  set worst 0.0
+  set at ""
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set at [get_full_name $pin]
+    }
+  }
+  puts [format "CROSSDIE %-8s %-10s slew %6.3f  %s" $::env(STAGE) $label $worst $at]
+}
+worst_slew copies [concat $east_copies $west_copies]
+worst_slew transpose $transpose
+
 report_checks -path_delay max -scenes slow -from [get_pins {u_part0/res_data* u_part1/res_data*}] -to $transpose \
   -fields {fanout cap slew} -format full_clock_expanded
 report_checks -path_delay max -scenes slow -from [get_cells {u_broadcast.trunk_data*}] -to $east_copies \

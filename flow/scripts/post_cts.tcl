@@ -33,6 +33,11 @@ if {[env_var_exists_and_non_empty GATE_TAP_CLOCK]} {
   source [file dirname [info script]]/clock_gate_taps.tcl
 }
 
+# SRAM clock pins tapped earlier for their read paths
+if {[env_var_exists_and_non_empty MACRO_TAP_MASTERS]} {
+  source [file dirname [info script]]/macro_clock_taps.tcl
+}
+
 # Hold with scan free, so that the shift paths are repaired too. Setup is not
 # repaired in this reading: it times paths from scan_en and scan_mode at the
 # functional period, which no mode of the chip has, and they cannot be met.

@@ -275,10 +275,10 @@ After a core reset, ``s_axis_tready`` stays 0 until software sets
 CTRL.ENABLE, and the engine discards beats up to the next pair boundary, so
 a source that restarts at a pair boundary loses its first pair. The
 register port sees the core reset end at the second or third hclk edge
-after core_rst_n rises. A transfer whose address phase ends before then
-ends with ERROR, and one that ends at the fourth edge or later is carried
-out. A register write under way when ``ahb_hresetn`` is asserted may or may
-not take effect.
+after core_rst_n rises. A transfer whose address phase ends at the first or
+second edge ends with ERROR, and one that ends at the fourth edge or later
+is carried out. A register write under way when ``ahb_hresetn`` is asserted
+may or may not take effect.
 
 The two resets may overlap in any way, and after both are released the
 engine is as after a core reset alone. The logic of each reset is undefined

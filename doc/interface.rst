@@ -246,19 +246,36 @@ four-phase request and acknowledge handshake, so each accepted transfer has
 wait states (``ahb_hreadyout`` = 0) until the core side has answered. An
 ERROR response takes two cycles, as AHB-Lite requires: ``ahb_hresp`` = 1
 with ``ahb_hreadyout`` = 0, then ``ahb_hresp`` = 1 with
-``ahb_hreadyout`` = 1. Read data is valid in the cycle in which
-``ahb_hreadyout`` is 1 with an OKAY response. At the end of a table write,
-``ahb_hrdata`` holds the entry that the table's loading port read last,
-which is the entry of the last table read when the engine has been idle
-since.
+``ahb_hreadyout`` = 1.
 
-Table 4 lists the cases that end with ERROR. Such a transfer changes nothing.
+The core side returns a word for every transfer that it carries out, write
+or read, and ``ahb_hrdata`` holds it in the cycle in which
+``ahb_hreadyout`` is 1 with an OKAY response. A register write returns the
+register as the core side read it in the cycle of the write, that is before
+the write takes effect. Table 4 gives the word for each kind of transfer.
+
+==================================  ==========================================
+Transfer ending OKAY                ``ahb_hrdata``
+==================================  ==========================================
+read                                the register or table entry read
+write to CTRL, ERRORS or EXCISE     the register before the write
+write to STATUS or INFO             the register, as a read returns it
+table write                         the entry that the table's loading port
+                                    read last, which is the entry of the
+                                    last table read when the engine has
+                                    been idle since
+==================================  ==========================================
+
+In every other cycle, ERROR responses and IDLE or BUSY transfers included,
+``ahb_hrdata`` is undefined and must not be relied on.
+
+Table 5 lists the cases that end with ERROR. Such a transfer changes nothing.
 
 ======================================================  =======================
 Case                                                    Effect
 ======================================================  =======================
 ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` != 0  none
-address that is not in Table 5                          none
+address that is not in Table 6                          none
 table read or write while ``STATUS.BUSY`` = 1           none
 EXCISE read or write while ``STATUS.BUSY`` = 1          none
 any transfer while the core_clk logic is in reset       none
@@ -267,7 +284,7 @@ any transfer while the core_clk logic is in reset       none
 4.2 Registers
 -------------
 
-Table 5 gives the register map. Offsets are byte addresses on
+Table 6 gives the register map. Offsets are byte addresses on
 ``ahb_haddr``. Writes to read-only registers are ignored and end OKAY.
 
 =============  ========  ========  =======================  ==================
@@ -347,9 +364,12 @@ also clears EXCISE. Results not yet accepted by the sink are lost. The
 delay table keeps its contents. Since CTRL.ENABLE is 0 after the reset,
 ``s_axis_tready`` stays 0 until software sets it again. The register port
 sees the core reset end at the second or third hclk edge after
-``core_rst_n`` rises, since the two are asynchronous. A transfer whose
-address phase ends before then ends with ERROR, one that ends at the fourth
-edge or later is carried out, and one in between may end either way.
+``core_rst_n`` rises, since the two are asynchronous. A transfer is
+accepted or refused on that view as it was before the edge that ends its
+address phase. A transfer whose address phase ends at the first or second
+hclk edge after ``core_rst_n`` rises therefore ends with ERROR, one that
+ends at the third edge may end either way, and one that ends at the fourth
+edge or later is carried out.
 
 A register transfer that is under way when the core reset is seen on the
 hclk side ends as follows. If its acknowledge had already crossed to hclk,
@@ -377,7 +397,7 @@ configuration while the register port is in reset.
 5.3 Minimum lengths
 -------------------
 
-Table 6 gives the shortest reset pulse that has the effect described, with
+Table 7 gives the shortest reset pulse that has the effect described, with
 both clocks running. The core reset must cover the reset synchronizers of
 both clocks and the table port, whose enable is cleared two core_clk cycles
 before its address control.
@@ -397,7 +417,7 @@ undefined.
 6. Modes and test
 =================
 
-Table 7 defines the modes.
+Table 8 defines the modes.
 
 =======  ==========  ========  ===================================
 Mode     core_clk    hclk      Pins
@@ -414,7 +434,7 @@ RTL the scan outputs are 0 and the chains are stitched in the layout. In
 shift mode both resets come straight from their pins.
 
 Release 2.0, the 150 MHz grade, runs core_clk at 6.666 ns in func mode.
-The hclk period and shift mode are as in Table 7, and the port delays stay
+The hclk period and shift mode are as in Table 8, and the port delays stay
 the same in nanoseconds, since they are the neighbour blocks' own wire and
 clock-to-output times. Its function and ports are those of release 1.1.
 
@@ -424,7 +444,7 @@ clock-to-output times. Its function and ports are those of release 1.1.
 The partition is placed four times. Partition p (0 to 3) serves DMs 2Lp to
 2Lp + 2L - 1. All its ports are on core_clk. Every input is taken into a
 register at the partition's pin edge, and every output comes from a
-register. Table 8 lists the ports.
+register. Table 9 lists the ports.
 
 ============  =====  =====  ==================================================
 Port          Dir    Width  Use

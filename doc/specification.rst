@@ -682,5 +682,28 @@ hand-off views, so they stay byte for byte as they are. The partition is
 synthesized at 6.666 ns, its outline is set at 53% of that synthesis, and
 it is laid out with the floorplan of section 6.1. The platform set-up
 (don't-use and clock-cell lists, hold-fix cells, fitted RC and stage
-margins) is taken unchanged. The top's floorplan is built from the data
-flow and is described in the run record of the grade.
+margins) is taken unchanged.
+
+The top keeps release 1.x's outline, strips, channels, macro places, pins
+and stage regions, with three changes made from the data flow:
+
+- The input register, the first broadcast stage, the delay generator with
+  the table, the sequencer and the register port are held in the west
+  strip by a region, in the room that the west stage regions leave (the
+  table's column, the strip's south corner and the gap between the stage
+  regions). The netlist is flat, so the gates between these registers
+  join the region by their connections, and a 10 um band along the die
+  edge stays free for the port buffers. The region holds its cells during
+  global placement and is removed before repair.
+- The capture registers of both table ports stand in a 60 um band right
+  below the table, where its pin edge begins, since the edge itself faces
+  the west stage regions.
+- The clock tree is built with a skew limit of 0.10 ns, and the clock pins
+  of the table and transpose SRAMs are joined one level up the tree, so
+  that their read paths keep the clock lead that the looser tree of
+  release 1.x gave them.
+
+The two cross-die paths close in one cycle on the extracted wires without
+a relay stage. Their repeaters are the long-wire repair's, sized by setup
+repair at 6.666 ns, on Metal2 to TopMetal1 as the router chooses; the
+south strip of 150 um carries them without overflow.

@@ -13,6 +13,21 @@ dde_partition,setup_slack_ns,1.00997
 dde_partition,synth_cells,17862
 dde_partition,timed_endpoints,15313
 dde_partition,wire_length_um,1.72167e+06
+dde_partition_150,bench_lanes,8
+dde_partition_150,bench_masked_results_per_kcycle,1000
+dde_partition_150,bench_results_per_kcycle,1000
+dde_partition_150,cell_area_um2,399754
+dde_partition_150,core_area_um2,1.27638e+06
+dde_partition_150,die_area_um2,1.32921e+06
+dde_partition_150,excepted_endpoints,0
+dde_partition_150,exceptions,5
+dde_partition_150,hold_slack_ns,0.076998
+dde_partition_150,period_ns,6.666
+dde_partition_150,power_mw,19.7379
+dde_partition_150,setup_slack_ns,0.379122
+dde_partition_150,synth_cells,17789
+dde_partition_150,timed_endpoints,15313
+dde_partition_150,wire_length_um,1.70792e+06
 dde_top,bench_lanes,8
 dde_top,bench_results_per_kcycle,1000
 dde_top,cell_area_um2,199646
@@ -29,6 +44,24 @@ dde_top,setup_slack_ns,0.251757
 dde_top,synth_cells,3223
 dde_top,timed_endpoints,10086
 dde_top,wire_length_um,2.64848e+06
+dde_top_150,bench_lanes,8
+dde_top_150,bench_masked_results_per_kcycle,1000
+dde_top_150,bench_results_per_kcycle,1000
+dde_top_150,cell_area_um2,196908
+dde_top_150,core_area_um2,7.5001e+06
+dde_top_150,die_area_um2,7.6303e+06
+dde_top_150,excepted_endpoints,400
+dde_top_150,exceptions,16
+dde_top_150,hold_slack_ns,0.099929
+dde_top_150,masked_results_per_kcycle_per_lane,125
+dde_top_150,max_delays_ns,6.666
+dde_top_150,period_ns,6.666
+dde_top_150,power_mw,95.5047
+dde_top_150,results_per_kcycle_per_lane,125
+dde_top_150,setup_slack_ns,0.174031
+dde_top_150,synth_cells,3426
+dde_top_150,timed_endpoints,10091
+dde_top_150,wire_length_um,2.68643e+06
 dde_top_excise,bench_lanes,8
 dde_top_excise,bench_masked_results_per_kcycle,1000
 dde_top_excise,bench_results_per_kcycle,1000

@@ -353,3 +353,38 @@ clock arrival of section 4 holds for both releases. A release 1.0 driver
 runs on release 1.1 unchanged as long as it reads LANES as INFO[3:0]
 (interface, section 4.4).
 
+
+10. Release 2.0, 150 MHz grade
+==============================
+
+Release 2.0 is the engine with release 1.1's function at 150 MHz
+(specification, section 10). Both levels are laid out afresh, so the chip
+takes new views of both. Table 13 lists what differs for the chip from
+release 1.1.
+
+==============================  ==============================================
+Item                            Release 2.0 against release 1.1
+==============================  ==============================================
+core_clk                        6.666 ns in func; 40 ns in shift as before
+Registers and ports             unchanged (INFO[7:4] REVISION reads 1)
+Port delays at the top          unchanged in nanoseconds (tile stream 3.4 ns,
+                                result stream 3.0 ns, AHB-Lite 11 ns)
+Crossing and reset bound        6.666 ns in place of 7.5 ns
+Outline and pins                4111.20 x 1855.98 um (7.630 mm2), pins on
+                                the same edges
+Partition                       1620.48 x 820.26 um, laid out afresh; its
+                                result outputs budgeted at 4.0 ns
+Clock arrival (slow corner)     core_clk mean 3.195 ns, largest port
+                                register offset +0.166 ns; hclk mean
+                                0.724 ns, offset +0.021 ns
+Power, workload                 95.5 mW with the partitions
+Views of the top                ``build/views/dde_top-2.0/``
+Views of the partition          ``build/views/dde_partition-2.0/``
+Constraints in the views        ``constraints/*_150.*.sdc``
+==============================  ==============================================
+
+The clock arrivals are those of the routed top of run 13, read as in
+section 4. The chip's tree must meet the grade's core_clk mean arrival,
+0.13 ns earlier than release 1.x's (Table 6). The views of release 1.x
+stay in their own folders and are built from release 1.x's layouts, which
+make rebuilds bit for bit.

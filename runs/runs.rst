@@ -45,6 +45,17 @@ R1   dde_top         fb4051a     release      +0.252    0.00       +0.108    \- 
 12   dde_top ECO     d643612     sign-off     +0.208    0.00       +0.109    \-        0           205,481
 R2   dde_partition   d643612     release      +1.010    0.00       +0.096    \-        0           398,141
 R2   dde_top ECO     d643612     release      +0.208    0.00       +0.109    \-        0           205,481
+13   partition 150   f8d1019     6_final      +0.38     0.00       +0.08     \-        0           399,750
+13   partition 150   f8d1019     sign-off     +0.379    0.00       +0.077    \-        0           399,750
+13   top 150 t1      f8d1019     slack only   +0.081    0.00       +0.102    0         \-          n/a
+13   top 150 t13     90ee5fc     sign-off     +0.143    0.00       +0.070    0         0           200,900
+13   top 150 t19     cc7514e     6_final      +0.16     0.00       +0.10     0         0           196,910
+13   top 150 t19     cc7514e     sign-off     +0.174    0.00       +0.100    0         0           196,910
+14   dde_partition   9b774f8     sign-off     +1.010    0.00       +0.096    \-        0           398,141
+14   dde_top         9b774f8     sign-off     +0.252    0.00       +0.108    \-        0           199,646
+14   dde_top ECO     9b774f8     sign-off     +0.208    0.00       +0.109    \-        0           205,481
+14   partition 150   9b774f8     sign-off     +0.379    0.00       +0.077    \-        0           399,750
+14   top 150         9b774f8     sign-off     +0.174    0.00       +0.100    \-        0           196,910
 ===  ==============  ==========  ===========  ========  =========  ========  ========  ==========  ===========
 
 Sign-off rows are the sign-off command's extracted figures. Overflow "1
@@ -57,7 +68,10 @@ Records: ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``05_top_route.rst``, ``06_signoff.rst``, ``07_partition_flow.rst``,
 ``08_top_closure.rst``, ``09_closing_run.rst`` (runs 09, 10 and the
 release runs R1), ``11_eco_excision.rst`` (ECO 1, release 1.1), ``12_release_1_1.rst``
-(run 12 and the release runs R2 of release 1.1).
+(run 12 and the release runs R2 of release 1.1), ``13_grade_150.rst`` (the
+150 MHz grade's trials; the top's trial layouts t1 to t19 are described
+there), ``14_release_2_0.rst`` (run 14 and the release runs R3 of release
+2.0).
 
 Rows marked ECO are the layout of release 1.1, made by ECO 1 on run 10's
 routed top. Their 6_final slack is the E1-to-E2 and design slack of

@@ -4,77 +4,111 @@ Senlis-DDE is the brute-force dedispersion engine of an FRB search chip on
 IHP SG13G2. It takes channel-time tiles of 8-bit detected power for 256
 subbands over a 128-bit AXI4-Stream, sums every subband along the delay
 curve of 64 trial dispersion measures, and sends 16-bit dedispersed time
-series over a 64-bit AXI4-Stream, one output sample per cycle at 133 MHz.
-The delay table is loaded over a 32-bit AHB-Lite port on a 50 MHz clock.
-The engine is one top, `dde_top`, with four placements of one hardened
-partition, `dde_partition`, and 19 SRAMs.
+series over a 64-bit AXI4-Stream, one output sample per cycle. The delay
+table is loaded over a 32-bit AHB-Lite port on a 50 MHz clock. The engine
+is one top, `dde_top`, with four placements of one hardened partition,
+`dde_partition`, and 19 SRAMs. Releases 1.0 and 1.1 run at 133 MHz;
+release 2.0 is the same function at 150 MHz.
 
-![Top level after routing](doc/pictures/dde_top_routed.png)
+![Top level of release 2.0 after routing](doc/pictures/dde_top_150_routed.png)
 
-The picture is the routed top level of release 1.0 (run 10, `make
-pictures`, from the final stage of each level, 800 pixels wide;
-`doc/pictures/` also holds the partition's): the four partitions in a 2x2
-array, the delay table in the west strip, the two transpose SRAMs in the
-east strip and the transport in the south strip. Release 1.1 adds 630
-cells to this layout and moves none.
+The picture is the routed top level of release 2.0 (run 14, `make
+pictures-150`, 800 pixels wide): the four partitions in a 2x2 array, the
+delay table and the input logic in the west strip, the two transpose SRAMs
+in the east strip and the transport in the south strip.
+`doc/pictures/dde_top_1.1_routed.png` shows release 1.1's top with the
+ECO's 630 added cells marked (`make picture-excise`), and
+`doc/pictures/` also holds release 1.0's levels and the grade's partition.
 
 ## Status
 
-There are two releases. Release 1.0 is the engine as first handed off.
+There are three releases. Release 1.0 is the engine as first handed off.
 Release 1.1 adds subband excision (an EXCISE register and bit 31 of each
 table entry; interface, sections 3.4 and 4.2) as an ECO on release 1.0's
-routed top, with the partition unchanged.
+routed top. Release 2.0 is the 150 MHz grade of release 1.1's function,
+both levels laid out afresh (specification, section 10).
 
-**Every level and the ECO give SIGNOFF PASS, but the design is not signed
-off**, because one of the project's own checks misses in both releases: RC
-correlation (45.2% of the partition's nets and 43.0% of release 1.1's top
-nets within 10% against 90%; `signoff/pending` gives its cause in numbers).
-Every other own check passes. The figures below are release 1.1's and come
-from run 12, the closing `make signoff` from a clean checkout and an empty
-build folder at commit `d643612`, unless the Run column names another
-run. Run 12 rebuilt release 1.0 bit for bit and then the ECO; its layouts
-are those of run 11, where the ECO was built and first signed off.
-`runs/runs.rst` has the table of runs and `signoff/reports/` the verdict
-lines.
+**Every level, the ECO and both levels of the grade give SIGNOFF PASS, but
+the design is not signed off**, because one of the project's own checks
+misses in every release: RC correlation (`signoff/pending` gives its cause
+in numbers). Every other own check passes on every release. The figures
+below come from run 14, the closing `make signoff` from a clean checkout
+and an empty build folder at commit `9b774f8`, unless the Run column
+names another run. Run 14 rebuilt releases 1.0 and 1.1 bit for bit and
+then built and signed off the grade. `runs/runs.rst` has the table of runs
+and `signoff/reports/` the verdict lines.
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Setup slack, slow corner, 5% OCV, 0.23 ns uncertainty | >= 0 | partition +1.010 ns, top +0.208 ns, flat +0.209 ns | 12 |
-| Hold slack, fast corner | >= 0 | partition +0.096 ns, top +0.109 ns, flat +0.088 ns | 12 |
-| Shift mode, both corners | >= 0 | met at both levels and flat | 12 |
-| Throughput | >= 99% of L/8 samples per cycle | 1000 results per 1000 cycles at L = 8 (100%), also with 180 of 256 subbands excised | 12 |
-| Lanes per partition | 6 to 9 | 8 | 01 |
-| Placed cells | about 80,000 | 98,630 (4 x 22,035 + 10,490) | 12 |
-| Partition outline | 1.26 to 1.40 mm2 (53% start) | 1.335 mm2, 1620.48 x 824.04 um | 12 |
-| Top outline | at most 8.0 mm2 | 7.661 mm2, 4111.20 x 1863.54 um | 12 |
-| Top channels | at most 40 um | 40 um | 03 |
-| Tile write latency | at most 5 cycles | 4 cycles, held by RTL assertions | bench |
-| core_clk insertion, flat | at most 5.1 ns | 3.577 ns | 12 (own check) |
-| core_clk skew, flat | at most 0.7 ns | 0.343 ns | 12 (own check) |
-| Skew budget per level | 0.35 ns each | top 0.328 ns, partition 0.109 ns | 12, 10 (own check) |
-| Static IR drop | 3% (top 1.0%, partition 2.0%) | top 0.08%, partition 0.02% (0.10% in all) | 12 |
-| Power, workload | none | 100.57 mW with the partitions | 12 |
-| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck no net over 200 | 12 |
-| RC correlation | 10% on 90% of nets over 50 um | 45.2% (partition), 43.0% (top) (missed) | 12 (own check) |
-| Stage margins | no endpoint near failing gains slack after margin | met at both levels of release 1.0; not applicable to the ECO, which has no stage before routing | 12 (own check) |
-| Mutants | 85% and 70% | top 27/30 and 20/20 on the patched RTL, partition 29/30 and 20/20 | 12 |
-| Coverage | 90% of lines and branches | top 100% and 98.6%, partition 100% and 100% | 12 |
-| ECO: cells added, removed, moved | at most 640, 0, 0 (run 11 record) | 630, 0, 0 | 12 |
-| ECO: nets routed again | at most 1,400 | 1,262 | 12 |
+| Target (specification) | Limit, 1.x / 2.0 | Release 1.1 (133 MHz) | Release 2.0 (150 MHz) | Run |
+|---|---|---|---|---|
+| core_clk period | 7.518 ns / 6.666 ns | 7.518 ns | 6.666 ns | |
+| Setup slack, slow corner, 5% OCV, 0.23 ns uncertainty | >= 0 | partition +1.010 ns, top +0.208 ns, flat +0.209 ns | partition +0.379 ns, top +0.174 ns, flat +0.181 ns | 12, 14 |
+| Hold slack, fast corner | >= 0 | partition +0.096 ns, top +0.109 ns, flat +0.088 ns | partition +0.077 ns, top +0.100 ns, flat +0.077 ns | 12, 14 |
+| Shift mode, both corners | >= 0 | met at both levels and flat | met at both levels and flat | 12, 14 |
+| Throughput | >= 99% of L/8 / exactly L/8 samples per cycle | 1000 results per 1000 cycles at L = 8, also with 180 of 256 subbands excised | the same, at 6.666 ns against hclk 20 ns | 12, 14 |
+| Lanes per partition | 6 to 9 | 8 | 8 | 01 |
+| Placed cells | about 80,000 | 98,630 (4 x 22,035 + 10,490) | 97,851 (4 x 22,206 + 9,027) | 12, 14 |
+| Partition outline | 1.26 to 1.40 mm2 (53% start) | 1.335 mm2, 1620.48 x 824.04 um | 1.329 mm2, 1620.48 x 820.26 um | 12, 14 |
+| Top outline | at most 8.0 mm2 | 7.661 mm2, 4111.20 x 1863.54 um | 7.630 mm2, 4111.20 x 1855.98 um | 12, 14 |
+| Top channels | at most 40 um | 40 um | 40 um | 03 |
+| Tile write latency | at most 5 cycles after the word reaches the port | 4.55 cycles (write at E4, RTL assertions) | 4.49 cycles | bench |
+| core_clk insertion, flat | at most 5.1 ns | 3.577 ns | 3.444 ns | 12, 14 (own check) |
+| core_clk skew, flat | at most 0.7 ns | 0.343 ns | 0.347 ns | 12, 14 (own check) |
+| Skew budget per level | 0.35 ns each | top 0.328 ns, partition 0.109 ns | top 0.283 ns, partition 0.195 ns | 12, 14 (own check) |
+| Static IR drop | 3% (top 1.0%, partition 2.0%) | top 0.08%, partition 0.02% | top 0.05%, partition 0.03% (0.08% in all) | 12, 14 |
+| Power, workload | none | 100.57 mW with the partitions | 95.5 mW with the partitions | 12, 14 |
+| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck no net over 200 | clean at both levels; strict antenna deck no net over 200 | 12, 14 |
+| RC correlation | 10% on 90% of nets over 50 um | 45.2% (partition), 43.0% (top) (missed) | 44.7% (partition), 43.5% (top) (missed) | 12, 14 (own check) |
+| Stage margins | no endpoint near failing gains slack after margin | met on release 1.0; not applicable to the ECO | met at both levels of release 2.0 (no endpoint within 100 ps at extraction) | 12, 14 (own check) |
+| Mutants | 85% and 70% | top 27/30 and 20/20, partition 29/30 and 20/20 | top 27/30 and 19/20 (20/20 with the bench of commit 93af78d), partition 29/30 and 20/20 | 12, 14 |
+| Coverage | 90% of lines and branches | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%, partition 100% and 100% | 12, 14 |
+| ECO: cells added, removed, moved | at most 640, 0, 0 (run 11 record) | 630, 0, 0 | not applicable | 12 |
+| ECO: nets routed again | at most 1,400 | 1,262 | not applicable | 12 |
 
-Closed: specification and interface of both releases, design review with
-the ECO's findings, reference model, RTL of release 1.0 (frozen) and the
-patch of release 1.1, self-checking testbenches of the top and of the
-partition at its own pins, constraints for both modes, platform set-up with
-refitted RC, synthesis, floorplans, power grids, scan chains, clock trees,
-routing, the top's timing ECO stage, ECO 1 on the routed top, GDS and
-hand-off views of both releases, whole sign-off of both levels and of the
-ECO, and the own checks of flat timing, clock tree, stage margins (release
-1.0), IR split, scan shift, four-state reset and the strict antenna deck.
+Closed: specification and interface of all releases, design review with
+the ECO's and the grade's findings, reference model, RTL of release 1.0
+(frozen) and the patch of release 1.1, self-checking testbenches of the
+top and of the partition at its own pins, constraints for both modes of
+both grades, platform set-up with refitted RC (unchanged for the grade),
+synthesis, floorplans, power grids, scan chains, clock trees, routing, the
+top's timing ECO stage, ECO 1 on the routed top, GDS and hand-off views of
+all releases, whole sign-off of both levels, of the ECO and of the grade,
+and the own checks of flat timing, clock tree, stage margins, IR split,
+scan shift, four-state reset and the strict antenna deck.
 
-Open: RC correlation, in `signoff/pending` with its best figure and cause
-(no per-layer value can reach 90%, since the spread comes from each net's
-surroundings).
+Open:
+
+- RC correlation, in `signoff/pending` with its best figure and cause (no
+  per-layer value can reach 90%, since the spread comes from each net's
+  surroundings).
+- Slew at the grade's second-stage copies: their data pins see up to
+  2.36 ns on long nets from the shared excise gate, under the library's
+  2.51 ns. Two attempts to hold them to 1.0 ns failed (run 13); the
+  paths keep +0.25 ns or more at sign-off.
+
+## Release 2.0
+
+Release 2.0 is the 150 MHz grade, commit `9b774f8`, with the figures of
+run 14 (the release 2.0 column above; `runs/13_grade_150.rst` and
+`runs/14_release_2_0.rst`). It has release 1.1's function, sources and
+bench (`grade/grade.mk` copies release 1.1's patched sources under
+`build/g150/src` and gives the design descriptions the grade's period),
+its own constraints for both modes and levels (`constraints/*_150.*.sdc`,
+with the 6.666 ns period and crossing bound), and its own sign-off
+configurations (`signoff/dde_partition_150.toml`,
+`signoff/dde_top_150.toml`). The platform set-up is release 1.0's, digest
+for digest. The partition keeps release 1.x's floorplan; the top keeps its
+outline, strips, macro places and pins, and adds a region that holds the
+input and delay-table logic in the west strip, a capture band below the
+table, a tighter clock tree and SRAM clock pins tapped up the tree
+(specification, section 10.3). Both cross-die paths close in one cycle on
+the extracted wires, so no relay stage was needed and the grade has no RTL
+change. Build folders, flow variant and make targets carry `150`
+(`make route-dde_top_150`, `make owncheck-150`); `make views` builds
+`build/views/dde_partition-2.0/` and `build/views/dde_top-2.0/`
+(`doc/integration.rst`, section 10).
+
+`signoff run --release` on run 14's build is recorded in `runs/14_release_2_0.rst`.
+The design is **not signed off**, on RC correlation alone.
 
 ## Release 1.1
 
@@ -106,7 +140,7 @@ correlation alone.
 Release 1.0 is commit `fb4051a`. Its design, flow and platform settings
 are those of that commit, which run 10 built from a clean checkout. Its
 RTL, constraints, flow and platform settings have not changed since, and
-`make signoff` still rebuilds its layouts bit for bit (run 12). `signoff run --release` on the build of
+`make signoff` still rebuilds its layouts bit for bit (runs 12 and 14). `signoff run --release` on the build of
 run 10 gave SIGNOFF PASS at both levels (partition 30 checks and top 31
 checks, `signoff/reports/release_dde_*.txt`; the kit's extra DRC rules
 are left out at a release of over 10,000 cells, and were run and passed in
@@ -120,10 +154,14 @@ partition's pins) check every output against the reference model. Release
 unchanged, with EXCISE.ENABLE at 0, apart from the INFO and 0x010 checks,
 and the new cases follow it (masked workload with its own rate figure in
 `workload`, every subband and the group edges excised in `extremes`,
-changes between pairs and EXCISE while busy in `stop`, read-back in `ahb`,
-a malformed tile in an excised subband in `malformed`, and both resets in
-`reset_min`). Four mutants survive, the same on both releases, because no
-port sequence that the interface allows reaches them:
+changes between pairs and EXCISE while busy in `stop`, read-back and the
+read data of EXCISE reads and writes among table accesses in `ahb`, a
+malformed tile in an excised subband in `malformed`, both resets in
+`reset_min`, and EXCISE and CTRL accesses inside a core reset and at the
+first four hclk edges after it in `core_reset`). Release 2.0 runs the same
+bench at core_clk 6.666 ns. Four mutants of the default draw survive, the
+same on every release, because no port sequence that the interface allows
+reaches them:
 
 - Partition, bit 5 of `5 + wr_offset` stuck at 0 in the write keep logic.
   That bit is 1 only for window offsets of 27 or more; the interface limits
@@ -145,25 +183,56 @@ port sequence that the interface allows reaches them:
   reset synchronizer keeps the internal reset low for two edges after
   `core_rst_n` rises.
 
-Two further mutant draws on the patched RTL (seeds 2 and 3, outside the
-sign-off configuration) caught every mutant of the ECO's logic and left
-five survivors in release 1.0's logic that have no better test yet:
-`u_ahb_slave.u_core_ready_sync.stage1` and `u_core_reset.stage1` stuck at
-1, `u_sequencer.active` stuck at 1, a state constant of `u_reg_bridge`, and
-`u_drain.pop_seen` without its reset.
+Two further draws on release 1.1's patched RTL (seeds 2 and 3, outside the
+sign-off configuration) give 29 of 30 and 18 of 20 (2 set aside), and 29
+of 30 and 20 of 20. Of their five survivors in release 1.0 logic, one
+(`u_ahb_slave.u_core_ready_sync.stage1` stuck at 1) is now caught by
+`core_reset`, once the interface states that a transfer at the first or
+second hclk edge after the core reset ends with ERROR (section 5.1). No
+port sequence reaches the other four:
+
+- `u_core_reset.stage1` stuck at 1 ends the internal core reset one edge
+  early. The shortest allowed reset still gives every partition ten edges
+  in reset, the core logic is idle afterwards (CTRL.ENABLE is 0), and the
+  first register request arrives at the fourth hclk edge, by which time
+  both versions have settled.
+- `u_sequencer.active` stuck at 1 keeps the subband counter running between
+  pairs. The counter drives only table port B's address while that port is
+  disabled and a subband tag that is captured only while a pair is read,
+  and it is loaded with 0 at every sum start.
+- The register bridge's state constant (IDLE after the acknowledge becomes
+  SETTLE) reaches IDLE one core_clk cycle later. The request cannot rise
+  again in that cycle, because the hclk side first waits for the falling
+  acknowledge through its two-flop synchronizer.
+- `u_drain.pop_seen` without its reset copies `res_pop`, which the core
+  reset clears at once, so it holds 0 from the first edge in reset, and
+  everything it feeds is held by the same reset before that edge.
+
+The grade's draw (run 14) also drew partition 1's write valid stuck at 1
+in the write enable of its half-1 scratchpad, which release 1.1's draw
+contains too but caught only by the chance of its stall rates. At 6.666 ns
+both `stalls` runs drew sink stall rates of 91% or more, so every pair was
+loaded in full before the other half was summed, and the mutant survived
+(19 of 20 in control logic). Both `stalls` runs now end with a case that
+pauses the source after beat 0 of a subband while the other half is
+summed, which catches it (commit 93af78d; grade 20 of 20, release 1.1 20
+of 20, by `signoff run --only mutants`). Run 14 ran the bench before that
+case.
 
 ## Test command
 
     make ci
 
-This is what `.ci/run` calls, and it takes about seven minutes. It runs
-the sign-off command's lock, design, bench and coverage checks and its
-mutants on release 1.0 and on release 1.1's patched sources, the partition
-bench, synthesizes both levels and the patched top, takes the partition
-through global placement with the placed-design and floorplan checks (and
-their planted faults), proves the placed partition netlist equal to the
-RTL, runs the early sign-off on both levels and the four-state reset check,
-and prints `N passed, N failed`.
+This is what `.ci/run` calls, and it takes about nine minutes (27 steps).
+It runs the sign-off command's lock, design, bench and coverage checks and
+its mutants on release 1.0 and on release 1.1's patched sources, the lock
+and design checks of both grade configurations, the partition bench,
+synthesizes both levels of release 1.0, the patched top and both levels of
+the grade, takes the partition through global placement with the
+placed-design and floorplan checks (and their planted faults), and the
+grade's partition too, proves the placed partition netlist equal to the
+RTL, runs the early sign-off on all four levels and the four-state reset
+check, and prints `N passed, N failed`.
 
 `make signoff` rebuilds both levels of release 1.0 from a clean checkout
 to GDS, the top's timing ECO stage included, runs the sign-off command on
@@ -172,9 +241,11 @@ timing and clock tree, RC correlation, stage margins, IR split, scan shift,
 strict antenna deck, four-state reset). It then builds release 1.1's
 layout from release 1.0's routed top, signs it off with its own
 configuration and runs the same own checks on it, stage margins aside.
-Each step runs even when one before it fails. It runs outside CI. Run 12
-ran it in one piece from a fresh clone and an empty build folder in
-61 minutes.
+Last it lays out both levels of release 2.0, partition first, signs off
+both grade configurations and runs every own check on their layouts
+(`make owncheck-150`). Each step runs even when one before it fails. It
+runs outside CI. Run 14 ran it in one piece from a fresh clone and an
+empty build folder in 122 minutes.
 
 ## Tools
 
@@ -192,6 +263,7 @@ which tool runs each step.
 | `model/` | Bit-exact reference model |
 | `tb/` | Self-checking testbenches of the top and the partition |
 | `eco/` | Release 1.1: patches to the RTL, model and testbench, the ECO's layout script and make targets |
+| `grade/` | Release 2.0: sources, synthesis and layout levels of the 150 MHz grade |
 | `designs/` | Design descriptions for sign-off |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Platform set-up, synthesis and layout settings and hooks |

@@ -235,8 +235,8 @@ equivalence after a functional change.
 ==============================
 
 The plan of release 2.0, the 150 MHz grade, was reviewed against the
-requirements and the records of releases 1.0 and 1.1. Findings G1 and G2 concern the budgets, G3 ordinary
-operation, and G4 and G5 the limits. The plan and the specification carry
+requirements and the records of releases 1.0 and 1.1. Findings G1 and G2
+concern the budgets, G3 ordinary operation, and G4 and G5 the limits. The plan and the specification carry
 every fix. Table 3 lists the findings and the check or run that covers
 each. Sign-off checks are those of the grade's configurations.
 
@@ -320,3 +320,10 @@ The review also found these cases sound: the SRAM read path at 6.666 ns
 leaves 0.67 to 0.93 ns for the capture wire and local skew after about
 0.1 ns of setup, and release 1.0's partition scaled to about +0.16 ns),
 and the limits of the grade against the requirements apart from G5.
+
+Runs 13 and 14 cover the rows of Table 3. The result path closes in one
+cycle without a relay (+0.255 ns on the extracted wires of the kept
+layout, top setup +0.174 ns at sign-off), the E1-to-E2 paths keep +0.75 ns
+(trunk) and +0.45 ns (table capture), run 13 gives both cross-die paths
+placed, at global route and extracted, the grade's ``sdc`` and ``goals``
+pass, and releases 1.0 and 1.1 have run 12's digests in run 14.

@@ -163,4 +163,11 @@ the bench of commit 93af78d (README, Verification). Report excerpts are in
 Release runs R3
 ===============
 
-The release runs of both grade configurations on run 14's build follow.
+``signoff run --release`` on run 14's build, one configuration after the
+other, gave SIGNOFF PASS for ``signoff/dde_partition_150.toml`` (30
+checks; setup +0.379 ns, hold +0.077 ns) and ``signoff/dde_top_150.toml``
+(31 checks; setup +0.174 ns, hold +0.100 ns), with the figures of run 14.
+At a release the top's bench is its own bench alone, and its mutant draw
+there still names the control survivor of run 14's bench, which the
+bench of commit 93af78d catches. Excerpts are in
+``signoff/reports/release_2.0_*.txt``.

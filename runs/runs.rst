@@ -56,6 +56,8 @@ R2   dde_top ECO     d643612     release      +0.208    0.00       +0.109    \- 
 14   dde_top ECO     9b774f8     sign-off     +0.208    0.00       +0.109    \-        0           205,481
 14   partition 150   9b774f8     sign-off     +0.379    0.00       +0.077    \-        0           399,750
 14   top 150         9b774f8     sign-off     +0.174    0.00       +0.100    \-        0           196,910
+R3   partition 150   9b774f8     release      +0.379    0.00       +0.077    \-        0           399,750
+R3   top 150         9b774f8     release      +0.174    0.00       +0.100    \-        0           196,910
 ===  ==============  ==========  ===========  ========  =========  ========  ========  ==========  ===========
 
 Sign-off rows are the sign-off command's extracted figures. Overflow "1

@@ -107,7 +107,9 @@ change. Build folders, flow variant and make targets carry `150`
 `build/views/dde_partition-2.0/` and `build/views/dde_top-2.0/`
 (`doc/integration.rst`, section 10).
 
-`signoff run --release` on run 14's build is recorded in `runs/14_release_2_0.rst`.
+`signoff run --release` on run 14's build gave SIGNOFF PASS for both grade
+configurations (partition 30 checks, top 31 checks;
+`signoff/reports/release_2.0_*.txt`).
 The design is **not signed off**, on RC correlation alone.
 
 ## Release 1.1

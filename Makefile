@@ -40,3 +40,4 @@ include tools/tools.mk
 -include tools/equiv.mk
 -include eco/eco.mk
 -include grade/grade.mk
+-include spare/spare.mk

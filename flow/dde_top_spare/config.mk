@@ -1,0 +1,44 @@
+# ============================================================================
+# flow/dde_top_spare/config.mk
+# Layout settings of the engine top level, release 2.1
+# ============================================================================
+
+# Release 2.0's settings of the top, with spare cell clusters
+include $(dir $(DESIGN_CONFIG))/../dde_top_150/config.mk
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# The partition's cluster mix (spare_cells.tcl). Clusters within reach of
+# the registers of the AHB-Lite slave (hclk) or the register bridge
+# (core_clk) hold a pair of flops of each clock, so that a change there
+# never has to move a spare to the other clock.
+export SPARE_GATES                   = sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 \
+                                       sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 sg13g2_mux2_2 1 \
+                                       sg13g2_xor2_1 1 sg13g2_buf_4 1
+export SPARE_FLOP                    = sg13g2_sdfrbp_1
+export SPARE_TIE_HIGH                = sg13g2_tiehi
+export SPARE_TIE_LOW                 = sg13g2_tielo
+export SPARE_TIE_FANOUT              = 7
+export SPARE_CLOCKS                  = core_clk hclk
+export SPARE_DUAL_UNITS              = u_ahb_slave. u_reg_bridge.
+
+export SPARE_REACH                   = 250
+export SPARE_REACH_MARGIN            = 40
+export SPARE_PITCH                   = 250
+export SPARE_HALO                    = 5
+export SPARE_SEARCH                  = 150
+
+# Control units: clock, spare flops and spare gates within reach. The
+# slave and the bridge need flops of both clocks.
+export SPARE_CONTROL_UNITS           = u_reg_bridge. core_clk 8 40 \
+                                       u_reg_bridge. hclk     8 40 \
+                                       u_ahb_slave.  hclk     8 40 \
+                                       u_ahb_slave.  core_clk 8 40 \
+                                       u_sequencer.  core_clk 8 40 \
+                                       u_drain.      core_clk 8 40
+
+export SPARE_CELLS_TCL               = $(FLOW_SCRIPTS)/spare_cells.tcl
+export SCAN_STITCH_TCL               = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/spare_stitch.tcl

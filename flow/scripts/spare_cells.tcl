@@ -1,0 +1,410 @@
+# ============================================================================
+# spare_cells.tcl
+# Spare cell clusters for metal-only changes
+# ============================================================================
+
+# Sourced by the hook after the first global placement, ahead of the scan
+# stitch, so that the stitch threads the spare flops into the chains of
+# their own clock. The clusters stand on a grid of SPARE_PITCH wherever
+# logic lies within SPARE_REACH of a grid point, then where placed logic is
+# still out of reach, and then beside the control units until each has its
+# spare bits and gates close by. Every spare is placed FIRM on legal sites,
+# so no later placement, repair or sweep moves or removes it.
+
+# The hook is sourced inside a procedure, so what the procedures share is
+# global.
+global block db dbu rows row_height site_width obstructions logic clusters tie_counts untouched \
+  spare_flop spare_tie_high spare_tie_low spare_reach spare_placed tie_fanout \
+  gate_masters gate_width gate_inputs scan_enable dual_registers core_clock bus_clock
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[$db getTech] getDbUnitsPerMicron]
+
+set spare_gates    $::env(SPARE_GATES)
+set spare_flop     [$db findMaster $::env(SPARE_FLOP)]
+set spare_tie_high [$db findMaster $::env(SPARE_TIE_HIGH)]
+set spare_tie_low  [$db findMaster $::env(SPARE_TIE_LOW)]
+set spare_reach    [expr {round($::env(SPARE_REACH) * $dbu)}]
+set spare_placed   [expr {round(($::env(SPARE_REACH) - $::env(SPARE_REACH_MARGIN)) * $dbu)}]
+set spare_pitch    [expr {round($::env(SPARE_PITCH) * $dbu)}]
+set spare_halo     [expr {round($::env(SPARE_HALO) * $dbu)}]
+set tie_fanout     $::env(SPARE_TIE_FANOUT)
+lassign $::env(SPARE_CLOCKS) core_clock bus_clock
+foreach master [list $spare_flop $spare_tie_high $spare_tie_low] name {flop tie_high tie_low} {
+  if {$master eq "NULL"} {
+    utl::error FLW 231 "Spare $name master is missing."
+  }
+}
+
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 232 "Port $name is missing or open."
+  }
+  return [$bterm getNet]
+}
+
+# ============================================================================
+# Rows and obstructions
+# ============================================================================
+
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [$box yMax]]
+}
+set rows [lsort -integer -index 0 $rows]
+set row_height [expr {[lindex $rows 0 4] - [lindex $rows 0 0]}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Macros and partitions with a halo, blockages, and cells already fixed
+set obstructions {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    lappend obstructions [list [expr {[$box xMin] - $spare_halo}] [expr {[$box yMin] - $spare_halo}] \
+      [expr {[$box xMax] + $spare_halo}] [expr {[$box yMax] + $spare_halo}]]
+  } elseif {[$inst isFixed]} {
+    lappend obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc overlaps {left bottom right top} {
+  foreach box $::obstructions {
+    lassign $box box_left box_bottom box_right box_top
+    if {$left < $box_right && $right > $box_left && $bottom < $box_top && $top > $box_bottom} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ============================================================================
+# Logic to reach
+# ============================================================================
+
+# Standard cells of the netlist, by centre
+set logic {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed] || ![string match CORE* [$master getType]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [plain_name $inst] [expr {[$master findMTerm CLK] ne "NULL"}]]
+}
+if {[llength $logic] == 0} {
+  utl::error FLW 233 "No placed logic to give spare cells to."
+}
+
+proc distance {x1 y1 x2 y2} {
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# ============================================================================
+# Cluster contents
+# ============================================================================
+
+# Two rows: the flip-flops and tie cells in the lower one, the gates in the
+# upper one. A cluster beside both clocks' logic holds a pair of flops of
+# each clock.
+set gate_masters {}
+foreach {name count} $spare_gates {
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 234 "Spare gate master $name is missing."
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    lappend gate_masters $master
+  }
+}
+
+set gate_inputs 0
+set gate_width 0
+foreach master $gate_masters {
+  incr gate_width [$master getWidth]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      incr gate_inputs
+    }
+  }
+}
+
+proc cluster_width {flops} {
+  global gate_width spare_flop spare_tie_high spare_tie_low gate_inputs tie_fanout
+  set inputs [expr {$gate_inputs + 2 * $flops}]
+  set ties [expr {2 * int(ceil($inputs / (2.0 * $tie_fanout)))}]
+  set flop_row [expr {$flops * [$spare_flop getWidth] + $ties * [$spare_tie_low getWidth]}]
+  return [expr {max($flop_row, $gate_width)}]
+}
+
+# ============================================================================
+# Cluster sites
+# ============================================================================
+
+# The nearest free pair of rows to a point, searched within a square of
+# SPARE_SEARCH um
+set taken {}
+proc free_site {x y width} {
+  global rows row_height site_width dbu
+  set search [expr {round($::env(SPARE_SEARCH) * $dbu)}]
+  set step [expr {$site_width * 10}]
+  set candidates {}
+  for {set index 0} {$index < [llength $rows] - 1} {incr index} {
+    lassign [lindex $rows $index] row_y row_left row_right
+    lassign [lindex $rows [expr {$index + 1}]] next_y next_left next_right
+    if {abs($row_y - $y) > $search || $next_y != $row_y + $row_height} {
+      continue
+    }
+    set left_limit [expr {max($row_left, $next_left)}]
+    set right_limit [expr {min($row_right, $next_right) - $width}]
+    set start [expr {$left_limit + (($x - $width / 2 - $search - $left_limit) / $step) * $step}]
+    for {set left [expr {max($start, $left_limit)}]} {$left <= min($x + $search, $right_limit)} {incr left $step} {
+      set left [expr {$left_limit + (($left - $left_limit) / $site_width) * $site_width}]
+      lappend candidates [list [distance [expr {$left + $width / 2}] [expr {$row_y + $row_height}] $x $y] $left $index]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate cost left index
+    set bottom [lindex $rows $index 0]
+    if {![overlaps $left $bottom [expr {$left + $width}] [expr {$bottom + 2 * $row_height}]]} {
+      return [list $left $index]
+    }
+  }
+  return {}
+}
+
+# ============================================================================
+# Cluster insertion
+# ============================================================================
+
+set scan_enable [port_net $block scan_en]
+set clusters {}
+
+proc add_instance {name master left row_index} {
+  global block rows
+  lassign [lindex $rows $row_index] bottom row_left row_right orientation
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orientation
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+# Tie nets take at most SPARE_TIE_FANOUT inputs each.
+proc tie_net {prefix kind master left row_index} {
+  global block
+  set index [expr {[dict exists $::tie_counts $kind] ? [dict get $::tie_counts $kind] : 0}]
+  dict set ::tie_counts $kind [expr {$index + 1}]
+  set inst [add_instance "${prefix}_${kind}_$index" $master $left $row_index]
+  lappend ::untouched $inst
+  set net [odb::dbNet_create $block "${prefix}_${kind}_${index}_net"]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      [$inst getITerm $mterm] connect $net
+    }
+  }
+  return $net
+}
+
+proc add_cluster {x y clocks} {
+  global clusters spare_flop spare_tie_high spare_tie_low gate_masters tie_fanout rows row_height scan_enable block
+  set flops [expr {2 * [llength $clocks]}]
+  set width [cluster_width $flops]
+  set site [free_site $x $y $width]
+  if {$site eq ""} {
+    utl::error FLW 235 [format "No free site for a spare cluster near (%.1f, %.1f)." \
+      [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  }
+  lassign $site left row_index
+  set prefix [format "spare_%02d" [llength $clusters]]
+  set ::tie_counts {}
+  set ::untouched {}
+  lappend ::obstructions [list $left [lindex $rows $row_index 0] [expr {$left + $width}] \
+    [expr {[lindex $rows $row_index 0] + 2 * $row_height}]]
+
+  # Loads of each tie level: every flop's reset high and data low, and the
+  # gate inputs shared between both levels
+  set high_loads {}
+  set low_loads {}
+  set position $left
+  set flop_index 0
+  foreach clock $clocks {
+    for {set copy 0} {$copy < 2} {incr copy} {
+      set inst [add_instance "${prefix}_flop_${clock}_$copy" $spare_flop $position $row_index]
+      incr position [$spare_flop getWidth]
+      [$inst findITerm CLK] connect [port_net $block $clock]
+      [$inst findITerm SCE] connect $scan_enable
+      lappend high_loads [$inst findITerm RESET_B]
+      lappend low_loads [$inst findITerm D]
+      incr flop_index
+    }
+  }
+  set upper [expr {$row_index + 1}]
+  set gate_position $left
+  set gate_index 0
+  foreach master $gate_masters {
+    set name [string map {sg13g2_ ""} [$master getName]]
+    set inst [add_instance "${prefix}_${name}_$gate_index" $master $gate_position $upper]
+    lappend ::untouched $inst
+    incr gate_position [$master getWidth]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {[llength $high_loads] < [llength $low_loads]} {
+          lappend high_loads $iterm
+        } else {
+          lappend low_loads $iterm
+        }
+      }
+    }
+    incr gate_index
+  }
+
+  # Tie cells after the flops
+  foreach loads [list $high_loads $low_loads] master [list $spare_tie_high $spare_tie_low] kind {tie_high tie_low} {
+    for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
+      set net [tie_net $prefix $kind $master $position $row_index]
+      incr position [$master getWidth]
+      foreach iterm [lrange $loads $first [expr {$first + $tie_fanout - 1}]] {
+        $iterm connect $net
+      }
+    }
+  }
+  foreach inst $::untouched {
+    $inst setDoNotTouch 1
+  }
+  set centre_x [expr {$left + $width / 2}]
+  set centre_y [expr {[lindex $rows $row_index 0] + $row_height}]
+  lappend clusters [list $prefix $centre_x $centre_y $clocks]
+  utl::info FLW 236 [format "Spare cluster %s at (%.1f, %.1f), flops of %s." $prefix \
+    [expr {double($centre_x) / $::dbu}] [expr {double($centre_y) / $::dbu}] [join $clocks " and "]]
+  return $prefix
+}
+
+# Clocks of a cluster at a point: both next to registers of the units in
+# SPARE_DUAL_UNITS, the core clock elsewhere
+set dual_registers {}
+foreach entry $logic {
+  lassign $entry x y name register
+  if {!$register} {
+    continue
+  }
+  foreach prefix $::env(SPARE_DUAL_UNITS) {
+    if {[string first $prefix $name] == 0} {
+      lappend dual_registers [list $x $y]
+    }
+  }
+}
+
+proc cluster_clocks {x y} {
+  global dual_registers spare_reach core_clock bus_clock
+  foreach point $dual_registers {
+    if {[distance $x $y {*}$point] <= $spare_reach} {
+      return [list $core_clock $bus_clock]
+    }
+  }
+  return [list $core_clock]
+}
+
+# ============================================================================
+# Grid
+# ============================================================================
+
+set core [$block getCoreArea]
+for {set y [expr {[$core yMin] + $spare_pitch / 2}]} {$y < [$core yMax]} {incr y $spare_pitch} {
+  for {set x [expr {[$core xMin] + $spare_pitch / 2}]} {$x < [$core xMax]} {incr x $spare_pitch} {
+    foreach entry $logic {
+      if {[distance $x $y {*}[lrange $entry 0 1]] <= $spare_placed} {
+        add_cluster $x $y [cluster_clocks $x $y]
+        break
+      }
+    }
+  }
+}
+
+# ============================================================================
+# Logic out of reach
+# ============================================================================
+
+proc nearest_cluster {x y} {
+  set best ""
+  foreach cluster $::clusters {
+    set gap [distance $x $y {*}[lrange $cluster 1 2]]
+    if {$best eq "" || $gap < $best} {
+      set best $gap
+    }
+  }
+  return $best
+}
+
+foreach entry $logic {
+  lassign $entry x y
+  if {[nearest_cluster $x $y] > $spare_placed} {
+    add_cluster $x $y [cluster_clocks $x $y]
+  }
+}
+
+# ============================================================================
+# Control units
+# ============================================================================
+
+# Each unit needs its flops of its clock and its gates within reach of the
+# centre of its cells. Clusters are added at that centre until it has them.
+proc unit_centre {prefix} {
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  foreach entry $::logic {
+    if {[string first $prefix [lindex $entry 2]] == 0} {
+      incr count
+      incr sum_x [lindex $entry 0]
+      incr sum_y [lindex $entry 1]
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 237 "Control unit $prefix has no cells."
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc spares_near {x y clock} {
+  set flops 0
+  set gates 0
+  foreach cluster $::clusters {
+    lassign $cluster prefix cluster_x cluster_y clocks
+    if {[distance $x $y $cluster_x $cluster_y] <= $::spare_placed} {
+      if {$clock in $clocks} {
+        incr flops 2
+      }
+      incr gates [llength $::gate_masters]
+    }
+  }
+  return [list $flops $gates]
+}
+
+foreach {prefix clock flops gates} $::env(SPARE_CONTROL_UNITS) {
+  lassign [unit_centre $prefix] x y
+  while 1 {
+    lassign [spares_near $x $y $clock] have_flops have_gates
+    if {$have_flops >= $flops && $have_gates >= $gates} {
+      break
+    }
+    add_cluster $x $y [cluster_clocks $x $y]
+  }
+  utl::info FLW 238 [format "Control unit %s has %d spare flops of %s and %d spare gates within reach." \
+    $prefix $have_flops $clock $have_gates]
+}
+
+global_connect
+utl::info FLW 239 "[llength $clusters] spare clusters placed."

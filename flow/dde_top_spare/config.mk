@@ -28,7 +28,7 @@ export SPARE_REACH                   = 250
 export SPARE_REACH_MARGIN            = 40
 export SPARE_PITCH                   = 250
 export SPARE_HALO                    = 5
-export SPARE_SEARCH                  = 150
+export SPARE_SEARCH                  = 300
 
 # Control units: clock, spare flops and spare gates within reach. The
 # slave and the bridge need flops of both clocks.

@@ -13,7 +13,7 @@
 
 # The hook is sourced inside a procedure, so what the procedures share is
 # global.
-global block db dbu rows row_height site_width obstructions logic clusters tie_counts untouched \
+global block blocks db dbu rows rows_at row_height site_width obstructions logic clusters tie_counts untouched \
   spare_flop spare_tie_high spare_tie_low spare_reach spare_placed tie_fanout \
   gate_masters gate_width gate_inputs scan_enable dual_registers core_clock bus_clock
 
@@ -60,6 +60,10 @@ foreach row [$block getRows] {
 }
 set rows [lsort -integer -index 0 $rows]
 set row_height [expr {[lindex $rows 0 4] - [lindex $rows 0 0]}]
+set rows_at {}
+for {set index 0} {$index < [llength $rows]} {incr index} {
+  dict lappend rows_at [lindex $rows $index 0] $index
+}
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 # Macros and partitions with a halo, blockages, and cells already fixed
@@ -92,7 +96,31 @@ proc overlaps {left bottom right top} {
 # Logic to reach
 # ============================================================================
 
-# Standard cells of the netlist, by centre
+# Standard cells of the netlist, by centre. The first placement leaves a
+# few cells over macros, partitions and blockages, which later placement
+# moves out, so those are left out here.
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc over_block {x y} {
+  foreach box $::blocks {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set logic {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -100,8 +128,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-    [plain_name $inst] [expr {[$master findMTerm CLK] ne "NULL"}]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[over_block $x $y]} {
+    continue
+  }
+  lappend logic [list $x $y [plain_name $inst] [expr {[$master findMTerm CLK] ne "NULL"}]]
 }
 if {[llength $logic] == 0} {
   utl::error FLW 233 "No placed logic to give spare cells to."
@@ -160,25 +192,37 @@ proc free_site {x y width} {
   set search [expr {round($::env(SPARE_SEARCH) * $dbu)}]
   set step [expr {$site_width * 10}]
   set candidates {}
-  for {set index 0} {$index < [llength $rows] - 1} {incr index} {
+  for {set index 0} {$index < [llength $rows]} {incr index} {
     lassign [lindex $rows $index] row_y row_left row_right
-    lassign [lindex $rows [expr {$index + 1}]] next_y next_left next_right
-    if {abs($row_y - $y) > $search || $next_y != $row_y + $row_height} {
+    if {abs($row_y - $y) > $search} {
       continue
     }
-    set left_limit [expr {max($row_left, $next_left)}]
-    set right_limit [expr {min($row_right, $next_right) - $width}]
-    set start [expr {$left_limit + (($x - $width / 2 - $search - $left_limit) / $step) * $step}]
-    for {set left [expr {max($start, $left_limit)}]} {$left <= min($x + $search, $right_limit)} {incr left $step} {
-      set left [expr {$left_limit + (($left - $left_limit) / $site_width) * $site_width}]
-      lappend candidates [list [distance [expr {$left + $width / 2}] [expr {$row_y + $row_height}] $x $y] $left $index]
+
+    # Rows are cut around macros, so the row above is any segment that
+    # overlaps this one.
+    set next_y [expr {$row_y + $row_height}]
+    if {![dict exists $::rows_at $next_y]} {
+      continue
+    }
+    foreach above [dict get $::rows_at $next_y] {
+      lassign [lindex $rows $above] next_y next_left next_right
+      if {$next_left >= $row_right || $next_right <= $row_left} {
+        continue
+      }
+      set left_limit [expr {max($row_left, $next_left)}]
+      set right_limit [expr {min($row_right, $next_right) - $width}]
+      set start [expr {$left_limit + (($x - $width / 2 - $search - $left_limit) / $step) * $step}]
+      for {set left [expr {max($start, $left_limit)}]} {$left <= min($x + $search, $right_limit)} {incr left $step} {
+        set left [expr {$left_limit + (($left - $left_limit) / $site_width) * $site_width}]
+        lappend candidates [list [distance [expr {$left + $width / 2}] [expr {$row_y + $row_height}] $x $y] $left $index $above]
+      }
     }
   }
   foreach candidate [lsort -integer -index 0 $candidates] {
-    lassign $candidate cost left index
+    lassign $candidate cost left index above
     set bottom [lindex $rows $index 0]
     if {![overlaps $left $bottom [expr {$left + $width}] [expr {$bottom + 2 * $row_height}]]} {
-      return [list $left $index]
+      return [list $left $index $above]
     }
   }
   return {}
@@ -217,16 +261,19 @@ proc tie_net {prefix kind master left row_index} {
   return $net
 }
 
-proc add_cluster {x y clocks} {
+proc add_cluster {x y clocks {required 1}} {
   global clusters spare_flop spare_tie_high spare_tie_low gate_masters tie_fanout rows row_height scan_enable block
   set flops [expr {2 * [llength $clocks]}]
   set width [cluster_width $flops]
   set site [free_site $x $y $width]
+  if {$site eq "" && !$required} {
+    return ""
+  }
   if {$site eq ""} {
     utl::error FLW 235 [format "No free site for a spare cluster near (%.1f, %.1f)." \
       [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
   }
-  lassign $site left row_index
+  lassign $site left row_index upper
   set prefix [format "spare_%02d" [llength $clusters]]
   set ::tie_counts {}
   set ::untouched {}
@@ -250,7 +297,6 @@ proc add_cluster {x y clocks} {
       incr flop_index
     }
   }
-  set upper [expr {$row_index + 1}]
   set gate_position $left
   set gate_index 0
   foreach master $gate_masters {
@@ -287,8 +333,9 @@ proc add_cluster {x y clocks} {
   set centre_x [expr {$left + $width / 2}]
   set centre_y [expr {[lindex $rows $row_index 0] + $row_height}]
   lappend clusters [list $prefix $centre_x $centre_y $clocks]
-  utl::info FLW 236 [format "Spare cluster %s at (%.1f, %.1f), flops of %s." $prefix \
-    [expr {double($centre_x) / $::dbu}] [expr {double($centre_y) / $::dbu}] [join $clocks " and "]]
+  utl::info FLW 236 [format "Spare cluster %s at (%.1f, %.1f), %.1f um wide, flops of %s." $prefix \
+    [expr {double($centre_x) / $::dbu}] [expr {double($centre_y) / $::dbu}] [expr {double($width) / $::dbu}] \
+    [join $clocks " and "]]
   return $prefix
 }
 
@@ -324,9 +371,13 @@ proc cluster_clocks {x y} {
 set core [$block getCoreArea]
 for {set y [expr {[$core yMin] + $spare_pitch / 2}]} {$y < [$core yMax]} {incr y $spare_pitch} {
   for {set x [expr {[$core xMin] + $spare_pitch / 2}]} {$x < [$core xMax]} {incr x $spare_pitch} {
+    # A grid point on a macro or partition takes the logic it found instead.
     foreach entry $logic {
       if {[distance $x $y {*}[lrange $entry 0 1]] <= $spare_placed} {
-        add_cluster $x $y [cluster_clocks $x $y]
+        if {[add_cluster $x $y [cluster_clocks $x $y] 0] eq ""} {
+          lassign $entry logic_x logic_y
+          add_cluster $logic_x $logic_y [cluster_clocks $logic_x $logic_y]
+        }
         break
       }
     }
@@ -348,10 +399,13 @@ proc nearest_cluster {x y} {
   return $best
 }
 
+# A cell with no room for a cluster around it (in the single row between
+# the partitions and the die's north edge) is left to the placed-design
+# check, which measures reach on the legal placement.
 foreach entry $logic {
-  lassign $entry x y
-  if {[nearest_cluster $x $y] > $spare_placed} {
-    add_cluster $x $y [cluster_clocks $x $y]
+  lassign $entry x y name
+  if {[nearest_cluster $x $y] > $spare_placed && [add_cluster $x $y [cluster_clocks $x $y] 0] eq ""} {
+    utl::warn FLW 240 "No room for a spare cluster near $name."
   }
 }
 
@@ -360,22 +414,33 @@ foreach entry $logic {
 # ============================================================================
 
 # Each unit needs its flops of its clock and its gates within reach of the
-# centre of its cells. Clusters are added at that centre until it has them.
+# place of most of its cells: the cell with the most of the unit's cells
+# within reach. A unit spread across the die (the drain) has its centre of
+# gravity over a partition. Clusters are added there until it has them.
 proc unit_centre {prefix} {
-  set count 0
-  set sum_x 0
-  set sum_y 0
+  set cells {}
   foreach entry $::logic {
     if {[string first $prefix [lindex $entry 2]] == 0} {
-      incr count
-      incr sum_x [lindex $entry 0]
-      incr sum_y [lindex $entry 1]
+      lappend cells [lrange $entry 0 1]
     }
   }
-  if {$count == 0} {
+  if {[llength $cells] == 0} {
     utl::error FLW 237 "Control unit $prefix has no cells."
   }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set best -1
+  foreach cell $cells {
+    set near 0
+    foreach other $cells {
+      if {[distance {*}$cell {*}$other] <= $::spare_reach} {
+        incr near
+      }
+    }
+    if {$near > $best} {
+      set best $near
+      set centre $cell
+    }
+  }
+  return $centre
 }
 
 proc spares_near {x y clock} {

@@ -5,8 +5,10 @@
 
 # Run through the flow's "run" target, which passes the level's settings.
 # STAGE names the saved database, CHECK_CASE an optional script that edits it
-# first (a known fault). Every finding is printed, and the run exits with 1
-# if there is any or if a part of the check cannot run.
+# first (a known fault). FUNCTION_NETLIST names the synthesized netlist where
+# the stage's folder holds none, as a final flow variant does. Every finding
+# is printed, and the run exits with 1 if there is any or if a part of the
+# check cannot run.
 
 set failures 0
 proc fail {message} {
@@ -656,6 +658,8 @@ set domain [flop_clocks [lsort -unique $target(chain_clocks)]]
 # Chains from scan_in[j] to scan_out[j], each in its own clock domain and
 # through chain j of every partition in order
 set chained 0
+set chain_of {}
+set chain_strangers {}
 for {set chain 0} {$chain < $target(chains)} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL"} {
@@ -706,6 +710,7 @@ for {set chain 0} {$chain < $target(chains)} {incr chain} {
       continue
     }
     incr length
+    dict set chain_of [$object getId] $chain
     set clocks [expr {[dict exists $domain [$object getId]] ? [dict get $domain [$object getId]] : {}}]
     if {$clocks ne [list $clock]} {
       if {$strangers < 3} {
@@ -723,6 +728,7 @@ for {set chain 0} {$chain < $target(chains)} {incr chain} {
   if {$strangers > 3} {
     fail "chain $chain ($clock) holds [expr {$strangers - 3}] more flops clocked by another clock"
   }
+  dict set chain_strangers $chain $strangers
   set want_partitions [expr {$clock eq [lindex $target(chain_clocks) 0] ? $target(partitions) : {}}]
   if {$ending ne "scan_out\[$chain\]"} {
     fail "chain $chain from scan_in\[$chain\] ends at $ending"
@@ -735,6 +741,592 @@ for {set chain 0} {$chain < $target(chains)} {incr chain} {
 }
 if {$chained != [llength $scan_flops]} {
   fail "$chained of [llength $scan_flops] scan flops are on a chain"
+}
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Flip-flops and latches, not clock gates
+proc is_register {master} {
+  return [expr {[$master isSequential] && ![$master isBlock] && [$master findMTerm Q] ne "NULL"}]
+}
+
+proc manhattan {from to} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  return [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]
+}
+
+# Findings of one kind beyond the tenth are only counted.
+set finding_counts {}
+proc finding {kind message} {
+  global finding_counts
+  dict incr finding_counts $kind
+  if {[dict get $finding_counts $kind] <= 10} {
+    fail $message
+  }
+}
+proc close_findings {} {
+  global finding_counts
+  dict for {kind count} $finding_counts {
+    if {$count > 10} {
+      fail "[expr {$count - 10}] more findings of $kind"
+    }
+  }
+  set finding_counts {}
+}
+
+# Source of a net through buffers and inverters: an input port or the
+# driving cell, and whether the path inverts it
+proc net_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $inverted]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[$master isSequential] || [$master isBlock] || [llength $inputs] != 1} {
+      return [list cell $inst $inverted]
+    }
+    if {[string match *inv* [$master getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return {}
+}
+
+proc pin_source {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return {}
+  }
+  return [net_source [$iterm getNet]]
+}
+
+# Instance names of the synthesized netlist. Every line is either known
+# syntax or an instance, so a netlist written in another style fails here
+# instead of yielding too few cells.
+proc netlist_instances {file} {
+  if {[catch {open $file} channel]} {
+    fail "cannot read the synthesized netlist $file"
+    return {}
+  }
+  set names {}
+  set header 0
+  set number 0
+  set unparsed 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    if {$header} {
+      set header [expr {[string first ";" $line] < 0}]
+      continue
+    }
+    if {[regexp {^\s*module\s} $line]} {
+      set header [expr {[string first ";" $line] < 0}]
+    } elseif {[regexp {^\s*(\S+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $line -> type name]
+              && $type ni {module input output inout wire assign}} {
+      lappend names [string map {\\ ""} $name]
+    } elseif {![regexp {^\s*($|//|/\*.*\*/\s*$|\.|\);|(input|output|inout|wire|assign|endmodule)\M)} $line]} {
+      if {$unparsed < 3} {
+        fail "unparsed line $number of $file: [string range $line 0 80]"
+      }
+      incr unparsed
+    }
+  }
+  close $channel
+  if {$unparsed > 3} {
+    fail "[expr {$unparsed - 3}] more unparsed lines in $file"
+  }
+  if {[llength $names] == 0} {
+    fail "no instances in the synthesized netlist $file"
+  }
+  return $names
+}
+
+proc check_spares {} {
+  global block dbu domain chain_of chain_strangers target finding_counts
+
+  foreach name {SPARE_GATES SPARE_CLOCKS SPARE_DUAL_UNITS SPARE_CONTROL_UNITS SPARE_FLOP SPARE_TIE_HIGH SPARE_TIE_LOW} {
+    if {![info exists ::env($name)]} {
+      fail "$name is not set beside SPARE_REACH"
+      return
+    }
+  }
+  set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
+  set clocks $::env(SPARE_CLOCKS)
+  set gate_mix {}
+  foreach {master count} $::env(SPARE_GATES) {
+    dict incr gate_mix $master $count
+  }
+  set gate_mix [lsort -stride 2 $gate_mix]
+  set mix_size [tcl::mathop::+ {*}[dict values $gate_mix]]
+
+  # Spares by cluster and kind
+  set clusters {}
+  set flops {}
+  set gates {}
+  set ties {}
+  foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {![regexp {^spare_([0-9]+)_(.+)$} $name -> number rest]} {
+      continue
+    }
+    set cluster spare_$number
+    set master [[$inst getMaster] getName]
+    dict lappend clusters $cluster $inst
+    if {[regexp {^flop_(.+)_[0-9]+$} $rest -> clock]} {
+      if {$master ne $::env(SPARE_FLOP)} {
+        finding swapped "spare flop $name is a $master, target $::env(SPARE_FLOP)"
+      }
+      lappend flops [list $inst $cluster $clock]
+    } elseif {[regexp {^tie_(high|low)_[0-9]+$} $rest -> level]} {
+      set want [expr {$level eq "high" ? $::env(SPARE_TIE_HIGH) : $::env(SPARE_TIE_LOW)}]
+      if {$master ne $want} {
+        finding swapped "spare tie $name is a $master, target $want"
+      }
+      lappend ties [list $inst $cluster $level]
+    } elseif {[regexp {^(.+)_[0-9]+$} $rest -> cell] && [dict exists $gate_mix sg13g2_$cell]} {
+      if {$master ne "sg13g2_$cell"} {
+        finding swapped "spare gate $name is a $master"
+      }
+      lappend gates [list $inst $cluster $master]
+    } else {
+      finding unknown "spare $name ($master) is no flop, tie or gate of the mix"
+    }
+  }
+  if {[dict size $clusters] == 0} {
+    fail "SPARE_REACH is set but the layout holds no spare cells"
+    return
+  }
+
+  # Place of a cluster: centre of its cells' bounding box
+  set places {}
+  dict for {cluster members} $clusters {
+    set left ""
+    foreach inst $members {
+      set box [$inst getBBox]
+      if {$left eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+      } else {
+        set left   [expr {min($left, [$box xMin])}]
+        set bottom [expr {min($bottom, [$box yMin])}]
+        set right  [expr {max($right, [$box xMax])}]
+        set top    [expr {max($top, [$box yMax])}]
+      }
+    }
+    dict set places $cluster [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+  }
+
+  # ------------------------------------------------------------------------
+  # Content
+  # ------------------------------------------------------------------------
+
+  set served {}
+  set clock_counts {}
+  foreach entry $flops {
+    lassign $entry inst cluster clock
+    dict lappend served $cluster $clock
+    dict incr clock_counts $clock
+  }
+  dict for {cluster members} $clusters {
+    set mix {}
+    foreach entry $gates {
+      if {[lindex $entry 1] eq $cluster} {
+        dict incr mix [lindex $entry 2]
+      }
+    }
+    set mix [lsort -stride 2 $mix]
+    if {$mix ne $gate_mix} {
+      finding content "$cluster holds the gate mix {$mix}, target {$gate_mix}"
+    }
+    set cluster_clocks [expr {[dict exists $served $cluster] ? [dict get $served $cluster] : {}}]
+    if {[llength $cluster_clocks] == 0} {
+      finding content "$cluster holds no spare flop"
+    }
+    foreach clock [lsort -unique $cluster_clocks] {
+      set count [llength [lsearch -exact -all $cluster_clocks $clock]]
+      if {$clock ni $clocks} {
+        finding content "$cluster holds flops of $clock, which is not in SPARE_CLOCKS {$clocks}"
+      } elseif {$count != 2} {
+        finding content "$cluster holds $count flops of $clock, target 2"
+      }
+    }
+    foreach level {high low} {
+      if {[lsearch -exact -index 1 [lsearch -exact -index 2 -all -inline $ties $level] $cluster] < 0} {
+        finding content "$cluster holds no tie-$level cell"
+      }
+    }
+  }
+  set clock_text [join [lmap {clock count} $clock_counts {format "%d of %s" $count $clock}] ", "]
+  puts "Spare cells: [dict size $clusters] clusters, [tcl::mathop::+ {*}[lmap {cluster members} $clusters {llength $members}]] cells, flops $clock_text."
+  if {![dict exists $finding_counts content] && ![dict exists $finding_counts swapped]} {
+    pass "[dict size $clusters] spare clusters, each with the mix of $mix_size gates, two flops a clock and tie cells"
+  }
+  close_findings
+
+  # ------------------------------------------------------------------------
+  # Reach
+  # ------------------------------------------------------------------------
+
+  set netlist [expr {[info exists ::env(FUNCTION_NETLIST)] && $::env(FUNCTION_NETLIST) ne ""
+    ? $::env(FUNCTION_NETLIST) : "$::env(RESULTS_DIR)/1_2_yosys.v"}]
+  set names [netlist_instances $netlist]
+  if {[llength $names] > 0} {
+    set by_name {}
+    foreach inst [$block getInsts] {
+      dict set by_name [plain_name $inst] $inst
+    }
+    set checked 0
+    set gone 0
+    set far 0
+    set worst -1
+    set farthest ""
+    foreach name $names {
+      if {![dict exists $by_name $name]} {
+        incr gone
+        continue
+      }
+      set inst [dict get $by_name $name]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      incr checked
+      set point [centre $inst]
+      set nearest ""
+      dict for {cluster place} $places {
+        set distance [manhattan $point $place]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set nearest_cluster $cluster
+        }
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set farthest "$name ($nearest_cluster)"
+      }
+      if {$nearest > $reach} {
+        incr far
+      }
+    }
+    if {$checked == 0} {
+      fail "no cell of the synthesized netlist is in the layout"
+    } elseif {$far > 0} {
+      fail [format "%d of %d cells lie over %s um from a spare cluster, worst %.1f um at %s" \
+        $far $checked $::env(SPARE_REACH) [microns $worst] $farthest]
+    } else {
+      pass [format "%d cells within %s um of a spare cluster, worst %.1f um at %s" \
+        $checked $::env(SPARE_REACH) [microns $worst] $farthest]
+    }
+    if {$gone > 0} {
+      puts "Spare cells: $gone cells of the synthesized netlist are no longer in the layout."
+    }
+  }
+
+  # ------------------------------------------------------------------------
+  # Control units
+  # ------------------------------------------------------------------------
+
+  # A unit's place is that of its cell with the most of the unit's cells
+  # within reach, since a unit spread across the die (the top's drain) has
+  # its centre of gravity over a partition.
+  foreach {prefix clock want_flops want_gates} $::env(SPARE_CONTROL_UNITS) {
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {[string first $prefix [plain_name $inst]] == 0 && ![[$inst getMaster] isBlock]} {
+        lappend cells [centre $inst]
+      }
+    }
+    set count [llength $cells]
+    if {$count == 0} {
+      fail "control unit $prefix has no cells"
+      continue
+    }
+    set best -1
+    foreach cell $cells {
+      set near 0
+      foreach other $cells {
+        if {[manhattan $cell $other] <= $reach} {
+          incr near
+        }
+      }
+      if {$near > $best} {
+        set best $near
+        set unit_centre $cell
+      }
+    }
+    set have_flops 0
+    set have_gates 0
+    foreach entry $flops {
+      if {[lindex $entry 2] eq $clock && [manhattan [centre [lindex $entry 0]] $unit_centre] <= $reach} {
+        incr have_flops
+      }
+    }
+    foreach entry $gates {
+      if {[manhattan [centre [lindex $entry 0]] $unit_centre] <= $reach} {
+        incr have_gates
+      }
+    }
+    set text [format "control unit %s (%d cells, centre %.1f %.1f) has %d spare flops of %s and %d spare gates within reach, target %d and %d" \
+      $prefix $count [microns [lindex $unit_centre 0]] [microns [lindex $unit_centre 1]] \
+      $have_flops $clock $have_gates $want_flops $want_gates]
+    if {$have_flops < $want_flops || $have_gates < $want_gates} {
+      fail $text
+    } else {
+      pass $text
+    }
+  }
+
+  # ------------------------------------------------------------------------
+  # Clusters beside the dual-clock units
+  # ------------------------------------------------------------------------
+
+  if {[llength $::env(SPARE_DUAL_UNITS)] > 0} {
+    set registers {}
+    foreach inst [$block getInsts] {
+      if {![is_register [$inst getMaster]]} {
+        continue
+      }
+      set name [plain_name $inst]
+      foreach prefix $::env(SPARE_DUAL_UNITS) {
+        if {[string first $prefix $name] == 0} {
+          lappend registers [centre $inst]
+          break
+        }
+      }
+    }
+    if {[llength $registers] == 0} {
+      fail "no registers of SPARE_DUAL_UNITS {$::env(SPARE_DUAL_UNITS)}"
+    }
+    set beside 0
+    dict for {cluster place} $places {
+      set near 0
+      foreach point $registers {
+        if {[manhattan $point $place] <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        continue
+      }
+      incr beside
+      set held [expr {[dict exists $served $cluster] ? [dict get $served $cluster] : {}}]
+      foreach clock $clocks {
+        if {$clock ni $held} {
+          finding dual "$cluster lies within reach of the registers of {$::env(SPARE_DUAL_UNITS)} but holds no flops of $clock"
+        }
+      }
+    }
+    if {![dict exists $finding_counts dual]} {
+      pass "$beside clusters within reach of the registers of {$::env(SPARE_DUAL_UNITS)} hold flops of {$clocks}"
+    }
+    close_findings
+  }
+
+  # ------------------------------------------------------------------------
+  # Chains and clocks
+  # ------------------------------------------------------------------------
+
+  set mixed {}
+  foreach entry $flops {
+    lassign $entry inst cluster clock
+    set name [plain_name $inst]
+    set traced [expr {[dict exists $domain [$inst getId]] ? [dict get $domain [$inst getId]] : {}}]
+    if {$traced ne [list $clock]} {
+      finding clock "clock pin of spare flop $name traces to {$traced}, target $clock"
+    }
+    if {![dict exists $chain_of [$inst getId]]} {
+      finding chain "spare flop $name is on no scan chain"
+      continue
+    }
+    set chain [dict get $chain_of [$inst getId]]
+    set chain_clock [lindex $target(chain_clocks) $chain]
+    if {$chain_clock ne $clock} {
+      finding chain "spare flop $name is on chain $chain of $chain_clock, target a chain of $clock"
+    } elseif {[dict get $chain_strangers $chain] > 0} {
+      dict incr mixed $chain
+    }
+  }
+  dict for {chain count} $mixed {
+    finding chain "chain $chain holds $count spare flops and flops of another clock"
+  }
+  if {![dict exists $finding_counts clock] && ![dict exists $finding_counts chain]} {
+    pass "[llength $flops] spare flops on chains of their own clock"
+  }
+  close_findings
+
+  # ------------------------------------------------------------------------
+  # Ties and flags
+  # ------------------------------------------------------------------------
+
+  foreach entry [concat $gates $ties] {
+    set inst [lindex $entry 0]
+    if {![$inst isDoNotTouch]} {
+      finding flags "spare [plain_name $inst] is not dont_touch"
+    }
+  }
+  foreach entry $flops {
+    set inst [lindex $entry 0]
+    if {[$inst isDoNotTouch]} {
+      finding flags "spare flop [plain_name $inst] is dont_touch, so the scan stitch cannot thread it"
+    }
+  }
+  dict for {cluster members} $clusters {
+    foreach inst $members {
+      if {![$inst isFixed]} {
+        finding flags "spare [plain_name $inst] is [$inst getPlacementStatus], target FIRM"
+      }
+    }
+  }
+
+  # Flop pins and gate inputs on the cluster's own tie cells
+  foreach entry $flops {
+    lassign $entry inst cluster
+    foreach {pin level} {D 0 RESET_B 1} {
+      lassign [pin_source $inst $pin] kind source inverted
+      set tied ""
+      if {$kind eq "cell" && [string first ${cluster}_tie_ [plain_name $source]] == 0} {
+        set tied [dict get [list $::env(SPARE_TIE_HIGH) 1 $::env(SPARE_TIE_LOW) 0] [[$source getMaster] getName]]
+        set tied [expr {$tied ^ $inverted}]
+      }
+      if {$tied ne $level} {
+        finding ties "$pin of spare flop [plain_name $inst] is not tied [expr {$level ? "high" : "low"}] in $cluster"
+      }
+    }
+    if {[pin_source $inst SCE] ne {port scan_en 0}} {
+      finding ties "SCE of spare flop [plain_name $inst] is not on scan_en"
+    }
+  }
+  foreach entry $gates {
+    lassign $entry inst cluster
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set source [expr {[$iterm getNet] eq "NULL" ? {} : [net_source [$iterm getNet]]}]
+        if {[lindex $source 0] ne "cell" || [string first ${cluster}_tie_ [plain_name [lindex $source 1]]] != 0} {
+          finding ties "input [[$iterm getMTerm] getName] of spare gate [plain_name $inst] is not on a tie cell of $cluster"
+        }
+      } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        finding ties "output of spare gate [plain_name $inst] drives [[$iterm getNet] getName]"
+      }
+    }
+  }
+  if {![dict exists $finding_counts flags] && ![dict exists $finding_counts ties]} {
+    pass "spare gates and ties dont_touch, flops free, all fixed, tied in their clusters and SCE on scan_en"
+  }
+  close_findings
+}
+
+if {[info exists ::env(SPARE_REACH)] && $::env(SPARE_REACH) ne ""} {
+  check_spares
+}
+
+# ============================================================================
+# West strip
+# ============================================================================
+
+# The input register, E1 and the table capture registers stand west of the
+# westmost partition.
+proc check_west_strip {} {
+  global block finding_counts
+  if {![info exists ::env(TABLE_CAPTURE_PREFIXES)] || $::env(TABLE_CAPTURE_PREFIXES) eq ""} {
+    fail "TABLE_CAPTURE_PREFIXES is not set beside WEST_LOGIC_PREFIXES"
+    return
+  }
+  set prefixes [concat u_input. u_broadcast. $::env(TABLE_CAPTURE_PREFIXES)]
+  set strip_east ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dde_partition"} {
+      set left [[$inst getBBox] xMin]
+      if {$strip_east eq "" || $left < $strip_east} {
+        set strip_east $left
+      }
+    }
+  }
+  if {$strip_east eq ""} {
+    fail "no dde_partition instance bounds the west strip"
+    return
+  }
+
+  set counts [dict create {*}[concat {*}[lmap prefix $prefixes {list $prefix 0}]]]
+  set outside 0
+  set eastmost ""
+  foreach inst [$block getInsts] {
+    if {![is_register [$inst getMaster]]} {
+      continue
+    }
+    set name [plain_name $inst]
+    set matched ""
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        set matched $prefix
+        break
+      }
+    }
+    if {$matched eq ""} {
+      continue
+    }
+    dict incr counts $matched
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      finding west "register $name is not placed"
+      continue
+    }
+    set right [[$inst getBBox] xMax]
+    if {$eastmost eq "" || $right > [lindex $eastmost 1]} {
+      set eastmost [list $name $right]
+    }
+    if {$right > $strip_east} {
+      finding west [format "register %s reaches x %.2f um, east of the west strip (x %.2f um)" \
+        $name [microns $right] [microns $strip_east]]
+      incr outside
+    }
+  }
+  dict for {prefix count} $counts {
+    if {$count == 0} {
+      fail "no registers of $prefix"
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  if {$eastmost ne "" && $outside == 0} {
+    pass [format "%d registers of {%s} in the west strip, easternmost %s at x %.2f um (strip to x %.2f um)" \
+      $total $prefixes [lindex $eastmost 0] [microns [lindex $eastmost 1]] [microns $strip_east]]
+  } elseif {$eastmost ne ""} {
+    puts [format "West strip: %d of %d registers outside, easternmost %s at x %.2f um." \
+      $outside $total [lindex $eastmost 0] [microns [lindex $eastmost 1]]]
+  }
+  close_findings
+}
+
+if {[info exists ::env(WEST_LOGIC_PREFIXES)] && $::env(WEST_LOGIC_PREFIXES) ne ""} {
+  check_west_strip
 }
 
 # ============================================================================

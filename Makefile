@@ -12,17 +12,21 @@ all: test
 
 # The continuous-integration run: bench, mutants, the partition through
 # global placement with its checks, equivalence, and early sign-off, with
-# the bench, mutants and synthesis of ECO 1 on the patched sources, and the
+# the bench, mutants and synthesis of ECO 1 on the patched sources, the
 # 150 MHz grade's descriptions, synthesis, partition placement and early
-# sign-off
+# sign-off, and release 2.1's descriptions, partition placement with its
+# spare cell checks, and early sign-off
 CI_STEPS := lock signoff-function-dde_top signoff-function-dde_partition bench-partition-verilator mutants \
   signoff-function-dde_top_excise mutants-dde_top_excise \
   signoff-design-dde_partition_150 signoff-design-dde_top_150 \
+  signoff-design-dde_partition_spare signoff-design-dde_top_spare \
   platform synth-dde_partition synth-dde_top synth-eco synth-dde_partition_150 synth-dde_top_150 \
   ci-flow check-faults globalplace-dde_partition_150 \
+  globalplace-dde_partition_spare check-spare-dde_partition_spare check-spare-faults-dde_partition_spare \
   equiv-place-dde_partition equiv-fault-dde_partition \
   early-dde_partition early-dde_top early-dde_partition_150 early-dde_top_150 \
-  check-xprop check-xprop-fault owncheck-antenna-fault
+  early-dde_partition_spare early-dde_top_spare \
+  check-xprop check-xprop-fault owncheck-antenna-fault digests-fault
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -41,3 +45,4 @@ include tools/tools.mk
 -include eco/eco.mk
 -include grade/grade.mk
 -include spare/spare.mk
+-include checks/placed.mk

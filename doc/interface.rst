@@ -28,7 +28,9 @@ Table 1 lists the ports of ``dde_top``.
 =================  =====  ======  ==========  ==================================
 Port               Dir    Width   Clock       Use
 =================  =====  ======  ==========  ==================================
-core_clk           in     1                   engine clock, 133 MHz
+core_clk           in     1                   engine clock, 133 MHz in
+                                              releases 1.0 and 1.1, 150 MHz
+                                              in releases 2.0 and 2.1
 hclk               in     1                   register port clock, 50 MHz
 core_rst_n         in     1       async       engine reset, active low
 s_axis_tvalid      in     1       core_clk    tile stream valid

@@ -82,6 +82,12 @@ set_false_path -hold -from [get_ports core_rst_n]
 set tile_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*]}]
 set_input_delay  {*}$core -max 3.4 $tile_inputs
 set_input_delay  {*}$core -min 0.2 $tile_inputs
+
+# The flow holds the tile inputs with a margin over their minimum delay
+# (FLOW_TILE_HOLD_MARGIN, set in the level's layout settings).
+if {[info exists ::env(FLOW_TILE_HOLD_MARGIN)]} {
+  set_input_delay {*}$core -min [expr {0.2 - $::env(FLOW_TILE_HOLD_MARGIN)}] $tile_inputs
+}
 set_output_delay {*}$core -max 3.4 [get_ports s_axis_tready]
 set_output_delay {*}$core -min 0.0 [get_ports s_axis_tready]
 

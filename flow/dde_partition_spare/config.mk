@@ -41,3 +41,14 @@ export SPARE_CONTROL_UNITS           = u_write. core_clk 4 20 \
 export SPARE_CELLS_TCL               = $(FLOW_SCRIPTS)/spare_cells.tcl
 export SCAN_STITCH_TCL               = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/spare_stitch.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The routed repair keeps the scan pins free, so that it sees the scan
+# enable's distribution switch, and holds data slew to 20% under the
+# constraints' 1.0 ns. Extraction at sign-off read up to 0.2 ns more than
+# the flow on single long nets.
+export ROUTED_SCAN_FREE              = 1
+export ROUTED_SLEW_MARGIN            = 20

@@ -42,3 +42,20 @@ export SPARE_CONTROL_UNITS           = u_reg_bridge. core_clk 8 40 \
 export SPARE_CELLS_TCL               = $(FLOW_SCRIPTS)/spare_cells.tcl
 export SCAN_STITCH_TCL               = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/spare_stitch.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The routed repair keeps the scan pins free, so that it sees the scan
+# enable's distribution switch, and holds data slew to 20% under the
+# constraints' 1.0 ns. Extraction at sign-off read up to 0.2 ns more than
+# the flow on single long nets.
+export ROUTED_SCAN_FREE              = 1
+export ROUTED_SLEW_MARGIN            = 20
+
+# Flat timing counts the tile inputs' budget from the mean clock arrival
+# over the partitions' registers too, about 0.17 ns earlier than over the
+# top's own, and the input register in the west strip is clocked late. The
+# flow repairs hold on those inputs with 0.2 ns in hand.
+export FLOW_TILE_HOLD_MARGIN         = 0.2

@@ -16,13 +16,37 @@ write_scaled_rules $::env(RCX_RULES) $::routed_rules [corner_scale $::env(ROUTED
 # Repair reads the functional constraints with the tree built, as after the
 # tree, and leaves the scan pins free for the later stages again. The hook
 # reads them once the routes are extracted, so that the port budgets take
-# their reference register by the routed clock tree, as sign-off does.
+# their reference register by the routed clock tree, as sign-off does. With
+# ROUTED_SCAN_FREE the scan pins stay free here too, so that the scan
+# enable's distribution is held to the slew limit on the extracted wires.
 proc read_repair_constraints {} {
   set ::clock_tree_built 1
   set scan_free $::env(FLOW_SCAN_FREE)
-  unset ::env(FLOW_SCAN_FREE)
+  if {![info exists ::env(ROUTED_SCAN_FREE)]} {
+    unset ::env(FLOW_SCAN_FREE)
+  }
   read_sdc $::env(FLOW_SDC_FILE)
+  if {[info exists ::env(ROUTED_SCAN_FREE)]} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+  }
   set ::env(FLOW_SCAN_FREE) $scan_free
+  set_propagated_clock [all_clocks]
+}
+
+# The constraints as designed, without the flow's own settings, so that the
+# stage writes them as they are handed on
+proc read_design_constraints {} {
+  set saved {}
+  foreach name {FLOW_SCAN_FREE FLOW_TILE_HOLD_MARGIN} {
+    if {[info exists ::env($name)]} {
+      dict set saved $name $::env($name)
+      unset ::env($name)
+    }
+  }
+  read_sdc $::env(FLOW_SDC_FILE)
+  dict for {name value} $saved {
+    set ::env($name) $value
+  }
   set_propagated_clock [all_clocks]
 }
 
@@ -30,4 +54,7 @@ proc read_repair_constraints {} {
 # caller runs it later itself
 if {[info exists ::env(PNR_POST_ROUTE_HOOK)] && ![info exists ::post_route_later]} {
   source $::env(PNR_POST_ROUTE_HOOK)
+  if {[info exists ::env(ROUTED_SCAN_FREE)] || [info exists ::env(FLOW_TILE_HOLD_MARGIN)]} {
+    read_design_constraints
+  }
 }

@@ -15,7 +15,7 @@
 # global.
 global block blocks db dbu rows rows_at row_height site_width obstructions logic clusters tie_counts untouched \
   spare_flop spare_tie_high spare_tie_low spare_reach spare_placed tie_fanout \
-  gate_masters gate_width gate_inputs scan_enable dual_registers core_clock bus_clock
+  gate_masters gate_width gate_inputs scan_enable dual_boxes core_clock bus_clock
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -185,11 +185,12 @@ proc cluster_width {flops} {
 # ============================================================================
 
 # The nearest free pair of rows to a point, searched within a square of
-# SPARE_SEARCH um
-set taken {}
-proc free_site {x y width} {
+# SPARE_SEARCH um unless a smaller one is given
+proc free_site {x y width {search ""}} {
   global rows row_height site_width dbu
-  set search [expr {round($::env(SPARE_SEARCH) * $dbu)}]
+  if {$search eq ""} {
+    set search [expr {round($::env(SPARE_SEARCH) * $dbu)}]
+  }
   set step [expr {$site_width * 10}]
   set candidates {}
   for {set index 0} {$index < [llength $rows]} {incr index} {
@@ -261,11 +262,11 @@ proc tie_net {prefix kind master left row_index} {
   return $net
 }
 
-proc add_cluster {x y clocks {required 1}} {
+proc add_cluster {x y clocks {required 1} {search ""}} {
   global clusters spare_flop spare_tie_high spare_tie_low gate_masters tie_fanout rows row_height scan_enable block
   set flops [expr {2 * [llength $clocks]}]
   set width [cluster_width $flops]
-  set site [free_site $x $y $width]
+  set site [free_site $x $y $width $search]
   if {$site eq "" && !$required} {
     return ""
   }
@@ -339,25 +340,46 @@ proc add_cluster {x y clocks {required 1}} {
   return $prefix
 }
 
-# Clocks of a cluster at a point: both next to registers of the units in
-# SPARE_DUAL_UNITS, the core clock elsewhere
-set dual_registers {}
-foreach entry $logic {
-  lassign $entry x y name register
-  if {!$register} {
-    continue
+# Clocks of a cluster at a point: both within reach of the placement
+# region that holds the units of SPARE_DUAL_UNITS (the grade's west logic
+# region), or of their registers where no region holds them, and the core
+# clock elsewhere. The units' registers still spread over the region after
+# this first placement.
+set dual_boxes {}
+foreach region [$block getRegions] {
+  set holds 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      foreach prefix $::env(SPARE_DUAL_UNITS) {
+        if {[string first $prefix [plain_name $inst]] == 0} {
+          set holds 1
+        }
+      }
+    }
   }
-  foreach prefix $::env(SPARE_DUAL_UNITS) {
-    if {[string first $prefix $name] == 0} {
-      lappend dual_registers [list $x $y]
+  if {$holds} {
+    foreach box [$region getBoundaries] {
+      lappend dual_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+if {[llength $dual_boxes] == 0} {
+  foreach entry $logic {
+    lassign $entry x y name register
+    foreach prefix $::env(SPARE_DUAL_UNITS) {
+      if {$register && [string first $prefix $name] == 0} {
+        lappend dual_boxes [list $x $y $x $y]
+      }
     }
   }
 }
 
 proc cluster_clocks {x y} {
-  global dual_registers spare_reach core_clock bus_clock
-  foreach point $dual_registers {
-    if {[distance $x $y {*}$point] <= $spare_reach} {
+  global dual_boxes spare_reach core_clock bus_clock
+  foreach box $dual_boxes {
+    lassign $box left bottom right top
+    set gap [expr {max(0, $left - $x, $x - $right) + max(0, $bottom - $y, $y - $top)}]
+    if {$gap <= $spare_reach} {
       return [list $core_clock $bus_clock]
     }
   }
@@ -368,19 +390,13 @@ proc cluster_clocks {x y} {
 # Grid
 # ============================================================================
 
+# A grid point takes a cluster wherever a free pair of rows lies within
+# half a pitch of it, so that the clusters follow the free rows of the
+# floorplan rather than this first placement.
 set core [$block getCoreArea]
 for {set y [expr {[$core yMin] + $spare_pitch / 2}]} {$y < [$core yMax]} {incr y $spare_pitch} {
   for {set x [expr {[$core xMin] + $spare_pitch / 2}]} {$x < [$core xMax]} {incr x $spare_pitch} {
-    # A grid point on a macro or partition takes the logic it found instead.
-    foreach entry $logic {
-      if {[distance $x $y {*}[lrange $entry 0 1]] <= $spare_placed} {
-        if {[add_cluster $x $y [cluster_clocks $x $y] 0] eq ""} {
-          lassign $entry logic_x logic_y
-          add_cluster $logic_x $logic_y [cluster_clocks $logic_x $logic_y]
-        }
-        break
-      }
-    }
+    add_cluster $x $y [cluster_clocks $x $y] 0 [expr {$spare_pitch / 2}]
   }
 }
 

@@ -46,6 +46,15 @@ EQUIV_CONSTANTS_dde_partition_controls := $(EQUIV_SCAN_ENABLE)=0
 EQUIV_KEYS_dde_partition_fault      := $(EQUIV_KEYS_dde_partition_place)
 EQUIV_CONSTANTS_dde_partition_fault := $(EQUIV_CONSTANTS_dde_partition_place)
 
+# Placed partition of release 2.1, from the grade's sources
+# Its spare flops feed the chains and have no partner in the RTL, so the
+# netlist as written is left undecided (unmatched registers, exit 2). The
+# proof ties the scan data pins to scan_en, as the controls job does, which
+# leaves the spares unobservable with scan_en held low.
+EQUIV_SPARE_LAYOUT ?= $(BUILD)/pnr/dde_partition_spare/results/ihp-sg13g2/dde_partition/spare/3_3_place_gp.odb
+EQUIV_KEYS_dde_partition_spare      := registers=paired
+EQUIV_CONSTANTS_dde_partition_spare := $(EQUIV_SCAN_ENABLE)=0
+
 # Top after synthesis, with the partition as a black box
 # Its two clocks need control_rule off. The AHB ready register resets to 1
 # and is held inverted, because the kit has no flip-flop with a set.
@@ -63,7 +72,8 @@ equiv_folder = $(EQUIV_DIR)/$(1)/$(2)
 equiv_libraries = $(PLATFORM_OUT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS_$(1)),$(SRAM_HOME)/lib/$(macro)_slow_1p08V_125C.lib)
 
-# $(1) level, $(2) job, $(3) ports taken off the reference
+# $(1) level, $(2) job, $(3) ports taken off the reference, $(4) sources in
+# place of the level's release ones
 define equiv_reference
 	rm -rf $(call equiv_folder,$(1),$(2))
 	mkdir -p $(call equiv_folder,$(1),$(2))/in
@@ -74,7 +84,7 @@ define equiv_reference
 	  --ignore-assertions --threads $(EQUIV_THREADS) \
 	  --findings $(call equiv_folder,$(1),$(2))/in/ref.findings \
 	  -o $(call equiv_folder,$(1),$(2))/in/ref.v \
-	  $(call synth_sources,$(1)) > $(call equiv_folder,$(1),$(2))/reference.log 2>&1 \
+	  $(or $(4),$(call synth_sources,$(1))) > $(call equiv_folder,$(1),$(2))/reference.log 2>&1 \
 	  || (tail -5 $(call equiv_folder,$(1),$(2))/reference.log; exit 1)
 endef
 
@@ -113,7 +123,7 @@ endef
 # ============================================================================
 
 .PHONY: equiv equiv-synth-dde_partition equiv-place-dde_partition \
-  equiv-fault-dde_partition equiv-synth-dde_top
+  equiv-fault-dde_partition equiv-synth-dde_top equiv-place-dde_partition_spare
 
 equiv: equiv-synth-dde_partition equiv-place-dde_partition equiv-fault-dde_partition \
   equiv-synth-dde_top
@@ -144,3 +154,9 @@ equiv-fault-dde_partition: $(EQUIV_PLACE_LAYOUT) tests/cases/equiv_and_to_or.sed
 	  $(call equiv_folder,dde_partition,fault)/in/net.v | grep -c '^>') -eq 1
 	$(call equiv_job,dde_partition,fault)
 	$(call equiv_prove,dde_partition,fault,1)
+
+equiv-place-dde_partition_spare: $(EQUIV_SPARE_LAYOUT) grade-sources
+	$(call equiv_reference,dde_partition,spare,$(EQUIV_SCAN_OUTPUTS),$(call grade_sources,dde_partition))
+	$(call equiv_netlist,$<,$(call equiv_folder,dde_partition,spare)/in/net.v,$(EQUIV_SCAN_OUTPUTS),$(EQUIV_SCAN_DATA_PIN) $(EQUIV_SCAN_ENABLE))
+	$(call equiv_job,dde_partition,spare)
+	$(call equiv_prove,dde_partition,spare,0)

@@ -23,6 +23,7 @@ CI_STEPS := lock signoff-function-dde_top signoff-function-dde_partition bench-p
   platform synth-dde_partition synth-dde_top synth-eco synth-dde_partition_150 synth-dde_top_150 \
   ci-flow check-faults globalplace-dde_partition_150 \
   globalplace-dde_partition_spare check-spare-dde_partition_spare check-spare-faults-dde_partition_spare \
+  equiv-place-dde_partition_spare \
   equiv-place-dde_partition equiv-fault-dde_partition \
   early-dde_partition early-dde_top early-dde_partition_150 early-dde_top_150 \
   early-dde_partition_spare early-dde_top_spare \

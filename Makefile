@@ -24,6 +24,8 @@ CI_STEPS := lock signoff-function-dde_top signoff-function-dde_partition bench-p
   ci-flow check-faults globalplace-dde_partition_150 \
   globalplace-dde_partition_spare check-spare-dde_partition_spare check-spare-faults-dde_partition_spare \
   equiv-place-dde_partition_spare \
+  place-dde_top_150 check-west-dde_top_150-3_place check-west-faults-dde_top_150-3_place \
+  place-dde_top_spare check-west-dde_top_spare-3_place check-west-faults-dde_top_spare-3_place \
   equiv-place-dde_partition equiv-fault-dde_partition \
   early-dde_partition early-dde_top early-dde_partition_150 early-dde_top_150 \
   early-dde_partition_spare early-dde_top_spare \

@@ -15,7 +15,8 @@ placed_stage = $(if $(filter command line environment,$(origin CHECK_STAGE)),$(C
 # $(1): level, $(2): log name, $(3): case script or nothing
 placed_check = $(call pnr_make,$(1)) $(call stage_variant,$(1),$(placed_stage)) run \
   RUN_LOG_NAME_STEM=$(2)_$(placed_stage) RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
-  STAGE=$(placed_stage) FUNCTION_NETLIST=$(call pnr_results,$(1))/1_2_yosys.v CHECK_CASE=$(3)
+  STAGE=$(placed_stage) FUNCTION_NETLIST=$(call pnr_results,$(1))/1_2_yosys.v CHECK_CASE=$(3) \
+  SPARE_LIST=$(SPARE_LIST)
 
 # Texts that the planted faults must bring out
 SPARE_FAULTS = "from a spare cluster" "holds the gate mix" "is on no scan chain" "not dont_touch"
@@ -42,6 +43,14 @@ endef
 
 $(foreach level,$(SPARE_CHECK_LEVELS),$(eval $(call spare_check,$(level))))
 
+# Cluster lists of the final layouts for the integration notes
+SPARE_LIST ?=
+.PHONY: spare-lists
+spare-lists:
+	mkdir -p doc/spare
+	$(foreach level,$(SPARE_CHECK_LEVELS),$(MAKE) --no-print-directory check-spare-$(level) CHECK_STAGE=6_final \
+	  SPARE_LIST=$(abspath doc/spare/$(level)_clusters.csv) &&) true
+
 # ============================================================================
 # West strip
 # ============================================================================
@@ -61,3 +70,15 @@ check-west-faults-$(1):
 endef
 
 $(foreach level,$(WEST_CHECK_LEVELS),$(eval $(call west_check,$(level))))
+
+# ============================================================================
+# After legalisation
+# ============================================================================
+
+# Continuous integration holds the tops' west strips on the legal placement.
+LEGAL_PLACED_CHECKS := check-west-dde_top_150 check-west-faults-dde_top_150 \
+  check-west-dde_top_spare check-west-faults-dde_top_spare
+
+.PHONY: $(LEGAL_PLACED_CHECKS:%=%-3_place)
+$(LEGAL_PLACED_CHECKS:%=%-3_place): %-3_place:
+	$(MAKE) --no-print-directory $* CHECK_STAGE=3_place

@@ -46,9 +46,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/spare_stitch.tcl
 # Routing
 # ============================================================================
 
-# The routed repair keeps the scan pins free, so that it sees the scan
-# enable's distribution switch, and holds data slew to 20% under the
-# constraints' 1.0 ns. Extraction at sign-off read up to 0.2 ns more than
-# the flow on single long nets.
+# The routed repair holds data slew to 20% under the constraints' 1.0 ns,
+# since sign-off's extraction read up to 0.2 ns more than the flow on
+# single long nets. A slew-only round follows with the scan pins free, so
+# that the scan enable's distribution, which the functional constraints
+# hold constant, is held to the limit too.
 export ROUTED_SCAN_FREE              = 1
 export ROUTED_SLEW_MARGIN            = 20

@@ -44,13 +44,37 @@ export SCAN_STITCH_TCL               = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/spare_stitch.tcl
 
 # ============================================================================
+# Placement
+# ============================================================================
+
+# Port buffers from placement are held, with the net from the port, through
+# the later repairs (place_repair.tcl). In trial 2 the tree stage's repair
+# took core_rst_n's buffer out.
+export PORT_BUFFER_HOLD              = 1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The spare flops' tree left the drain's address registers at the east
+# channel mouth 0.41 ns before the input register in the west strip,
+# against the top's share of 0.35 ns. Leaves whose registers arrive over
+# 0.25 ns before the latest get a buffer ahead of them (leaf_padding.tcl).
+export LEAF_PAD_CLOCK                = core_clk
+export LEAF_PAD_CELL                 = sg13g2_buf_4
+export LEAF_PAD_WINDOW               = 0.25
+export LEAF_PAD_PERCENTILE           = 100
+export LEAF_PAD_ROUNDS               = 3
+
+# ============================================================================
 # Routing
 # ============================================================================
 
-# The routed repair keeps the scan pins free, so that it sees the scan
-# enable's distribution switch, and holds data slew to 20% under the
-# constraints' 1.0 ns. Extraction at sign-off read up to 0.2 ns more than
-# the flow on single long nets.
+# The routed repair holds data slew to 20% under the constraints' 1.0 ns,
+# since sign-off's extraction read up to 0.2 ns more than the flow on
+# single long nets. A slew-only round follows with the scan pins free, so
+# that the scan enable's distribution, which the functional constraints
+# hold constant, is held to the limit too.
 export ROUTED_SCAN_FREE              = 1
 export ROUTED_SLEW_MARGIN            = 20
 

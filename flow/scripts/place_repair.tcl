@@ -40,6 +40,12 @@ if {[env_var_exists_and_non_empty PORT_BUFFER_CELL]} {
       }
     }
     if {!$logic} {
+      # With PORT_BUFFER_HOLD the net from the port to its buffers is kept
+      # from later repair, which can otherwise take the buffer out and leave
+      # the port on logic (core_rst_n in release 2.1's trials).
+      if {[env_var_exists_and_non_empty PORT_BUFFER_HOLD]} {
+        set_dont_touch [get_nets -of_objects $port]
+      }
       continue
     }
     set stem [string trim [regsub -all {[][]+} $name _] _]

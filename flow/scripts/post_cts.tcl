@@ -38,6 +38,12 @@ if {[env_var_exists_and_non_empty MACRO_TAP_MASTERS]} {
   source [file dirname [info script]]/macro_clock_taps.tcl
 }
 
+# Early leaves delayed toward the level's late registers
+if {[env_var_exists_and_non_empty LEAF_PAD_CLOCK]} {
+  read_constraints 0
+  source [file dirname [info script]]/leaf_padding.tcl
+}
+
 # Hold with scan free, so that the shift paths are repaired too. Setup is not
 # repaired in this reading: it times paths from scan_en and scan_mode at the
 # functional period, which no mode of the chip has, and they cannot be met.

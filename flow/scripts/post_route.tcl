@@ -16,20 +16,22 @@ write_scaled_rules $::env(RCX_RULES) $::routed_rules [corner_scale $::env(ROUTED
 # Repair reads the functional constraints with the tree built, as after the
 # tree, and leaves the scan pins free for the later stages again. The hook
 # reads them once the routes are extracted, so that the port budgets take
-# their reference register by the routed clock tree, as sign-off does. With
-# ROUTED_SCAN_FREE the scan pins stay free here too, so that the scan
-# enable's distribution is held to the slew limit on the extracted wires.
+# their reference register by the routed clock tree, as sign-off does.
 proc read_repair_constraints {} {
   set ::clock_tree_built 1
   set scan_free $::env(FLOW_SCAN_FREE)
-  if {![info exists ::env(ROUTED_SCAN_FREE)]} {
-    unset ::env(FLOW_SCAN_FREE)
-  }
+  unset ::env(FLOW_SCAN_FREE)
   read_sdc $::env(FLOW_SDC_FILE)
-  if {[info exists ::env(ROUTED_SCAN_FREE)]} {
-    unset_case_analysis [get_ports {scan_en scan_mode}]
-  }
   set ::env(FLOW_SCAN_FREE) $scan_free
+  set_propagated_clock [all_clocks]
+}
+
+# With ROUTED_SCAN_FREE the hook repairs slew once more with the scan pins
+# free, since the functional constraints hold scan_en constant and so leave
+# its distribution out of the slew repair.
+proc read_scan_free_constraints {} {
+  read_sdc $::env(FLOW_SDC_FILE)
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   set_propagated_clock [all_clocks]
 }
 

@@ -269,7 +269,7 @@ RELEASE_STEPS_2.0 := route-dde_partition_150 abstract-dde_partition_150 route-dd
   $(GRADE_PLACED_CHECKS:%=%-6_final)
 RELEASE_STEPS_2.1 := route-dde_partition_spare abstract-dde_partition_spare route-dde_top_spare digests-2.1 \
   signoff-run-dde_partition_spare signoff-run-dde_top_spare $(SPARE_OWN_CHECKS:%=%-spare) \
-  $(SPARE_PLACED_CHECKS:%=%-6_final)
+  $(SPARE_PLACED_CHECKS:%=%-6_final) spare-lists
 
 # Two chains of releases, each of which builds on the one before it
 CHAINS       := 1.x 2.x

@@ -327,3 +327,99 @@ layout, top setup +0.174 ns at sign-off), the E1-to-E2 paths keep +0.75 ns
 (trunk) and +0.45 ns (table capture), run 13 gives both cross-die paths
 placed, at global route and extracted, the grade's ``sdc`` and ``goals``
 pass, and releases 1.0 and 1.1 have run 12's digests in run 14.
+
+5. Review of the ECO-ready base
+===============================
+
+The plan of release 2.1, the 150 MHz grade with spare cells at both levels,
+was reviewed against the requirements, release 2.0's specification, run
+records, constraints and flow scripts. The review worked the flow's order,
+the clocks and scan of the spare flops, the skew share, the make graph and
+the later metal-only check through concrete cases. Findings B1 and B2
+concern operation, B3 the budgets, B4 operation and B5 the limits. The
+plan and the specification (section 11) carry every fix. Table 4 lists
+the findings and the check or run that covers each.
+
+.. list-table:: Table 4. Review findings of the ECO-ready base
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Clusters inserted after global placement arrive after the chains are
+       stitched, since the stitch runs in the step that follows global
+       placement. Scan-type spares are then on no chain (the partition's
+       scan check counts 3,546 scan flops in the netlist against 3,490 on
+       the chains), plain flops fail the full-scan rule, and the placed
+       check in continuous integration sees no clusters.
+     - serious
+     - Clusters are made in that step just before the stitch, on legal
+       sites with clock pins connected, as scan flops that the stitch
+       threads into the chains of their own clock. The reach is checked on
+       the final layout as well.
+     - The scan shift simulation through every chain, with the chains
+       counted against the netlist's scan flops. The placed-design check:
+       reach, content and chains of the spares, at global placement in
+       continuous integration (with planted faults) and on the final
+       layouts in ``make signoff``.
+   * - B2
+     - With one clock per cluster, clusters beside the hclk AHB-Lite slave
+       get hclk flops, but the core_clk register bridge and registers sit
+       in the same west logic region. A change of one core_clk register
+       bit finds no core_clk spare within 250 um, and moving one to
+       core_clk in metal adds a ninth sink to a leaf held to eight,
+       unbalances the tree and leaves a core_clk flop on hclk chain 8.
+     - serious
+     - Clusters within reach of the slave or the bridge carry flops of both
+       clocks, at least 8 of each within 250 um, each clocked and stitched
+       in its own domain. A spare never changes clock in metal.
+     - The placed-design check: spare flops by clock within reach of the
+       slave and the bridge, both clocks in every cluster beside their
+       registers, every spare flop on a chain of its own clock.
+   * - B3
+     - Run 13's layouts that repaired slew toward 1.0 ns on the kept tree
+       read top skew 0.341 ns (t17) and 0.366 ns (t18) against the 0.35 ns
+       share. Adding about 80 spare sinks to t18's limit on t19's tree
+       likely fails the flat clock check, while the plan only recorded
+       the skew.
+     - serious
+     - One top trial with the limit and the spares is judged on the flat
+       check's level skew first, and the tree step that holds 0.35 ns is
+       planned from it.
+     - The flat clock check on release 2.1's layouts (top share 0.35 ns,
+       flat 0.7 ns). Run 15 records each trial's level skew and the leaf
+       padding step that followed from it.
+   * - B4
+     - Release chains run side by side share steps whose rules empty their
+       folders (release 1.1's patched sources, the grade's sources, content
+       stamps). Started together from a clean checkout, one chain deletes
+       a tree that the other is patching or reading.
+     - minor
+     - Shared steps are built once before the chains start, and no rule
+       that empties a folder runs twice at once.
+     - The closing ``make signoff`` from a clean checkout with the chains
+       side by side (run 16).
+   * - B5
+     - Only releases 1.0, 1.1 and 2.0 were held bit for bit. If release 2.2
+       edits a script that 2.1's layout uses, the rebuilt 2.1 differs from
+       the one made into masks, and 2.2's ``base_layers`` check still
+       passes against the rebuilt one.
+     - minor
+     - The closing run records 2.1's final DEF and GDS digests, and every
+       later ``make signoff`` compares the rebuilt 2.1 with them before any
+       check that starts from it.
+     - The record of release digests (``signoff/release_digests.txt``) and
+       the compare step of each release in ``make signoff``.
+
+The review also found these cases sound: the partition's cluster count and
+reach over the lane band, the cluster area (about 0.6% of the partition
+core), the top's count along the strips, the doubling rule for the sizing
+case, the 1.0 ns slew limit, the unchanged outline and utilization, the
+flow's tie repair ahead of the clusters, ``dont_touch`` on gates and not on
+flops, the flat insertion (3.444 ns against 5.1 ns), and the older
+releases' inputs, which new constraints, flow variant and configurations
+leave untouched.

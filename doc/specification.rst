@@ -707,3 +707,175 @@ The two cross-die paths close in one cycle on the extracted wires without
 a relay stage. Their repeaters are the long-wire repair's, sized by setup
 repair at 6.666 ns, on Metal2 to TopMetal1 as the router chooses; the
 south strip of 150 um carries them without overflow.
+
+11. Release 2.1, ECO-ready base
+===============================
+
+Release 2.1 is the 150 MHz grade laid out again with spare cells at both
+levels, so that a later change of function can be made in the metal
+layers alone, and with every data net held to 1.0 ns of slew. Its
+function, sources, bench, clocks, port budgets, outlines, floorplans and
+pins are those of release 2.0, and its netlists are release 2.0's
+syntheses. Section 10 holds for release 2.1 except where this section
+differs.
+
+11.1 Spare clusters
+-------------------
+
+Spare cells stand in clusters. Table 15 gives the contents of a cluster.
+
+=====================  =====  ==================================================
+Cell                   Count  Use in a change
+=====================  =====  ==================================================
+``sg13g2_inv_2``       2      Inversion of any input or output
+``sg13g2_nand2_2``     2      With the inverters, any two-input function
+``sg13g2_nor2_2``      2      With the inverters, any two-input function
+``sg13g2_a21oi_2``     1      AND-OR term of a decode or an enable
+``sg13g2_o21ai_1``     1      OR-AND term of a decode or an enable
+``sg13g2_mux2_2``      1      2:1 select, or a hold loop on a register
+``sg13g2_xor2_1``      1      Compare and parity
+``sg13g2_buf_4``       1      Drive for a rerouted long net
+``sg13g2_sdfrbp_1``    2      Register bit with asynchronous reset, scanned
+``sg13g2_tiehi``       2      Reset pins and about half the gate inputs
+``sg13g2_tielo``       2      Data pins and the other gate inputs
+=====================  =====  ==================================================
+
+A cluster therefore builds any two-input function, a 2:1 mux, an XOR and a
+buffer, and holds two register bits, in 17 cells and 298 um2. Every
+register of the design has an asynchronous reset, so the spares do too.
+The flip-flops are the scan flop type, so a spare that a change puts to
+use stays on its chain. Each tie net takes at most 7 inputs, under the
+library's fanout limit of 8, which is why a cluster has two tie cells of
+each level. Clusters within reach of the register port (section 11.2)
+hold two flip-flops of each clock and three tie cells of each level, 21
+cells and 450 um2.
+
+The gate inputs are tied and the gate outputs left open. Gates and tie
+cells are marked ``dont_touch``. The flip-flops are not, because a marked
+flop cannot take a clock tree leaf. Each flip-flop has its data input
+tied low, its reset tied inactive, ``SCE`` on ``scan_en`` and its clock
+pin on the clock of the logic it may serve. Every spare is placed FIRM on
+legal sites, so that no later placement, repair or sweep moves or removes
+it.
+
+The clusters are made in the step that follows the first global
+placement, just before the scan chains are stitched. The stitch then
+threads the spare flops into the chains of their own clock, by location,
+with the design's own registers.
+
+11.2 Count and reach
+--------------------
+
+Every register and logic gate of the netlist lies within 250 um
+(Manhattan) of a cluster at both levels, measured from the centre of the
+cluster's cells. The clusters are placed in three passes:
+
+- a grid of 250 um pitch over the core, where a free pair of rows lies
+  within half a pitch of a grid point;
+- a cluster at each cell of the first placement that still lies more than
+  210 um from one, since the cells move by up to 40 um until they are
+  legal;
+- clusters at each control unit until it has the spares of section 11.3
+  within 210 um of its place, which is that of its cell with the most of
+  the unit's cells within reach.
+
+Clusters within 250 um of the placement region that holds the AHB-Lite
+slave and the register bridge (the west logic region of section 10.3)
+hold flip-flops of both clocks, so that a change at the register port
+never has to move a spare to the other clock. Moving one would add a
+ninth sink to a leaf held to eight, unbalance the tree and leave a flop
+of one clock on the other clock's chain.
+
+Table 16 gives the counts of the final layouts (run 15).
+
+==============================  ====================  ====================
+Figure                          Partition             Top
+==============================  ====================  ====================
+Clusters                        32                    62, 23 of both clocks
+Spare cells                     544                   1,146
+Spare flip-flops                64 core_clk           124 core_clk, 46 hclk
+Farthest logic from a cluster   see run 15            226.8 um
+Spare area                      9,523 um2, 2.4% of    22,000 um2
+                                the cell area
+Leakage, typical corner         0.13 uW               0.29 uW
+==============================  ====================  ====================
+
+Over the whole engine the spares are 3,322 cells and about 60,000 um2,
+0.8% of the die. Their leakage is under 1 uW against about 95 mW of
+total power. Their clock power is that of 426 flip-flop clock pins of
+2.9 fF each and their leaf wires, about 0.3 mW at 150 MHz and 1.2 V,
+plus the flops' own clock power, which sign-off's power figure includes
+(run 15).
+
+11.3 Sizing for the next change
+-------------------------------
+
+The next change is assumed to need at most 8 register bits and 40 gates
+of the top's control logic (register bridge with the registers, AHB-Lite
+slave, sequencer, drain), or 4 bits and 20 gates of a partition's control
+logic (write, read and drain units), all from clusters within 250 um of
+the logic that it changes. Table 17 gives the spares within reach of each
+unit's place in the final layouts (run 15).
+
+=====================  ===========  ============================  =========
+Unit                   Clock        Spare flops, gates in reach   Target
+=====================  ===========  ============================  =========
+Register bridge        core_clk     9, 51                         8, 40
+Register bridge        hclk         8, 51                         8, 40
+AHB-Lite slave         hclk         8, 44                         8, 40
+AHB-Lite slave         core_clk     8, 44                         8, 40
+Sequencer              core_clk     12, 66                        8, 40
+Drain (top)            core_clk     8, 46                         8, 40
+Partition write        core_clk     see run 15                    4, 20
+Partition read         core_clk     see run 15                    4, 20
+Partition drain        core_clk     see run 15                    4, 20
+=====================  ===========  ============================  =========
+
+Where the grid alone gives a unit less, clusters are added beside it,
+which doubles them there.
+
+11.4 Data slew
+--------------
+
+Every data net is held to 1.0 ns of slew at the slow corner in both
+modes. The limit is set with ``set_max_transition`` in release 2.1's
+constraints and named as ``timing.max_slew_ns`` in both of its sign-off
+configurations, so that sign-off's constraint and electrical checks hold
+it. It is 15% of the 6.666 ns period and below the 1.1 to 1.6 ns at which
+run 11 saw the flow's and sign-off's delays part on a trunk net, while
+the library allows 2.51 ns.
+
+Release 2.0's second-stage copies saw up to 2.36 ns from the shared
+excise gate in the west strip across the south strip. The routed repair
+now aims 20% under the limit, since sign-off's extraction read up to
+0.2 ns more slew than the flow on single long nets. The scan enable's
+distribution is held constant by the functional constraints, so the
+routed repair left it out. In a trial with the limit it reached 1.69 ns
+at the slow corner (rebuffer pins of the west branch and the transpose
+capture gate's ``SCE``). A second repair round, for slew alone, now runs
+with the scan pins free.
+
+11.5 Differences from release 2.0
+---------------------------------
+
+Besides the spares and the slew limit, release 2.1 differs from release
+2.0 in four flow settings, each found in a trial of run 15:
+
+- The flow repairs hold on the tile inputs with 0.2 ns over their
+  minimum delay. Flat timing counts the tile inputs' budget from the mean
+  clock arrival over the partitions' registers too, about 0.17 ns earlier
+  than over the top's own, and the input register in the west strip is
+  clocked late. The hand-off constraints are written without this margin.
+- The nets from the top's input ports to their buffers are kept from
+  repair after placement, which in one trial took ``core_rst_n``'s buffer
+  out.
+- After the clock tree, each leaf of the top whose registers arrive more
+  than 0.25 ns before the top's latest register gets one buffer ahead of
+  it. The spare flops' tree left the drain's address registers at the
+  east channel mouth 0.41 ns before the input register in the west strip,
+  against the top's share of 0.35 ns.
+- The routed repair aims 20% under the slew limit and is followed by the
+  slew-only round of section 11.4.
+
+Outline, strips, channels, regions, macro places, pins, power grid and
+clock tree settings are release 2.0's.

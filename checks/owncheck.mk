@@ -268,3 +268,16 @@ owncheck-faults: $(SIM_CELLS)
 	@! ( $(call xprop_run,$(FAULTS)/xprop,$(abspath $(call final_netlist,dde_partition) $(FAULTS)/netlists/top.v)) ) > $(FAULTS)/xprop.log 2>&1
 	@grep -h '^FAIL four-state netlist: .*=x' $(FAULTS)/xprop.log
 	@echo "PASS owncheck faults: every check failed on its bad input"
+
+# ============================================================================
+# Slew report
+# ============================================================================
+
+# Largest slews on the scan nets and at the second-stage copies of the
+# top, in both modes at the slow corner. A report for the run records, not
+# a check.
+slew-report:
+	@$(foreach mode,func shift, \
+	  SLEW_MODE=$(mode) SLEW_LIBS='$(call corner_libs,slow) $(LAYOUTS_dde_partition)/dde_partition_slow.lib' \
+	  SLEW_NETLIST=$(call final_netlist,dde_top) SLEW_SPEF=$(call final_spef,dde_top,slow) \
+	  SLEW_SDC=$(OWN_SDC_dde_top).$(mode).sdc $(OWNCHECK_PNR) scripts/slew_report.tcl | grep '^\(SLEW\|FAIL\)' &&) true

@@ -278,6 +278,6 @@ owncheck-faults: $(SIM_CELLS)
 # a check.
 slew-report:
 	@$(foreach mode,func shift, \
-	  SLEW_MODE=$(mode) SLEW_LIBS='$(call corner_libs,slow) $(LAYOUTS_dde_partition)/dde_partition_slow.lib' \
+	  SLEW_MODE=$(mode) SLEW_LIMIT=1.0 SLEW_LIBS='$(call corner_libs,slow) $(LAYOUTS_dde_partition)/dde_partition_slow.lib' \
 	  SLEW_NETLIST=$(call final_netlist,dde_top) SLEW_SPEF=$(call final_spef,dde_top,slow) \
 	  SLEW_SDC=$(OWN_SDC_dde_top).$(mode).sdc $(OWNCHECK_PNR) scripts/slew_report.tcl | grep '^\(SLEW\|FAIL\)' &&) true

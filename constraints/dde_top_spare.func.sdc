@@ -84,9 +84,9 @@ set_input_delay  {*}$core -max 3.4 $tile_inputs
 set_input_delay  {*}$core -min 0.2 $tile_inputs
 
 # The flow holds the tile inputs with a margin over their minimum delay
-# (FLOW_TILE_HOLD_MARGIN, set in the level's layout settings).
-if {[info exists ::env(FLOW_TILE_HOLD_MARGIN)]} {
-  set_input_delay {*}$core -min [expr {0.2 - $::env(FLOW_TILE_HOLD_MARGIN)}] $tile_inputs
+# (FLOW_INPUT_HOLD_MARGIN, set in the level's layout settings).
+if {[info exists ::env(FLOW_INPUT_HOLD_MARGIN)]} {
+  set_input_delay {*}$core -min [expr {0.2 - $::env(FLOW_INPUT_HOLD_MARGIN)}] $tile_inputs
 }
 set_output_delay {*}$core -max 3.4 [get_ports s_axis_tready]
 set_output_delay {*}$core -min 0.0 [get_ports s_axis_tready]
@@ -123,6 +123,9 @@ set core_scan_inputs  [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_i
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay  {*}$core -max 3.0 $core_scan_inputs
 set_input_delay  {*}$core -min 0.2 $core_scan_inputs
+if {[info exists ::env(FLOW_INPUT_HOLD_MARGIN)]} {
+  set_input_delay {*}$core -min [expr {0.2 - $::env(FLOW_INPUT_HOLD_MARGIN)}] $core_scan_inputs
+}
 set_output_delay {*}$core -max 3.0 $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
 set_input_delay  {*}$bus  -max 3.0 [get_ports scan_in[8]]

@@ -388,3 +388,69 @@ section 4. The chip's tree must meet the grade's core_clk mean arrival,
 0.13 ns earlier than release 1.x's (Table 6). The views of release 1.x
 stay in their own folders and are built from release 1.x's layouts, which
 make rebuilds bit for bit.
+
+11. Release 2.1, ECO-ready base
+===============================
+
+Release 2.1 is release 2.0 laid out again with spare cells at both levels
+and every data net held to 1.0 ns of slew (specification, section 11).
+Function, registers, ports, pins, outlines and port budgets are release
+2.0's. Both levels are laid out afresh, so the chip takes new views of
+both. Table 14 lists what differs for the chip from release 2.0.
+
+==============================  ==============================================
+Item                            Release 2.1 against release 2.0
+==============================  ==============================================
+Cells                           spare clusters: SPARE_CELLS_PARTITION in each
+                                partition, SPARE_CELLS_TOP at the top
+Slew limit in the constraints   ``set_max_transition 1.0`` in both modes
+Clock arrival (slow corner)     CLOCK_ARRIVAL_TEXT
+Power, workload                 POWER_TEXT
+Views of the top                ``build/views/dde_top-2.1/``
+Views of the partition          ``build/views/dde_partition-2.1/``
+Constraints in the views        ``constraints/*_spare.*.sdc``
+==============================  ==============================================
+
+11.1 Spare cells for a metal-only change
+----------------------------------------
+
+Each cluster's cells are named ``spare_NN_`` after the cluster number NN,
+which counts from 00 at each level:
+
+- gates ``spare_NN_<cell>_<k>`` (``inv_2``, ``nand2_2``, ``nor2_2``,
+  ``a21oi_2``, ``o21ai_1``, ``mux2_2``, ``xor2_1``, ``buf_4``), with their
+  inputs on the cluster's tie nets and their outputs open;
+- flip-flops ``spare_NN_flop_<clock>_<k>`` (``sg13g2_sdfrbp_1``), with the
+  clock pin on a leaf of that clock, ``D`` on a tie-low net, ``RESET_B``
+  on a tie-high net, ``SCE`` on ``scan_en``, and ``SCD`` and ``Q`` in a
+  scan chain of the same clock;
+- tie cells ``spare_NN_tie_high_<k>`` and ``spare_NN_tie_low_<k>``, with
+  their nets ``spare_NN_tie_high_<k>_net`` and ``spare_NN_tie_low_<k>_net``.
+
+``doc/spare/dde_partition_spare_clusters.csv`` and
+``doc/spare/dde_top_spare_clusters.csv`` list every cluster of the final
+layouts with its place (the centre of its cells, in um from the level's
+origin), its cell count, and each flip-flop with its clock and chain.
+``make spare-lists`` writes them from the final layouts.
+
+A change uses the spares in this way:
+
+1. Choose clusters within 250 um of the logic that changes, and flip-flops
+   of the clock of the registers they join. A spare never changes clock.
+2. Clear ``dont_touch`` on the gates to be used. Take each used input off
+   its tie net and connect it to the new logic's net, and connect the
+   output. Gates that stay unused keep their ties.
+3. For a flip-flop, take ``D`` off its tie net and connect the new data.
+   Where the new register must reset, take ``RESET_B`` off its tie net
+   and connect the reset net that the registers it joins use. ``Q`` already drives the next register's ``SCD`` in the chain;
+   new loads are added to that net, so the chain and the scan checks keep
+   the flop.
+4. Route only the touched nets again (incremental global route, then
+   detailed route of the nets whose wires were taken out), and leave the
+   cells where they stand. A change inside the partition changes the one
+   partition layout that all four placements share.
+
+The layers below Metal1 (active, gate poly, implants and contacts) stay
+as they are, so no cell is added, removed or moved. A change that
+needs more than its nearest clusters can also use the next ones along
+the strip, at the cost of wire.

@@ -773,16 +773,18 @@ cluster's cells. The clusters are placed in three passes:
 - a grid of 250 um pitch over the core, where a free pair of rows lies
   within half a pitch of a grid point;
 - a cluster at each cell of the first placement that still lies more than
-  210 um from one, since the cells move by up to 40 um until they are
-  legal;
-- clusters at each control unit until it has the spares of section 11.3
-  within 210 um of its place, which is that of its cell with the most of
-  the unit's cells within reach.
+  210 um (partition) or 200 um (top) from one, since a cell moved by up
+  to 64 um until it was legal in run 15;
+- clusters at each control unit's median until it has the spares of
+  section 11.3 within 210 um (partition) or 100 um (top) of its cells.
 
 Clusters within 250 um of the placement region that holds the AHB-Lite
 slave and the register bridge (the west logic region of section 10.3)
 hold flip-flops of both clocks, so that a change at the register port
-never has to move a spare to the other clock. Moving one would add a
+never has to move a spare to the other clock. The first placement does
+not see the pins, and the slave's cells then move by about 400 um toward
+the AHB-Lite pins on the south edge, so the region takes a grid of
+clusters of both clocks of its own, at a pitch of 150 um. Moving one would add a
 ninth sink to a leaf held to eight, unbalance the tree and leave a flop
 of one clock on the other clock's chain.
 
@@ -814,8 +816,11 @@ The next change is assumed to need at most 8 register bits and 40 gates
 of the top's control logic (register bridge with the registers, AHB-Lite
 slave, sequencer, drain), or 4 bits and 20 gates of a partition's control
 logic (write, read and drain units), all from clusters within 250 um of
-the logic that it changes. Table 17 gives the spares within reach of each
-unit's place in the final layouts (run 15).
+the logic that it changes. A spare counts for a unit when it lies within
+250 um of any of the unit's cells, since the units are spread (the top's
+drain over three strips) and their places move between layouts by up to
+400 um. Table 17 gives the spares within reach of each unit in the final
+layouts (run 16).
 
 =====================  ===========  ============================  =========
 Unit                   Clock        Spare flops, gates in reach   Target
@@ -861,17 +866,18 @@ with the scan pins free.
 Besides the spares and the slew limit, release 2.1 differs from release
 2.0 in four flow settings, each found in a trial of run 15:
 
-- The flow repairs hold on the tile inputs with 0.2 ns over their
-  minimum delay. Flat timing counts the tile inputs' budget from the mean
-  clock arrival over the partitions' registers too, about 0.17 ns earlier
-  than over the top's own, and the input register in the west strip is
-  clocked late. The hand-off constraints are written without this margin.
+- The flow repairs hold on the tile inputs and the core_clk scan inputs
+  with 0.2 ns over their minimum delay. Flat timing counts the input
+  ports' budget from the mean clock arrival over the partitions'
+  registers too, about 0.17 ns earlier than over the top's own, and the
+  registers in the west strip are clocked late. The hand-off constraints
+  are written without this margin.
 - The nets from the top's input ports to their buffers are kept from
   repair after placement, which in one trial took ``core_rst_n``'s buffer
   out.
 - After the clock tree, each leaf of the top whose registers arrive more
-  than 0.25 ns before the top's latest register gets one buffer ahead of
-  it. The spare flops' tree left the drain's address registers at the
+  than 0.20 ns before the top's latest register, on placement parasitics,
+  gets one buffer ahead of it. The spare flops' tree left the drain's address registers at the
   east channel mouth 0.41 ns before the input register in the west strip,
   against the top's share of 0.35 ns.
 - The routed repair aims 20% under the slew limit and is followed by the

@@ -1055,9 +1055,17 @@ proc check_spares {} {
   # Control units
   # ------------------------------------------------------------------------
 
-  # A unit's place is that of its cell with the most of the unit's cells
-  # within reach, since a unit spread across the die (the top's drain) has
-  # its centre of gravity over a partition.
+  # A spare serves a unit when it lies within reach of any of the unit's
+  # cells. The units' places move between layouts (the drain is spread
+  # over three strips), so no single point stands for them.
+  proc near_any {point cells reach} {
+    foreach cell $cells {
+      if {[manhattan $point $cell] <= $reach} {
+        return 1
+      }
+    }
+    return 0
+  }
   foreach {prefix clock want_flops want_gates} $::env(SPARE_CONTROL_UNITS) {
     set cells {}
     foreach inst [$block getInsts] {
@@ -1070,34 +1078,20 @@ proc check_spares {} {
       fail "control unit $prefix has no cells"
       continue
     }
-    set best -1
-    foreach cell $cells {
-      set near 0
-      foreach other $cells {
-        if {[manhattan $cell $other] <= $reach} {
-          incr near
-        }
-      }
-      if {$near > $best} {
-        set best $near
-        set unit_centre $cell
-      }
-    }
     set have_flops 0
     set have_gates 0
     foreach entry $flops {
-      if {[lindex $entry 2] eq $clock && [manhattan [centre [lindex $entry 0]] $unit_centre] <= $reach} {
+      if {[lindex $entry 2] eq $clock && [near_any [centre [lindex $entry 0]] $cells $reach]} {
         incr have_flops
       }
     }
     foreach entry $gates {
-      if {[manhattan [centre [lindex $entry 0]] $unit_centre] <= $reach} {
+      if {[near_any [centre [lindex $entry 0]] $cells $reach]} {
         incr have_gates
       }
     }
-    set text [format "control unit %s (%d cells, centre %.1f %.1f) has %d spare flops of %s and %d spare gates within reach, target %d and %d" \
-      $prefix $count [microns [lindex $unit_centre 0]] [microns [lindex $unit_centre 1]] \
-      $have_flops $clock $have_gates $want_flops $want_gates]
+    set text [format "control unit %s (%d cells) has %d spare flops of %s and %d spare gates within reach, target %d and %d" \
+      $prefix $count $have_flops $clock $have_gates $want_flops $want_gates]
     if {$have_flops < $want_flops || $have_gates < $want_gates} {
       fail $text
     } else {

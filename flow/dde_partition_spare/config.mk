@@ -25,10 +25,12 @@ export SPARE_CLOCKS                  = core_clk
 export SPARE_DUAL_UNITS              =
 
 # Every register and gate within SPARE_REACH um of a cluster. At the first
-# placement the clusters are placed SPARE_REACH_MARGIN closer, because the
-# logic still moves.
+# placement the clusters are placed SPARE_REACH_MARGIN closer, and a control
+# unit's spares within SPARE_UNIT_RADIUS of its place, because the logic
+# still moves until it is legal.
 export SPARE_REACH                   = 250
 export SPARE_REACH_MARGIN            = 40
+export SPARE_UNIT_RADIUS             = 210
 export SPARE_PITCH                   = 250
 export SPARE_HALO                    = 5
 export SPARE_SEARCH                  = 300

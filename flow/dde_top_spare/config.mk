@@ -24,8 +24,15 @@ export SPARE_TIE_FANOUT              = 7
 export SPARE_CLOCKS                  = core_clk hclk
 export SPARE_DUAL_UNITS              = u_ahb_slave. u_reg_bridge.
 
+# At the top a cell moved by up to 64 um, and a control unit's place (the
+# median of its cells) by up to 130 um, from the first placement to the
+# legal one (run 15). The register port's units move by 400 um, since the
+# first placement does not see the pins, so their region takes a grid of
+# its own.
 export SPARE_REACH                   = 250
-export SPARE_REACH_MARGIN            = 40
+export SPARE_REACH_MARGIN            = 50
+export SPARE_UNIT_RADIUS             = 100
+export SPARE_DUAL_PITCH              = 150
 export SPARE_PITCH                   = 250
 export SPARE_HALO                    = 5
 export SPARE_SEARCH                  = 300
@@ -59,10 +66,12 @@ export PORT_BUFFER_HOLD              = 1
 # The spare flops' tree left the drain's address registers at the east
 # channel mouth 0.41 ns before the input register in the west strip,
 # against the top's share of 0.35 ns. Leaves whose registers arrive over
-# 0.25 ns before the latest get a buffer ahead of them (leaf_padding.tcl).
+# 0.20 ns before the latest, on placement parasitics, get a buffer ahead of
+# them (leaf_padding.tcl). Extracted, the spread came out up to 0.15 ns
+# wider than that window.
 export LEAF_PAD_CLOCK                = core_clk
 export LEAF_PAD_CELL                 = sg13g2_buf_4
-export LEAF_PAD_WINDOW               = 0.25
+export LEAF_PAD_WINDOW               = 0.20
 export LEAF_PAD_PERCENTILE           = 100
 export LEAF_PAD_ROUNDS               = 3
 
@@ -78,8 +87,9 @@ export LEAF_PAD_ROUNDS               = 3
 export ROUTED_SCAN_FREE              = 1
 export ROUTED_SLEW_MARGIN            = 20
 
-# Flat timing counts the tile inputs' budget from the mean clock arrival
+# Flat timing counts the input ports' budget from the mean clock arrival
 # over the partitions' registers too, about 0.17 ns earlier than over the
-# top's own, and the input register in the west strip is clocked late. The
-# flow repairs hold on those inputs with 0.2 ns in hand.
-export FLOW_TILE_HOLD_MARGIN         = 0.2
+# top's own, and the registers in the west strip are clocked late. The
+# flow repairs hold on the tile and scan inputs of core_clk with 0.2 ns in
+# hand.
+export FLOW_INPUT_HOLD_MARGIN        = 0.2

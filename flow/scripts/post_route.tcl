@@ -39,7 +39,7 @@ proc read_scan_free_constraints {} {
 # stage writes them as they are handed on
 proc read_design_constraints {} {
   set saved {}
-  foreach name {FLOW_SCAN_FREE FLOW_TILE_HOLD_MARGIN} {
+  foreach name {FLOW_SCAN_FREE FLOW_INPUT_HOLD_MARGIN} {
     if {[info exists ::env($name)]} {
       dict set saved $name $::env($name)
       unset ::env($name)
@@ -56,7 +56,7 @@ proc read_design_constraints {} {
 # caller runs it later itself
 if {[info exists ::env(PNR_POST_ROUTE_HOOK)] && ![info exists ::post_route_later]} {
   source $::env(PNR_POST_ROUTE_HOOK)
-  if {[info exists ::env(ROUTED_SCAN_FREE)] || [info exists ::env(FLOW_TILE_HOLD_MARGIN)]} {
+  if {[info exists ::env(ROUTED_SCAN_FREE)] || [info exists ::env(FLOW_INPUT_HOLD_MARGIN)]} {
     read_design_constraints
   }
 }

@@ -14,7 +14,7 @@
 # The hook is sourced inside a procedure, so what the procedures share is
 # global.
 global block blocks db dbu rows rows_at row_height site_width obstructions logic clusters tie_counts untouched \
-  spare_flop spare_tie_high spare_tie_low spare_reach spare_placed tie_fanout \
+  spare_flop spare_tie_high spare_tie_low spare_reach spare_placed spare_unit_radius tie_fanout \
   gate_masters gate_width gate_inputs scan_enable dual_boxes core_clock bus_clock
 
 set block [ord::get_db_block]
@@ -28,6 +28,7 @@ set spare_tie_low  [$db findMaster $::env(SPARE_TIE_LOW)]
 set spare_reach    [expr {round($::env(SPARE_REACH) * $dbu)}]
 set spare_placed   [expr {round(($::env(SPARE_REACH) - $::env(SPARE_REACH_MARGIN)) * $dbu)}]
 set spare_pitch    [expr {round($::env(SPARE_PITCH) * $dbu)}]
+set spare_unit_radius [expr {round($::env(SPARE_UNIT_RADIUS) * $dbu)}]
 set spare_halo     [expr {round($::env(SPARE_HALO) * $dbu)}]
 set tie_fanout     $::env(SPARE_TIE_FANOUT)
 lassign $::env(SPARE_CLOCKS) core_clock bus_clock
@@ -386,24 +387,6 @@ proc cluster_clocks {x y} {
   return [list $core_clock]
 }
 
-# ============================================================================
-# Grid
-# ============================================================================
-
-# A grid point takes a cluster wherever a free pair of rows lies within
-# half a pitch of it, so that the clusters follow the free rows of the
-# floorplan rather than this first placement.
-set core [$block getCoreArea]
-for {set y [expr {[$core yMin] + $spare_pitch / 2}]} {$y < [$core yMax]} {incr y $spare_pitch} {
-  for {set x [expr {[$core xMin] + $spare_pitch / 2}]} {$x < [$core xMax]} {incr x $spare_pitch} {
-    add_cluster $x $y [cluster_clocks $x $y] 0 [expr {$spare_pitch / 2}]
-  }
-}
-
-# ============================================================================
-# Logic out of reach
-# ============================================================================
-
 proc nearest_cluster {x y} {
   set best ""
   foreach cluster $::clusters {
@@ -414,6 +397,52 @@ proc nearest_cluster {x y} {
   }
   return $best
 }
+
+# ============================================================================
+# Grid
+# ============================================================================
+
+# A grid point takes a cluster wherever a free pair of rows lies within
+# half a pitch of it, so that the clusters follow the free rows of the
+# floorplan rather than this first placement.
+# The grid spreads evenly over the core, so that its outer points stand at
+# most half a pitch from the core's edges, where cells driven by the pins
+# end up.
+set core [$block getCoreArea]
+set columns [expr {int(ceil(double([$core dx]) / $spare_pitch))}]
+set grid_rows [expr {int(ceil(double([$core dy]) / $spare_pitch))}]
+set step_x [expr {[$core dx] / $columns}]
+set step_y [expr {[$core dy] / $grid_rows}]
+for {set row 0} {$row < $grid_rows} {incr row} {
+  set y [expr {[$core yMin] + $step_y / 2 + $row * $step_y}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {[$core xMin] + $step_x / 2 + $column * $step_x}]
+    add_cluster $x $y [cluster_clocks $x $y] 0 [expr {max($step_x, $step_y) / 2}]
+  }
+}
+
+# The units of SPARE_DUAL_UNITS (the register port) move far after this
+# first placement, which does not see the pins (the AHB-Lite slave's cells
+# moved by 400 um to the south edge). Their region therefore takes a finer
+# grid of its own, of SPARE_DUAL_PITCH, so that every place in it has flops
+# of both clocks close by.
+if {[info exists ::env(SPARE_DUAL_PITCH)] && $::env(SPARE_DUAL_PITCH) ne ""} {
+  set dual_pitch [expr {round($::env(SPARE_DUAL_PITCH) * $dbu)}]
+  foreach box $dual_boxes {
+    lassign $box left bottom right top
+    for {set y [expr {$bottom + $dual_pitch / 2}]} {$y < $top} {incr y $dual_pitch} {
+      for {set x [expr {$left + $dual_pitch / 2}]} {$x < $right} {incr x $dual_pitch} {
+        if {[nearest_cluster $x $y] > $dual_pitch / 2} {
+          add_cluster $x $y [cluster_clocks $x $y] 0 [expr {$dual_pitch / 2}]
+        }
+      }
+    }
+  }
+}
+
+# ============================================================================
+# Logic out of reach
+# ============================================================================
 
 # A cell with no room for a cluster around it (in the single row between
 # the partitions and the die's north edge) is left to the placed-design
@@ -429,11 +458,12 @@ foreach entry $logic {
 # Control units
 # ============================================================================
 
-# Each unit needs its flops of its clock and its gates within reach of the
-# place of most of its cells: the cell with the most of the unit's cells
-# within reach. A unit spread across the die (the drain) has its centre of
-# gravity over a partition. Clusters are added there until it has them.
-proc unit_centre {prefix} {
+# Each unit needs its flops of its clock and its gates within
+# SPARE_UNIT_RADIUS of its cells. Units move between this placement and the
+# legal one (the register port by 400 um toward its pins, the drain's
+# median by 130 um), so a unit is served wherever its cells stand, and
+# clusters are added at its median until it has them.
+proc unit_cells {prefix} {
   set cells {}
   foreach entry $::logic {
     if {[string first $prefix [lindex $entry 2]] == 0} {
@@ -443,45 +473,48 @@ proc unit_centre {prefix} {
   if {[llength $cells] == 0} {
     utl::error FLW 237 "Control unit $prefix has no cells."
   }
-  set best -1
-  foreach cell $cells {
-    set near 0
-    foreach other $cells {
-      if {[distance {*}$cell {*}$other] <= $::spare_reach} {
-        incr near
-      }
-    }
-    if {$near > $best} {
-      set best $near
-      set centre $cell
-    }
-  }
-  return $centre
+  return $cells
 }
 
-proc spares_near {x y clock} {
+proc unit_centre {cells} {
+  set middle [expr {[llength $cells] / 2}]
+  return [list [lindex [lsort -integer -index 0 $cells] $middle 0] [lindex [lsort -integer -index 1 $cells] $middle 1]]
+}
+
+proc spares_near {cells clock} {
   set flops 0
   set gates 0
   foreach cluster $::clusters {
     lassign $cluster prefix cluster_x cluster_y clocks
-    if {[distance $x $y $cluster_x $cluster_y] <= $::spare_placed} {
-      if {$clock in $clocks} {
-        incr flops 2
+    foreach cell $cells {
+      if {[distance {*}$cell $cluster_x $cluster_y] <= $::spare_unit_radius} {
+        if {$clock in $clocks} {
+          incr flops 2
+        }
+        incr gates [llength $::gate_masters]
+        break
       }
-      incr gates [llength $::gate_masters]
     }
   }
   return [list $flops $gates]
 }
 
 foreach {prefix clock flops gates} $::env(SPARE_CONTROL_UNITS) {
-  lassign [unit_centre $prefix] x y
+  set cells [unit_cells $prefix]
+  lassign [unit_centre $cells] x y
+
+  # Where the free rows near the unit are taken, a further cluster lands
+  # out of reach and the unit is left to the placed-design check.
   while 1 {
-    lassign [spares_near $x $y $clock] have_flops have_gates
+    lassign [spares_near $cells $clock] have_flops have_gates
     if {$have_flops >= $flops && $have_gates >= $gates} {
       break
     }
     add_cluster $x $y [cluster_clocks $x $y]
+    if {[spares_near $cells $clock] eq [list $have_flops $have_gates]} {
+      utl::warn FLW 241 "No more room for spare clusters beside $prefix."
+      break
+    }
   }
   utl::info FLW 238 [format "Control unit %s has %d spare flops of %s and %d spare gates within reach." \
     $prefix $have_flops $clock $have_gates]

@@ -275,9 +275,10 @@ owncheck-faults: $(SIM_CELLS)
 
 # Largest slews on the scan nets and at the second-stage copies of the
 # top, in both modes at the slow corner. A report for the run records, not
-# a check.
+# a check. It runs in OpenSTA, which reads the extraction's name divider.
+SLEW_TIMER ?= sta -no_splash -exit
 slew-report:
 	@$(foreach mode,func shift, \
 	  SLEW_MODE=$(mode) SLEW_LIMIT=1.0 SLEW_LIBS='$(call corner_libs,slow) $(LAYOUTS_dde_partition)/dde_partition_slow.lib' \
 	  SLEW_NETLIST=$(call final_netlist,dde_top) SLEW_SPEF=$(call final_spef,dde_top,slow) \
-	  SLEW_SDC=$(OWN_SDC_dde_top).$(mode).sdc $(OWNCHECK_PNR) scripts/slew_report.tcl | grep '^\(SLEW\|FAIL\)' &&) true
+	  SLEW_SDC=$(OWN_SDC_dde_top).$(mode).sdc $(SLEW_TIMER) scripts/slew_report.tcl | grep '^\(SLEW\|FAIL\)' &&) true

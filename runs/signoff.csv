@@ -28,6 +28,16 @@ dde_partition_150,setup_slack_ns,0.379122
 dde_partition_150,synth_cells,17789
 dde_partition_150,timed_endpoints,15313
 dde_partition_150,wire_length_um,1.70792e+06
+dde_partition_spare,bench_lanes,8
+dde_partition_spare,bench_masked_results_per_kcycle,1000
+dde_partition_spare,bench_results_per_kcycle,1000
+dde_partition_spare,excepted_endpoints,0
+dde_partition_spare,exceptions,5
+dde_partition_spare,hold_slack_ns,0.081617
+dde_partition_spare,period_ns,6.666
+dde_partition_spare,power_mw,20.8269
+dde_partition_spare,setup_slack_ns,0.364558
+dde_partition_spare,synth_cells,17789
 dde_top,bench_lanes,8
 dde_top,bench_results_per_kcycle,1000
 dde_top,cell_area_um2,199646
@@ -80,3 +90,14 @@ dde_top_excise,setup_slack_ns,0.20843
 dde_top_excise,synth_cells,3385
 dde_top_excise,timed_endpoints,10091
 dde_top_excise,wire_length_um,2.67265e+06
+dde_top_spare,bench_lanes,8
+dde_top_spare,bench_masked_results_per_kcycle,1000
+dde_top_spare,bench_results_per_kcycle,1000
+dde_top_spare,excepted_endpoints,400
+dde_top_spare,exceptions,16
+dde_top_spare,hold_slack_ns,0.100092
+dde_top_spare,max_delays_ns,6.666
+dde_top_spare,period_ns,6.666
+dde_top_spare,power_mw,104.051
+dde_top_spare,setup_slack_ns,-0.023602
+dde_top_spare,synth_cells,3426

@@ -423,3 +423,13 @@ flow's tie repair ahead of the clusters, ``dont_touch`` on gates and not on
 flops, the flat insertion (3.444 ns against 5.1 ns), and the older
 releases' inputs, which new constraints, flow variant and configurations
 leave untouched.
+
+Runs 15 and 16 cover the rows of Table 4. The spare flops are on chains
+of their own clock and the scan shift passes through every chain with
+them (B1); clusters beside the register port hold both clocks, with 17 to
+29 flops of each clock within reach of the slave and the bridge in run
+16 (B2); the two chains ran side by side from a clean checkout with the
+shared steps built once (B4); run 16 recorded release 2.1's digests and
+compared releases 1.0 to 2.0 with theirs (B5). B3 is not closed: the
+leaf padding held the top's level skew to 0.311 to 0.338 ns in three
+trials but run 16 reads 0.379 ns.

@@ -392,7 +392,9 @@ make rebuilds bit for bit.
 11. Release 2.1, ECO-ready base
 ===============================
 
-Release 2.1 is release 2.0 laid out again with spare cells at both levels
+Release 2.1 is not signed off: its top misses setup by 0.024 ns on the
+core reset path to the partitions (README, open items). Release 2.1 is
+release 2.0 laid out again with spare cells at both levels
 and every data net held to 1.0 ns of slew (specification, section 11).
 Function, registers, ports, pins, outlines and port budgets are release
 2.0's. Both levels are laid out afresh, so the chip takes new views of
@@ -401,11 +403,13 @@ both. Table 14 lists what differs for the chip from release 2.0.
 ==============================  ==============================================
 Item                            Release 2.1 against release 2.0
 ==============================  ==============================================
-Cells                           spare clusters: SPARE_CELLS_PARTITION in each
-                                partition, SPARE_CELLS_TOP at the top
+Cells                           spare clusters: 544 in each
+                                partition, 1,417 at the top
 Slew limit in the constraints   ``set_max_transition 1.0`` in both modes
-Clock arrival (slow corner)     CLOCK_ARRIVAL_TEXT
-Power, workload                 POWER_TEXT
+Clock arrival (slow corner)     core_clk mean 3.584 ns, largest port
+                                register offset 0.130 ns; hclk mean
+                                1.448 ns, offset 0.027 ns
+Power, workload                 104.05 mW with the partitions
 Views of the top                ``build/views/dde_top-2.1/``
 Views of the partition          ``build/views/dde_partition-2.1/``
 Constraints in the views        ``constraints/*_spare.*.sdc``

@@ -788,26 +788,28 @@ clusters of both clocks of its own, at a pitch of 150 um. Moving one would add a
 ninth sink to a leaf held to eight, unbalance the tree and leave a flop
 of one clock on the other clock's chain.
 
-Table 16 gives the counts of the final layouts (run 15).
+Table 16 gives the counts of the final layouts (run 16).
 
-==============================  ====================  ====================
+==============================  ====================  ======================
 Figure                          Partition             Top
-==============================  ====================  ====================
-Clusters                        32                    62, 23 of both clocks
-Spare cells                     544                   1,146
-Spare flip-flops                64 core_clk           124 core_clk, 46 hclk
-Farthest logic from a cluster   see run 15            226.8 um
-Spare area                      9,523 um2, 2.4% of    22,000 um2
+==============================  ====================  ======================
+Clusters                        32                    77, 27 of both clocks
+Spare cells                     544                   1,417
+Spare flip-flops                64 core_clk           154 core_clk, 54 hclk
+Farthest logic from a cluster   212.2 um              193.8 um
+Spare area                      9,523 um2, 2.3% of    27,030 um2
                                 the cell area
-Leakage, typical corner         0.13 uW               0.29 uW
-==============================  ====================  ====================
+Leakage, typical corner         0.13 uW               0.35 uW
+==============================  ====================  ======================
 
-Over the whole engine the spares are 3,322 cells and about 60,000 um2,
-0.8% of the die. Their leakage is under 1 uW against about 95 mW of
-total power. Their clock power is that of 426 flip-flop clock pins of
-2.9 fF each and their leaf wires, about 0.3 mW at 150 MHz and 1.2 V,
-plus the flops' own clock power, which sign-off's power figure includes
-(run 15).
+Over the whole engine the spares are 3,593 cells and about 65,000 um2,
+0.9% of the die, with under 1 uW of leakage. Their clock power is that of
+464 flip-flop clock pins of 2.9 fF each and their leaf wires, about
+0.3 mW at 150 MHz and 1.2 V, plus the flops' own clock power. Sign-off's
+workload power is 20.83 mW for the partition and 104.05 mW for the top
+with its partitions (run 16), against 19.74 mW and 95.50 mW for release
+2.0; most of the difference is the slew repair's buffers and the tree's
+padding, not the spares.
 
 11.3 Sizing for the next change
 -------------------------------
@@ -825,15 +827,15 @@ layouts (run 16).
 =====================  ===========  ============================  =========
 Unit                   Clock        Spare flops, gates in reach   Target
 =====================  ===========  ============================  =========
-Register bridge        core_clk     9, 51                         8, 40
-Register bridge        hclk         8, 51                         8, 40
-AHB-Lite slave         hclk         8, 44                         8, 40
-AHB-Lite slave         core_clk     8, 44                         8, 40
-Sequencer              core_clk     12, 66                        8, 40
-Drain (top)            core_clk     8, 46                         8, 40
-Partition write        core_clk     see run 15                    4, 20
-Partition read         core_clk     see run 15                    4, 20
-Partition drain        core_clk     see run 15                    4, 20
+Register bridge        core_clk     19, 107                       8, 40
+Register bridge        hclk         17, 107                       8, 40
+AHB-Lite slave         hclk         24, 159                       8, 40
+AHB-Lite slave         core_clk     29, 159                       8, 40
+Sequencer              core_clk     49, 269                       8, 40
+Drain (top)            core_clk     56, 305                       8, 40
+Partition write        core_clk     48, 264                       4, 20
+Partition read         core_clk     64, 352                       4, 20
+Partition drain        core_clk     59, 322                       4, 20
 =====================  ===========  ============================  =========
 
 Where the grid alone gives a unit less, clusters are added beside it,

@@ -58,6 +58,15 @@ R2   dde_top ECO     d643612     release      +0.208    0.00       +0.109    \- 
 14   top 150         9b774f8     sign-off     +0.174    0.00       +0.100    \-        0           196,910
 R3   partition 150   9b774f8     release      +0.379    0.00       +0.077    \-        0           399,750
 R3   top 150         9b774f8     release      +0.174    0.00       +0.100    \-        0           196,910
+15   partition spare 3eb4825     sign-off     +0.352    0.00       +0.081    \-        \-          n/a
+15   top spare       3eb4825     sign-off     +0.154    0.00       +0.095    \-        \-          n/a
+16   dde_partition   3eb4825     sign-off     +1.010    0.00       +0.096    \-        0           398,140
+16   dde_top         3eb4825     sign-off     +0.252    0.00       +0.108    \-        0           199,646
+16   dde_top ECO     3eb4825     sign-off     +0.208    0.00       +0.109    \-        0           205,481
+16   partition 150   3eb4825     sign-off     +0.379    0.00       +0.077    \-        0           399,754
+16   top 150         3eb4825     sign-off     +0.174    0.00       +0.100    \-        0           196,908
+16   partition spare 3eb4825     sign-off     +0.365    0.00       +0.082    \-        0           416,338
+16   top spare       3eb4825     sign-off     -0.024    -0.024     +0.100    \-        0           247,947
 ===  ==============  ==========  ===========  ========  =========  ========  ========  ==========  ===========
 
 Sign-off rows are the sign-off command's extracted figures. Overflow "1
@@ -73,7 +82,10 @@ release runs R1), ``11_eco_excision.rst`` (ECO 1, release 1.1), ``12_release_1_1
 (run 12 and the release runs R2 of release 1.1), ``13_grade_150.rst`` (the
 150 MHz grade's trials; the top's trial layouts t1 to t19 are described
 there), ``14_release_2_0.rst`` (run 14 and the release runs R3 of release
-2.0).
+2.0), ``15_release_2_1_trials.rst`` (release 2.1's trials t1 to t8; the
+rows of run 15 are t8's, from ``signoff run --only
+slack,electrical,clocks,sdc``, at the layout of the flow scripts just
+before 3eb4825) and ``16_release_2_1.rst`` (run 16).
 
 Rows marked ECO are the layout of release 1.1, made by ECO 1 on run 10's
 routed top. Their 6_final slack is the E1-to-E2 and design slack of

@@ -8,82 +8,147 @@ series over a 64-bit AXI4-Stream, one output sample per cycle. The delay
 table is loaded over a 32-bit AHB-Lite port on a 50 MHz clock. The engine
 is one top, `dde_top`, with four placements of one hardened partition,
 `dde_partition`, and 19 SRAMs. Releases 1.0 and 1.1 run at 133 MHz;
-release 2.0 is the same function at 150 MHz.
+release 2.0 is the same function at 150 MHz, and release 2.1 is release
+2.0 laid out again with spare cells for metal-only changes.
 
-![Top level of release 2.0 after routing](doc/pictures/dde_top_150_routed.png)
+![Top level of release 2.1 after routing](doc/pictures/dde_top_spare_routed.png)
 
-The picture is the routed top level of release 2.0 (run 14, `make
-pictures-150`, 800 pixels wide): the four partitions in a 2x2 array, the
-delay table and the input logic in the west strip, the two transpose SRAMs
-in the east strip and the transport in the south strip.
-`doc/pictures/dde_top_1.1_routed.png` shows release 1.1's top with the
-ECO's 630 added cells marked (`make picture-excise`), and
-`doc/pictures/` also holds release 1.0's levels and the grade's partition.
+The picture is the routed top level of release 2.1 (run 16, `make
+pictures-spare`, 800 pixels wide), with the power grid and the wires left
+out: the four partitions (teal) in a 2x2 array, the delay table (amber)
+and the input logic in the west strip, the two transpose SRAMs in the east
+strip, the transport in the south strip, the stage regions (blue), the
+standard cells (grey) and the spare cell clusters (red).
+`doc/pictures/` also holds release 2.1's partition, release 2.0's levels,
+release 1.0's levels and release 1.1's top with the ECO's 630 added cells
+marked (`make picture-excise`).
 
 ## Status
 
-There are three releases. Release 1.0 is the engine as first handed off.
+There are four releases. Release 1.0 is the engine as first handed off.
 Release 1.1 adds subband excision (an EXCISE register and bit 31 of each
 table entry; interface, sections 3.4 and 4.2) as an ECO on release 1.0's
 routed top. Release 2.0 is the 150 MHz grade of release 1.1's function,
-both levels laid out afresh (specification, section 10).
+both levels laid out afresh (specification, section 10). Release 2.1 is
+release 2.0 laid out again with spare cell clusters at both levels and a
+1.0 ns data slew limit, as the base of a later metal-only change
+(specification, section 11).
 
-**Every level, the ECO and both levels of the grade give SIGNOFF PASS, but
-the design is not signed off**, because one of the project's own checks
-misses in every release: RC correlation (`signoff/pending` gives its cause
-in numbers). Every other own check passes on every release. The figures
-below come from run 14, the closing `make signoff` from a clean checkout
-and an empty build folder at commit `9b774f8`, unless the Run column
-names another run. Run 14 rebuilt releases 1.0 and 1.1 bit for bit and
-then built and signed off the grade. `runs/runs.rst` has the table of runs
-and `signoff/reports/` the verdict lines.
+**Releases 1.0, 1.1 and 2.0 give SIGNOFF PASS at every level but are not
+signed off**, because RC correlation misses in every release. **Release
+2.1 is released from run 16's routed databases and is not signed off**: its
+top misses setup by 0.024 ns on one path, from the core reset synchronizer
+to a partition's `core_rst_n` (SIGNOFF FAIL; its `record` and `levels`
+checks also failed in run 16 because release 2.1's configurations had no
+recorded row yet, which is now written), and the project's flat check
+misses the same path (-0.018 ns) and the top's level skew (0.379 ns
+against 0.35 ns). Every other check passes on release 2.1, RC correlation
+and the top's stage margins on that same path aside (see Open). The figures below come from run 16, the closing `make
+signoff` from a clean checkout and an empty build folder at commit
+`3eb4825`, unless the Run column names another run. Run 16 rebuilt
+releases 1.0, 1.1 and 2.0 bit for bit (their recorded digests compared
+before their checks) and then built and checked release 2.1.
+`runs/runs.rst` has the table of runs and `signoff/reports/` the verdict
+lines.
 
-| Target (specification) | Limit, 1.x / 2.0 | Release 1.1 (133 MHz) | Release 2.0 (150 MHz) | Run |
-|---|---|---|---|---|
-| core_clk period | 7.518 ns / 6.666 ns | 7.518 ns | 6.666 ns | |
-| Setup slack, slow corner, 5% OCV, 0.23 ns uncertainty | >= 0 | partition +1.010 ns, top +0.208 ns, flat +0.209 ns | partition +0.379 ns, top +0.174 ns, flat +0.181 ns | 12, 14 |
-| Hold slack, fast corner | >= 0 | partition +0.096 ns, top +0.109 ns, flat +0.088 ns | partition +0.077 ns, top +0.100 ns, flat +0.077 ns | 12, 14 |
-| Shift mode, both corners | >= 0 | met at both levels and flat | met at both levels and flat | 12, 14 |
-| Throughput | >= 99% of L/8 / exactly L/8 samples per cycle | 1000 results per 1000 cycles at L = 8, also with 180 of 256 subbands excised | the same, at 6.666 ns against hclk 20 ns | 12, 14 |
-| Lanes per partition | 6 to 9 | 8 | 8 | 01 |
-| Placed cells | about 80,000 | 98,630 (4 x 22,035 + 10,490) | 97,851 (4 x 22,206 + 9,027) | 12, 14 |
-| Partition outline | 1.26 to 1.40 mm2 (53% start) | 1.335 mm2, 1620.48 x 824.04 um | 1.329 mm2, 1620.48 x 820.26 um | 12, 14 |
-| Top outline | at most 8.0 mm2 | 7.661 mm2, 4111.20 x 1863.54 um | 7.630 mm2, 4111.20 x 1855.98 um | 12, 14 |
-| Top channels | at most 40 um | 40 um | 40 um | 03 |
-| Tile write latency | at most 5 cycles after the word reaches the port | 4.55 cycles (write at E4, RTL assertions) | 4.49 cycles | bench |
-| core_clk insertion, flat | at most 5.1 ns | 3.577 ns | 3.444 ns | 12, 14 (own check) |
-| core_clk skew, flat | at most 0.7 ns | 0.343 ns | 0.347 ns | 12, 14 (own check) |
-| Skew budget per level | 0.35 ns each | top 0.328 ns, partition 0.109 ns | top 0.283 ns, partition 0.195 ns | 12, 14 (own check) |
-| Static IR drop | 3% (top 1.0%, partition 2.0%) | top 0.08%, partition 0.02% | top 0.05%, partition 0.03% (0.08% in all) | 12, 14 |
-| Power, workload | none | 100.57 mW with the partitions | 95.5 mW with the partitions | 12, 14 |
-| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck no net over 200 | clean at both levels; strict antenna deck no net over 200 | 12, 14 |
-| RC correlation | 10% on 90% of nets over 50 um | 45.2% (partition), 43.0% (top) (missed) | 44.7% (partition), 43.5% (top) (missed) | 12, 14 (own check) |
-| Stage margins | no endpoint near failing gains slack after margin | met on release 1.0; not applicable to the ECO | met at both levels of release 2.0 (no endpoint within 100 ps at extraction) | 12, 14 (own check) |
-| Mutants | 85% and 70% | top 27/30 and 20/20, partition 29/30 and 20/20 | top 27/30 and 19/20 (20/20 with the bench of commit 93af78d), partition 29/30 and 20/20 | 12, 14 |
-| Coverage | 90% of lines and branches | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%, partition 100% and 100% | 12, 14 |
-| ECO: cells added, removed, moved | at most 640, 0, 0 (run 11 record) | 630, 0, 0 | not applicable | 12 |
-| ECO: nets routed again | at most 1,400 | 1,262 | not applicable | 12 |
+| Target (specification) | Limit, 1.x / 2.x | Release 1.1 (133 MHz) | Release 2.0 (150 MHz) | Release 2.1 (150 MHz, spares) | Run |
+|---|---|---|---|---|---|
+| core_clk period | 7.518 ns / 6.666 ns | 7.518 ns | 6.666 ns | 6.666 ns | |
+| Setup slack, slow corner, 5% OCV, 0.23 ns uncertainty | >= 0 | partition +1.010 ns, top +0.208 ns, flat +0.209 ns | partition +0.379 ns, top +0.174 ns, flat +0.181 ns | partition +0.365 ns, top -0.024 ns (missed, pending), flat -0.018 ns (missed) | 12, 16 |
+| Hold slack, fast corner | >= 0 | partition +0.096 ns, top +0.109 ns, flat +0.088 ns | partition +0.077 ns, top +0.100 ns, flat +0.077 ns | partition +0.082 ns, top +0.100 ns, flat +0.066 ns | 12, 16 |
+| Shift mode, both corners | >= 0 | met at both levels and flat | met at both levels and flat | met at both levels and flat | 12, 16 |
+| Data slew, slow corner | library 2.51 ns / 2.1: 1.0 ns | under the library's limit | up to 2.36 ns at the copies | every data net under 1.0 ns in both modes (copies 0.825 ns, scan nets 0.820 ns) | 13, 16 |
+| Throughput | >= 99% of L/8 / exactly L/8 samples per cycle | 1000 results per 1000 cycles at L = 8, also with 180 of 256 subbands excised | the same, at 6.666 ns against hclk 20 ns | 125 results per 1,000 cycles per lane, also with a mask | 12, 16 |
+| Lanes per partition | 6 to 9 | 8 | 8 | 8 | 01 |
+| Placed cells | about 80,000 | 98,630 (4 x 22,035 + 10,490) | 97,851 (4 x 22,206 + 9,027) | 106,915 (4 x 23,574 + 12,619) | 12, 14, 16 |
+| Spare cells | 2.1: every register and gate within 250 um of a cluster | none | none | 3,593 cells in 4 x 32 + 77 clusters; farthest logic 212.2 um (partition), 193.8 um (top) | 16 |
+| Partition outline | 1.26 to 1.40 mm2 (53% start) | 1.335 mm2, 1620.48 x 824.04 um | 1.329 mm2, 1620.48 x 820.26 um | 1.329 mm2, 1620.48 x 820.26 um | 12, 16 |
+| Top outline | at most 8.0 mm2 | 7.661 mm2, 4111.20 x 1863.54 um | 7.630 mm2, 4111.20 x 1855.98 um | 7.630 mm2, 4111.20 x 1855.98 um | 12, 16 |
+| Top channels | at most 40 um | 40 um | 40 um | 40 um | 03 |
+| Tile write latency | at most 5 cycles after the word reaches the port | 4.55 cycles (write at E4, RTL assertions) | 4.49 cycles | 4.49 cycles | bench |
+| core_clk insertion, flat | at most 5.1 ns | 3.577 ns | 3.444 ns | 4.001 ns | 12, 16 (own check) |
+| core_clk skew, flat | at most 0.7 ns | 0.343 ns | 0.347 ns | 0.569 ns | 12, 16 (own check) |
+| Skew budget per level | 0.35 ns each | top 0.328 ns, partition 0.109 ns | top 0.283 ns, partition 0.195 ns | top 0.379 ns (missed), partition 0.152 ns | 12, 16 (own check) |
+| Static IR drop | 3% (top 1.0%, partition 2.0%) | top 0.08%, partition 0.02% | top 0.05%, partition 0.03% (0.08% in all) | top 0.11%, partition 0.03% (0.13% in all) | 12, 16 |
+| Power, workload | none | 100.57 mW with the partitions | 95.5 mW with the partitions | 104.05 mW with the partitions | 12, 16 |
+| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck no net over 200 | clean at both levels; strict antenna deck no net over 200 | clean at both levels; strict antenna deck: no net over 200 at either level (run by hand on run 16's build) | 12, 16 |
+| RC correlation | 10% on 90% of nets over 50 um | 45.2% (partition), 43.0% (top) (missed) | 44.7% (partition), 43.5% (top) (missed) | 44.0% (partition), 47.9% (top) (missed) | 12, 16 (own check) |
+| Stage margins | no endpoint near failing gains slack after margin | met on release 1.0; not applicable to the ECO | met at both levels (no endpoint within 100 ps at extraction) | partition met; top missed at placement on `u_part0/core_rst_n` (0.590 ns more slack after the margin than extracted) | 12, 16 (own check) |
+| Mutants | 85% and 70% | top 27/30 and 20/20, partition 29/30 and 20/20 | top 27/30 and 20/20, partition 29/30 and 20/20 | top 27/30 and 20/20, partition 29/30 and 20/20 | 12, 16 |
+| Coverage | 90% of lines and branches | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%, partition 100% and 100% | 12, 16 |
+| ECO: cells added, removed, moved | at most 640, 0, 0 (run 11 record) | 630, 0, 0 | not applicable | not applicable | 12 |
+| ECO: nets routed again | at most 1,400 | 1,262 | not applicable | not applicable | 12 |
 
 Closed: specification and interface of all releases, design review with
-the ECO's and the grade's findings, reference model, RTL of release 1.0
-(frozen) and the patch of release 1.1, self-checking testbenches of the
-top and of the partition at its own pins, constraints for both modes of
-both grades, platform set-up with refitted RC (unchanged for the grade),
-synthesis, floorplans, power grids, scan chains, clock trees, routing, the
-top's timing ECO stage, ECO 1 on the routed top, GDS and hand-off views of
-all releases, whole sign-off of both levels, of the ECO and of the grade,
-and the own checks of flat timing, clock tree, stage margins, IR split,
-scan shift, four-state reset and the strict antenna deck.
+the ECO's, the grade's and the ECO-ready base's findings, reference model,
+RTL of release 1.0 (frozen) and the patch of release 1.1, self-checking
+testbenches of the top and of the partition at its own pins, constraints
+for both modes of every release, platform set-up with refitted RC
+(unchanged since release 1.0), synthesis, floorplans, power grids, scan
+chains, clock trees, routing, the top's timing ECO stage, ECO 1 on the
+routed top, spare cell clusters at both levels of release 2.1, GDS and
+hand-off views of all releases, whole sign-off of every release, release
+digests compared on every rebuild, and the own checks of flat timing,
+clock tree, stage margins, IR split, scan shift, four-state reset, the
+strict antenna deck, the west strip and the spare cells.
 
 Open:
 
 - RC correlation, in `signoff/pending` with its best figure and cause (no
   per-layer value can reach 90%, since the spread comes from each net's
   surroundings).
-- Slew at the grade's second-stage copies: their data pins see up to
-  2.36 ns on long nets from the shared excise gate, under the library's
-  2.51 ns. Two attempts to hold them to 1.0 ns failed (run 13); the
-  paths keep +0.25 ns or more at sign-off.
+- Release 2.1's setup on the core reset path from `u_core_reset.stage2` to
+  the partitions' `core_rst_n` (top -0.024 ns at sign-off, flat
+  -0.018 ns), in `signoff/pending`. The flow reads the path at +0.06 ns and
+  its routed repair stops short of its 0.15 ns aim; the stage margins
+  check also flags it at placement. A scripted ECO on the routed top that
+  sizes this path against the extracted slack is the next step.
+- Release 2.1's top level skew, 0.379 ns against the 0.35 ns share (flat
+  clock check). Leaf padding held it to 0.311 to 0.338 ns in trials t4,
+  t7 and t8 and missed in t6 (0.367 ns) and run 16; the padding reads
+  placement parasitics, and the extracted spread came out up to 0.06 ns
+  wider than its 0.20 ns window allows for.
+- Release 2.1's release runs (`signoff run --release`) and its views
+  (`make views`) were not run. Its strict antenna deck and four-state
+  check were run by hand on run 16's build beside the chain, which was
+  stopped before its own steps for them.
+- Release 2.0 keeps slews up to 2.40 ns at its second-stage copies and
+  1.21 ns on 18 scan data pins; release 2.1 is its fix.
+
+## Release 2.1
+
+Release 2.1 is the ECO-ready base of the 150 MHz grade, commit `3eb4825`,
+with the figures of run 16 (the release 2.1 column above;
+`runs/15_release_2_1_trials.rst` and `runs/16_release_2_1.rst`). Its
+function, sources, bench, netlists, clocks, port budgets, outlines,
+floorplans and pins are release 2.0's. It adds spare cell clusters at
+both levels (a cluster builds any two-input function, a 2:1 mux, an XOR
+and a buffer, and holds two scan flip-flops with asynchronous reset), made
+after the first global placement just before the scan chains are
+stitched, so that the spare flops sit on the chains of their own clock;
+every register and gate lies within 250 um of a cluster, and clusters
+beside the register port hold flops of both clocks. It holds every data
+net to 1.0 ns of slew (`set_max_transition 1.0` in
+`constraints/*_spare.*.sdc`, `timing.max_slew_ns = 1.0` in
+`signoff/dde_partition_spare.toml` and `signoff/dde_top_spare.toml`).
+Four flow settings differ from release 2.0 (specification, section 11.5):
+a slew-only routed repair with the scan pins free, a flow-only hold margin
+on the top's core_clk inputs, port nets held from repair, and padding of
+the tree's early leaves. Build folders, flow variant and make targets
+carry `spare` (`make route-dde_top_spare`, `make owncheck-spare`,
+`make signoff-2.1`); `make views` builds `build/views/dde_partition-2.1/`
+and `build/views/dde_top-2.1/`; `doc/integration.rst`, section 11, gives
+the spare cells as a metal-only change uses them, and `doc/spare/` lists
+every cluster with its place, cells, clocks and chains (`make
+spare-lists`).
+
+Run 16 signed off releases 1.0, 1.1 and 2.0 again and built release 2.1,
+whose digests `signoff/release_digests.txt` now holds, so that a later
+metal-only change is compared with the layouts made here. Release 2.1's
+partition passes every sign-off check (its `record` row was written after
+the run), and its top every check but setup on the core reset path (above).
+`signoff run --release` was not run on release 2.1, since its top cannot
+pass. The design is **not signed off**.
 
 ## Release 2.0
 
@@ -160,8 +225,8 @@ changes between pairs and EXCISE while busy in `stop`, read-back and the
 read data of EXCISE reads and writes among table accesses in `ahb`, a
 malformed tile in an excised subband in `malformed`, both resets in
 `reset_min`, and EXCISE and CTRL accesses inside a core reset and at the
-first four hclk edges after it in `core_reset`). Release 2.0 runs the same
-bench at core_clk 6.666 ns. Four mutants of the default draw survive, the
+first four hclk edges after it in `core_reset`). Releases 2.0 and 2.1 run
+the same bench at core_clk 6.666 ns. Four mutants of the default draw survive, the
 same on every release, because no port sequence that the interface allows
 reaches them:
 
@@ -217,37 +282,49 @@ both `stalls` runs drew sink stall rates of 91% or more, so every pair was
 loaded in full before the other half was summed, and the mutant survived
 (19 of 20 in control logic). Both `stalls` runs now end with a case that
 pauses the source after beat 0 of a subband while the other half is
-summed, which catches it (commit 93af78d; grade 20 of 20, release 1.1 20
-of 20, by `signoff run --only mutants`). Run 14 ran the bench before that
-case.
+summed, which catches it (commit 93af78d). Run 14 ran the bench before
+that case; run 16 ran the current bench in every whole sign-off and gives
+20 of 20 in control logic for the grade, release 1.1 and release 2.1.
 
 ## Test command
 
     make ci
 
-This is what `.ci/run` calls, and it takes about nine minutes (27 steps).
-It runs the sign-off command's lock, design, bench and coverage checks and
-its mutants on release 1.0 and on release 1.1's patched sources, the lock
-and design checks of both grade configurations, the partition bench,
-synthesizes both levels of release 1.0, the patched top and both levels of
-the grade, takes the partition through global placement with the
-placed-design and floorplan checks (and their planted faults), and the
-grade's partition too, proves the placed partition netlist equal to the
-RTL, runs the early sign-off on all four levels and the four-state reset
-check, and prints `N passed, N failed`.
+This is what `.ci/run` calls, and it took 23 minutes (42 steps, all
+passed) on a fresh clone with HOME unset at commit `3eb4825`, beside the
+start of run 16. It runs the sign-off command's lock, design,
+bench and coverage checks and its mutants on release 1.0 and on release
+1.1's patched sources, the lock and design checks of the grade's and
+release 2.1's configurations, the partition bench, synthesizes both
+levels of release 1.0, the patched top and both levels of the grade, takes
+the partition through global placement with the placed-design and
+floorplan checks (and their planted faults), and the grade's and release
+2.1's partitions too, the latter with the spare-cell checks and their
+planted faults, proves the placed partitions of release 1.0 and 2.1 equal
+to the RTL, places the tops of release 2.0 and 2.1 and holds their west
+strips after legalisation (with a planted fault), runs the early sign-off
+on all six levels, the four-state reset check and the release digest
+check's planted fault, and prints `N passed, N failed`. The two top
+placements need the partitions routed first, which is why CI runs past the
+20 minutes it aims at.
 
-`make signoff` rebuilds both levels of release 1.0 from a clean checkout
-to GDS, the top's timing ECO stage included, runs the sign-off command on
-the partition and then the top, and runs the project's own checks (flat
-timing and clock tree, RC correlation, stage margins, IR split, scan shift,
-strict antenna deck, four-state reset). It then builds release 1.1's
-layout from release 1.0's routed top, signs it off with its own
-configuration and runs the same own checks on it, stage margins aside.
-Last it lays out both levels of release 2.0, partition first, signs off
-both grade configurations and runs every own check on their layouts
-(`make owncheck-150`). Each step runs even when one before it fails. It
-runs outside CI. Run 14 ran it in one piece from a fresh clone and an
-empty build folder in 122 minutes.
+`make signoff` builds the shared steps once (platform, release 1.1's
+patched sources, the grade's and release 2.1's sources, every synthesis)
+and then runs two chains side by side: release 1.0 and then 1.1, and
+release 2.0 and then 2.1. Each release is laid out from a clean checkout to
+GDS, compared with its recorded digests (`signoff/release_digests.txt`;
+the final DEF and hand-off SDC of releases 1.0 to 2.0, and the final DEF,
+GDS and hand-off SDC of release 2.1, the GDS with its write dates zeroed),
+signed off, and checked by the project's own checks (flat timing and clock
+tree, RC correlation, stage margins, IR split, scan shift, strict antenna
+deck, four-state reset, and for the grade's and 2.1's tops the west strip
+and spare-cell checks on the final layouts). Whole sign-off runs go one at
+a time behind a lock, while the other chain lays out or runs its own
+checks. Each step runs even when one before it fails, and each chain
+prints its summary. `make signoff-2.1` (or `signoff-1.0`, `-1.1`, `-2.0`)
+runs one release. It runs outside CI. Run 16 ran it from a fresh clone and
+an empty build folder for 3 h 35 min, up to release 2.1's last own checks,
+which were run by hand (`runs/16_release_2_1.rst`).
 
 ## Tools
 
@@ -266,6 +343,7 @@ which tool runs each step.
 | `tb/` | Self-checking testbenches of the top and the partition |
 | `eco/` | Release 1.1: patches to the RTL, model and testbench, the ECO's layout script and make targets |
 | `grade/` | Release 2.0: sources, synthesis and layout levels of the 150 MHz grade |
+| `spare/` | Release 2.1: layout levels, design descriptions and views with spare cells |
 | `designs/` | Design descriptions for sign-off |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Platform set-up, synthesis and layout settings and hooks |

@@ -58,15 +58,15 @@ R2   dde_top ECO     d643612     release      +0.208    0.00       +0.109    \- 
 14   top 150         9b774f8     sign-off     +0.174    0.00       +0.100    \-        0           196,910
 R3   partition 150   9b774f8     release      +0.379    0.00       +0.077    \-        0           399,750
 R3   top 150         9b774f8     release      +0.174    0.00       +0.100    \-        0           196,910
-15   partition spare 3eb4825     sign-off     +0.352    0.00       +0.081    \-        \-          n/a
-15   top spare       3eb4825     sign-off     +0.154    0.00       +0.095    \-        \-          n/a
+15   partition 2.1   3eb4825     sign-off     +0.352    0.00       +0.081    \-        \-          n/a
+15   top 2.1         3eb4825     sign-off     +0.154    0.00       +0.095    \-        \-          n/a
 16   dde_partition   3eb4825     sign-off     +1.010    0.00       +0.096    \-        0           398,140
 16   dde_top         3eb4825     sign-off     +0.252    0.00       +0.108    \-        0           199,646
 16   dde_top ECO     3eb4825     sign-off     +0.208    0.00       +0.109    \-        0           205,481
 16   partition 150   3eb4825     sign-off     +0.379    0.00       +0.077    \-        0           399,754
 16   top 150         3eb4825     sign-off     +0.174    0.00       +0.100    \-        0           196,908
-16   partition spare 3eb4825     sign-off     +0.365    0.00       +0.082    \-        0           416,338
-16   top spare       3eb4825     sign-off     -0.024    -0.024     +0.100    \-        0           247,947
+16   partition 2.1   3eb4825     sign-off     +0.365    0.00       +0.082    \-        0           416,338
+16   top 2.1         3eb4825     sign-off     -0.024    -0.024     +0.100    \-        0           247,947
 ===  ==============  ==========  ===========  ========  =========  ========  ========  ==========  ===========
 
 Sign-off rows are the sign-off command's extracted figures. Overflow "1

@@ -93,3 +93,11 @@ export ROUTED_SLEW_MARGIN            = 20
 # flow repairs hold on the tile and scan inputs of core_clk with 0.2 ns in
 # hand.
 export FLOW_INPUT_HOLD_MARGIN        = 0.2
+
+# Timing ECO on the routed top (eco.tcl): side-by-side repeaters taken out
+# of the core reset's relays to the partitions, and the leaves padded again
+# on the extracted tree
+export RELAY_SINKS                   = u_part*/core_rst_n
+export RELAY_MERGE_DISTANCE          = 40
+export LEAF_PAD_ROUTED_WINDOW        = 0.28
+export LEAF_PAD_ROUTED_ROOM          = 0.15

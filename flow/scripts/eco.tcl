@@ -44,6 +44,49 @@ if {[env_var_exists_and_non_empty GATE_TAP_CLOCK]} {
   detailed_route {*}$::all_args
 }
 
+# Relays and leaves on the extracted tree
+# Where RELAY_SINKS is set, repeaters that stand side by side on the relays
+# to those pins are taken out (relay_collapse.tcl). Where
+# LEAF_PAD_ROUTED_WINDOW is set, the leaves whose registers lie more than
+# that window ahead of the level's late arrival on the extracted tree are
+# padded (leaf_padding.tcl), and the pads are legalized with every other
+# cell held where it is. Only the nets that change are routed anew.
+if {[env_var_exists_and_non_empty RELAY_SINKS] || [env_var_exists_and_non_empty LEAF_PAD_ROUTED_WINDOW]} {
+  extract_parasitics -for_timing -ext_model_file $::routed_rules
+  read_repair_constraints
+  global_route -start_incremental
+  set changed {}
+  if {[env_var_exists_and_non_empty RELAY_SINKS]} {
+    source [file dirname [info script]]/relay_collapse.tcl
+    lappend changed {*}$::relay_changed_nets
+  }
+  if {[env_var_exists_and_non_empty LEAF_PAD_ROUTED_WINDOW]} {
+    set ::env(LEAF_PAD_ROUTED) 1
+    source [file dirname [info script]]/leaf_padding.tcl
+    lappend changed {*}$::pad_changed_nets
+    if {[llength $::pad_new] > 0} {
+      set held {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $::pad_new $inst] < 0 && [$inst getPlacementStatus] in {PLACED SUGGESTED}} {
+          lappend held $inst [$inst getPlacementStatus]
+          $inst setPlacementStatus LOCKED
+        }
+      }
+      detailed_placement
+      foreach {inst status} $held {
+        $inst setPlacementStatus $status
+      }
+    }
+  }
+  foreach net [lsort -unique $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+}
+
 # Repair on the extracted wires, from the tools folder
 if {[info exists ::env(PNR_POST_ROUTE_HOOK)]} {
   source $::env(PNR_POST_ROUTE_HOOK)

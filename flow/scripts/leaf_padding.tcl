@@ -12,6 +12,14 @@
 # registers), gets LEAF_PAD_CELL ahead of its input, beside it. This is
 # repeated for LEAF_PAD_ROUNDS rounds. Arrivals are late ones at the slow
 # corner on placement parasitics, as the gate taps read them.
+#
+# On a routed design (LEAF_PAD_ROUTED = 1) the arrivals come from the
+# extracted parasitics already read, with the window LEAF_PAD_ROUTED_WINDOW,
+# in one round. A leaf whose latest register lies within
+# LEAF_PAD_ROUTED_ROOM of the late arrival is left as it is, so that no pad
+# makes the level's late end later. The new buffers are left in ::pad_new
+# for legalization and the nets that change in ::pad_changed_nets for
+# routing again.
 
 set ::pad_block  [ord::get_db_block]
 set ::pad_clock  [get_clocks $::env(LEAF_PAD_CLOCK)]
@@ -72,19 +80,29 @@ proc pad_leaf_buffer {net} {
   return $driver
 }
 
+set ::pad_routed [env_var_equals LEAF_PAD_ROUTED 1]
+set ::pad_new {}
+set ::pad_changed_nets {}
+set window [expr {$::pad_routed ? $::env(LEAF_PAD_ROUTED_WINDOW) : $::env(LEAF_PAD_WINDOW)}]
+set rounds [expr {$::pad_routed ? 1 : $::env(LEAF_PAD_ROUNDS)}]
 set padded 0
-for {set round 1} {$round <= $::env(LEAF_PAD_ROUNDS)} {incr round} {
-  estimate_parasitics -placement
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {!$::pad_routed} {
+    estimate_parasitics -placement
+  }
   set leaves [pad_leaves]
   set arrivals [lsort -real [concat {*}[dict values $leaves]]]
   if {[llength $arrivals] == 0} {
     utl::error FLW 252 "No registers of [get_name $::pad_clock] with an arrival."
   }
   set late [lindex $arrivals [expr {int(floor(($::env(LEAF_PAD_PERCENTILE) / 100.0) * ([llength $arrivals] - 1)))}]]
-  set bound [expr {$late - $::env(LEAF_PAD_WINDOW)}]
+  set bound [expr {$late - $window}]
   set count 0
   dict for {net_name times} $leaves {
     if {[tcl::mathfunc::min {*}$times] >= $bound} {
+      continue
+    }
+    if {$::pad_routed && [tcl::mathfunc::max {*}$times] > $late - $::env(LEAF_PAD_ROUTED_ROOM)} {
       continue
     }
     set net [$::pad_block findNet $net_name]
@@ -100,9 +118,14 @@ for {set round 1} {$round <= $::env(LEAF_PAD_ROUNDS)} {incr round} {
     }
     lassign [$leaf getLocation] x y
     set dbu [$::pad_block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $::env(LEAF_PAD_CELL) -load_pins [get_pins "[$leaf getName]/[[$input getMTerm] getName]"] \
+    set source_net [$input getNet]
+    set pad [insert_buffer -buffer_cell $::env(LEAF_PAD_CELL) -load_pins [get_pins "[$leaf getName]/[[$input getMTerm] getName]"] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name leaf_pad -net_name leaf_pad
+      -buffer_name leaf_pad -net_name leaf_pad]
+    if {$::pad_routed} {
+      lappend ::pad_new [sta::sta_to_db_inst $pad]
+      lappend ::pad_changed_nets $source_net [$input getNet]
+    }
     incr count
   }
   utl::info FLW 253 [format "Round %d: late arrival %.3f ns, %d leaves before %.3f ns padded." $round $late $count $bound]

@@ -135,8 +135,11 @@ $(SPARE_CONFIGS:%=signoff-function-%): signoff-function-%: spare-sources grade-s
 $(SPARE_CONFIGS:%=signoff-design-%): signoff-design-%: spare-sources grade-sources
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/$*.design
 
+# Release 2.1's whole runs apply the release bars, under which nothing may
+# be open, so that the closing run's sign-off of release 2.1 is also its
+# release run.
 $(SPARE_CONFIGS:%=signoff-run-%): signoff-run-%: spare-sources grade-sources
-	$(SIGNOFF_LOCK) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
+	$(SIGNOFF_LOCK) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/$*
 
 signoff-run-dde_partition_spare: synth-dde_partition_150
 signoff-run-dde_top_spare: synth-dde_top_150
@@ -271,10 +274,12 @@ RELEASE_STEPS_2.1 := route-dde_partition_spare abstract-dde_partition_spare rout
   signoff-run-dde_partition_spare signoff-run-dde_top_spare $(SPARE_OWN_CHECKS:%=%-spare) \
   $(SPARE_PLACED_CHECKS:%=%-6_final) spare-lists
 
-# Two chains of releases, each of which builds on the one before it
+# Two chains of releases. Release 1.1 builds on release 1.0's layout;
+# releases 2.0 and 2.1 lay out the same netlists apart, and 2.1, the newer,
+# goes first.
 CHAINS       := 1.x 2.x
 CHAIN_1.x    := 1.0 1.1
-CHAIN_2.x    := 2.0 2.1
+CHAIN_2.x    := 2.1 2.0
 SIGNOFF_LOGS := $(BUILD)/signoff-steps
 
 # Steps that more than one release reads. They are built once, before any

@@ -67,6 +67,7 @@ R3   top 150         9b774f8     release      +0.174    0.00       +0.100    \- 
 16   top 150         3eb4825     sign-off     +0.174    0.00       +0.100    \-        0           196,908
 16   partition 2.1   3eb4825     sign-off     +0.365    0.00       +0.082    \-        0           416,338
 16   top 2.1         3eb4825     sign-off     -0.024    -0.024     +0.100    \-        0           247,947
+17   top 2.1 t9      69c6bc8     slack only   +0.127    0.00       +0.080    \-        \-          249,690
 ===  ==============  ==========  ===========  ========  =========  ========  ========  ==========  ===========
 
 Sign-off rows are the sign-off command's extracted figures. Overflow "1
@@ -85,7 +86,10 @@ there), ``14_release_2_0.rst`` (run 14 and the release runs R3 of release
 2.0), ``15_release_2_1_trials.rst`` (release 2.1's trials t1 to t8; the
 rows of run 15 are t8's, from ``signoff run --only
 slack,electrical,clocks,sdc``, at the layout of the flow scripts just
-before 3eb4825) and ``16_release_2_1.rst`` (run 16).
+before 3eb4825), ``16_release_2_1.rst`` (run 16) and
+``17_release_2_1_eco.rst`` (run 17, trial t9 of release 2.1's top: the
+ECO stage alone on run 16's routed top, judged by ``signoff run --only
+slack,electrical,clocks,sdc``).
 
 Rows marked ECO are the layout of release 1.1, made by ECO 1 on run 10's
 routed top. Their 6_final slack is the E1-to-E2 and design slack of

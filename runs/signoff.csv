@@ -31,6 +31,9 @@ dde_partition_150,wire_length_um,1.70792e+06
 dde_partition_spare,bench_lanes,8
 dde_partition_spare,bench_masked_results_per_kcycle,1000
 dde_partition_spare,bench_results_per_kcycle,1000
+dde_partition_spare,cell_area_um2,416338
+dde_partition_spare,core_area_um2,1.27638e+06
+dde_partition_spare,die_area_um2,1.32921e+06
 dde_partition_spare,excepted_endpoints,0
 dde_partition_spare,exceptions,5
 dde_partition_spare,hold_slack_ns,0.081617
@@ -38,6 +41,8 @@ dde_partition_spare,period_ns,6.666
 dde_partition_spare,power_mw,20.8269
 dde_partition_spare,setup_slack_ns,0.364558
 dde_partition_spare,synth_cells,17789
+dde_partition_spare,timed_endpoints,15441
+dde_partition_spare,wire_length_um,1.81643e+06
 dde_top,bench_lanes,8
 dde_top,bench_results_per_kcycle,1000
 dde_top,cell_area_um2,199646
@@ -93,11 +98,18 @@ dde_top_excise,wire_length_um,2.67265e+06
 dde_top_spare,bench_lanes,8
 dde_top_spare,bench_masked_results_per_kcycle,1000
 dde_top_spare,bench_results_per_kcycle,1000
+dde_top_spare,cell_area_um2,249685
+dde_top_spare,core_area_um2,7.5001e+06
+dde_top_spare,die_area_um2,7.6303e+06
 dde_top_spare,excepted_endpoints,400
 dde_top_spare,exceptions,16
-dde_top_spare,hold_slack_ns,0.100092
+dde_top_spare,hold_slack_ns,0.079947
+dde_top_spare,masked_results_per_kcycle_per_lane,125
 dde_top_spare,max_delays_ns,6.666
 dde_top_spare,period_ns,6.666
-dde_top_spare,power_mw,104.051
-dde_top_spare,setup_slack_ns,-0.023602
+dde_top_spare,power_mw,104.259
+dde_top_spare,results_per_kcycle_per_lane,125
+dde_top_spare,setup_slack_ns,0.127163
 dde_top_spare,synth_cells,3426
+dde_top_spare,timed_endpoints,10507
+dde_top_spare,wire_length_um,3.15097e+06

@@ -424,12 +424,15 @@ flops, the flat insertion (3.444 ns against 5.1 ns), and the older
 releases' inputs, which new constraints, flow variant and configurations
 leave untouched.
 
-Runs 15 and 16 cover the rows of Table 4. The spare flops are on chains
+Runs 15 to 18 cover the rows of Table 4. The spare flops are on chains
 of their own clock and the scan shift passes through every chain with
 them (B1); clusters beside the register port hold both clocks, with 17 to
-29 flops of each clock within reach of the slave and the bridge in run
-16 (B2); the two chains ran side by side from a clean checkout with the
-shared steps built once (B4); run 16 recorded release 2.1's digests and
-compared releases 1.0 to 2.0 with theirs (B5). B3 is not closed: the
-leaf padding held the top's level skew to 0.311 to 0.338 ns in three
-trials but run 16 reads 0.379 ns.
+29 flops of each clock within reach of the slave and the bridge in runs
+16 and 18 (B2); the two chains ran side by side from a clean checkout
+with the shared steps built once (B4, runs 16 and 18); run 16 recorded
+release 2.1's digests and compared releases 1.0 to 2.0 with theirs, and
+run 18 compared all four releases (B5). For B3, the leaf padding after
+the tree held the top's level skew to 0.311 to 0.338 ns in three trials
+of run 15 but run 16 read 0.379 ns on the extracted tree; a second
+padding on the extracted tree in the top's ECO (run 17) brought it to
+0.323 ns, which run 18 rebuilt.

@@ -392,9 +392,9 @@ make rebuilds bit for bit.
 11. Release 2.1, ECO-ready base
 ===============================
 
-Release 2.1 is not signed off: its top misses setup by 0.024 ns on the
-core reset path to the partitions (README, open items). Release 2.1 is
-release 2.0 laid out again with spare cells at both levels
+Release 2.1 gives SIGNOFF PASS at both levels under the release bars
+(run 18) and, like every release, is not signed off, on RC correlation
+(README, open items). Release 2.1 is release 2.0 laid out again with spare cells at both levels
 and every data net held to 1.0 ns of slew (specification, section 11).
 Function, registers, ports, pins, outlines and port budgets are release
 2.0's. Both levels are laid out afresh, so the chip takes new views of
@@ -406,14 +406,21 @@ Item                            Release 2.1 against release 2.0
 Cells                           spare clusters: 544 in each
                                 partition, 1,417 at the top
 Slew limit in the constraints   ``set_max_transition 1.0`` in both modes
-Clock arrival (slow corner)     core_clk mean 3.584 ns, largest port
-                                register offset 0.130 ns; hclk mean
-                                1.448 ns, offset 0.027 ns
-Power, workload                 104.05 mW with the partitions
+Clock arrival (slow corner)     core_clk mean 3.690 ns, largest port
+                                register offset 0.085 ns; hclk mean
+                                1.501 ns, offset 0.029 ns
+Power, workload                 104.26 mW with the partitions
 Views of the top                ``build/views/dde_top-2.1/``
 Views of the partition          ``build/views/dde_partition-2.1/``
 Constraints in the views        ``constraints/*_spare.*.sdc``
 ==============================  ==============================================
+
+The clock arrivals are those of release 2.1's routed top, rebuilt bit for
+bit in run 18, read as in section 4 (``make clock-tree-dde_top_spare
+CHECK_STAGE=6_final``). The chip's tree must meet release 2.1's core_clk
+mean arrival, 0.50 ns later than release 2.0's (3.195 ns), since its top's
+tree is longer: its leaves carry the spare flops and the padding that
+holds the top's registers within the level's share of skew.
 
 11.1 Spare cells for a metal-only change
 ----------------------------------------

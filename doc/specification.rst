@@ -788,7 +788,9 @@ clusters of both clocks of its own, at a pitch of 150 um. Moving one would add a
 ninth sink to a leaf held to eight, unbalance the tree and leave a flop
 of one clock on the other clock's chain.
 
-Table 16 gives the counts of the final layouts (run 16).
+Table 16 gives the counts of the final layouts (run 16; the top's ECO
+steps of run 17 neither add nor move a spare, and run 18 rebuilt the
+same layouts).
 
 ==============================  ====================  ======================
 Figure                          Partition             Top
@@ -806,8 +808,8 @@ Over the whole engine the spares are 3,593 cells and about 65,000 um2,
 0.9% of the die, with under 1 uW of leakage. Their clock power is that of
 464 flip-flop clock pins of 2.9 fF each and their leaf wires, about
 0.3 mW at 150 MHz and 1.2 V, plus the flops' own clock power. Sign-off's
-workload power is 20.83 mW for the partition and 104.05 mW for the top
-with its partitions (run 16), against 19.74 mW and 95.50 mW for release
+workload power is 20.83 mW for the partition and 104.26 mW for the top
+with its partitions (run 18), against 19.74 mW and 95.50 mW for release
 2.0; most of the difference is the slew repair's buffers and the tree's
 padding, not the spares.
 
@@ -822,7 +824,7 @@ the logic that it changes. A spare counts for a unit when it lies within
 250 um of any of the unit's cells, since the units are spread (the top's
 drain over three strips) and their places move between layouts by up to
 400 um. Table 17 gives the spares within reach of each unit in the final
-layouts (run 16).
+layouts (runs 16 and 18).
 
 =====================  ===========  ============================  =========
 Unit                   Clock        Spare flops, gates in reach   Target
@@ -866,7 +868,9 @@ with the scan pins free.
 ---------------------------------
 
 Besides the spares and the slew limit, release 2.1 differs from release
-2.0 in four flow settings, each found in a trial of run 15:
+2.0 in four flow settings, each found in a trial of run 15, and in two
+steps of the top's timing ECO on the routed database, found on run 16's
+top (run 17):
 
 - The flow repairs hold on the tile inputs and the core_clk scan inputs
   with 0.2 ns over their minimum delay. Flat timing counts the input
@@ -884,6 +888,19 @@ Besides the spares and the slew limit, release 2.1 differs from release
   against the top's share of 0.35 ns.
 - The routed repair aims 20% under the slew limit and is followed by the
   slew-only round of section 11.4.
+- Before the ECO's routed repair, the repeaters that stand within 40 um
+  of the one before them on the core reset's relays to the partitions'
+  ``core_rst_n`` pins are taken out, all but the last of each run. Repair
+  rounds at placement, after the tree and on the routed wires had each
+  buffered the 3.6 mm relay to u_part0 again, leaving 18 repeaters of
+  which nine stood in such runs, and the path missed setup by 0.024 ns
+  at sign-off; with the runs taken out it has 0.60 ns.
+- In the same ECO, each leaf of the top whose registers arrive more than
+  0.28 ns before the top's latest register on the extracted tree gets one
+  buffer ahead of it, unless one of its registers lies within 0.15 ns of
+  that latest arrival. The padding after the tree reads placement
+  parasitics, and on run 16's extracted tree the top's registers spread
+  over 0.379 ns; with the second padding they spread over 0.323 ns.
 
 Outline, strips, channels, regions, macro places, pins, power grid and
 clock tree settings are release 2.0's.

@@ -144,16 +144,16 @@ Table 2 gives t4's cross-die paths on each stage, from
 ``make cross-die-timing-dde_top_spare``. Placement and global route are
 read without the stage margins.
 
-===========================  ========  ===========  =========
-Path group                   Placed    Global route  Extracted
-===========================  ========  ===========  =========
-Trunk, E1 to east copies     +0.366    +0.872       +0.392
-Table capture to east copies -0.147    +0.434       +0.311
-Result path, west partitions -0.565    +0.322       +0.377
-Partition select             -0.063    +1.051       +0.416
-Tile input port              -0.087    +0.055       +0.179
-Slew at the copies (ns)      0.717     0.761        0.769
-===========================  ========  ===========  =========
+============================  ======  ============  =========
+Path group                    Placed  Global route  Extracted
+============================  ======  ============  =========
+Trunk, E1 to east copies      +0.366  +0.872        +0.392
+Table capture to east copies  -0.147  +0.434        +0.311
+Result path, west partitions  -0.565  +0.322        +0.377
+Partition select              -0.063  +1.051        +0.416
+Tile input port               -0.087  +0.055        +0.179
+Slew at the copies (ns)       0.717   0.761         0.769
+============================  ======  ============  =========
 
 The largest slew at the second-stage copies fell from 2.36 ns in release
 2.0 to 0.77 ns. t1 to t3's placed and global-route databases were

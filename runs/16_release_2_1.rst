@@ -139,14 +139,14 @@ switch. t18's layout no longer exists, so its 15 scan-mode pins at
 release 2.0 over 1.0 ns and are taken to be their kind. Release 2.1 has
 none over 1.0 ns.
 
-================================  ===================  ===================
-Nets                              Release 2.0 (ns)     Release 2.1 (ns)
-================================  ===================  ===================
-``scan_en`` distribution          0.945                0.773
-``scan_mode`` distribution        0.909                0.820
-Scan data pins of the chains      1.208 (18 over 1.0)  0.722
-Second-stage copies' data pins    2.399 (309 over 1.0) 0.825
-================================  ===================  ===================
+================================  ====================  ===================
+Nets                              Release 2.0 (ns)      Release 2.1 (ns)
+================================  ====================  ===================
+``scan_en`` distribution          0.945                 0.773
+``scan_mode`` distribution        0.909                 0.820
+Scan data pins of the chains      1.208 (18 over 1.0)   0.722
+Second-stage copies' data pins    2.399 (309 over 1.0)  0.825
+================================  ====================  ===================
 
 Not run
 =======

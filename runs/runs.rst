@@ -67,7 +67,16 @@ R3   top 150         9b774f8     release      +0.174    0.00       +0.100    \- 
 16   top 150         3eb4825     sign-off     +0.174    0.00       +0.100    \-        0           196,908
 16   partition 2.1   3eb4825     sign-off     +0.365    0.00       +0.082    \-        0           416,338
 16   top 2.1         3eb4825     sign-off     -0.024    -0.024     +0.100    \-        0           247,947
-17   top 2.1 t9      69c6bc8     slack only   +0.127    0.00       +0.080    \-        \-          249,690
+17   top 2.1 t9      69c6bc8     slack only   +0.127    0.00       +0.080    \-        \-          249,685
+18   dde_partition   2bb9eca     sign-off     +1.010    0.00       +0.096    \-        0           398,141
+18   dde_top         2bb9eca     sign-off     +0.252    0.00       +0.108    \-        0           199,646
+18   dde_top ECO     2bb9eca     sign-off     +0.208    0.00       +0.109    \-        0           205,481
+18   partition 150   2bb9eca     sign-off     +0.379    0.00       +0.077    \-        0           399,754
+18   top 150         2bb9eca     sign-off     +0.174    0.00       +0.100    \-        0           196,908
+18   partition 2.1   2bb9eca     sign-off     +0.365    0.00       +0.082    \-        0           416,338
+18   top 2.1         2bb9eca     sign-off     +0.127    0.00       +0.080    \-        0           249,685
+R4   partition 2.1   2bb9eca     release      +0.365    0.00       +0.082    \-        0           416,338
+R4   top 2.1         2bb9eca     release      +0.127    0.00       +0.080    \-        0           249,685
 ===  ==============  ==========  ===========  ========  =========  ========  ========  ==========  ===========
 
 Sign-off rows are the sign-off command's extracted figures. Overflow "1
@@ -89,7 +98,8 @@ slack,electrical,clocks,sdc``, at the layout of the flow scripts just
 before 3eb4825), ``16_release_2_1.rst`` (run 16) and
 ``17_release_2_1_eco.rst`` (run 17, trial t9 of release 2.1's top: the
 ECO stage alone on run 16's routed top, judged by ``signoff run --only
-slack,electrical,clocks,sdc``).
+slack,electrical,clocks,sdc``) and ``18_closing_run.rst`` (run 18; its
+release 2.1 runs applied the release bars, so rows R4 are the same runs).
 
 Rows marked ECO are the layout of release 1.1, made by ECO 1 on run 10's
 routed top. Their 6_final slack is the E1-to-E2 and design slack of

@@ -13,7 +13,7 @@ release 2.0 is the same function at 150 MHz, and release 2.1 is release
 
 ![Top level of release 2.1 after routing](doc/pictures/dde_top_spare_routed.png)
 
-The picture is the routed top level of release 2.1 (run 16, `make
+The picture is the routed top level of release 2.1 (run 18, `make
 pictures-spare`, 800 pixels wide), with the power grid and the wires left
 out: the four partitions (teal) in a 2x2 array, the delay table (amber)
 and the input logic in the west strip, the two transpose SRAMs in the east
@@ -34,48 +34,44 @@ release 2.0 laid out again with spare cell clusters at both levels and a
 1.0 ns data slew limit, as the base of a later metal-only change
 (specification, section 11).
 
-**Releases 1.0, 1.1 and 2.0 give SIGNOFF PASS at every level but are not
-signed off**, because RC correlation misses in every release. **Release
-2.1 is released from run 16's routed databases and is not signed off**: its
-top misses setup by 0.024 ns on one path, from the core reset synchronizer
-to a partition's `core_rst_n` (SIGNOFF FAIL; its `record` and `levels`
-checks also failed in run 16 because release 2.1's configurations had no
-recorded row yet, which is now written), and the project's flat check
-misses the same path (-0.018 ns) and the top's level skew (0.379 ns
-against 0.35 ns). Every other check passes on release 2.1, RC correlation
-and the top's stage margins on that same path aside (see Open). The figures below come from run 16, the closing `make
-signoff` from a clean checkout and an empty build folder at commit
-`3eb4825`, unless the Run column names another run. Run 16 rebuilt
-releases 1.0, 1.1 and 2.0 bit for bit (their recorded digests compared
-before their checks) and then built and checked release 2.1.
-`runs/runs.rst` has the table of runs and `signoff/reports/` the verdict
-lines.
+**Every release gives SIGNOFF PASS at every level but none is signed
+off**, because RC correlation misses in every release. Release 2.1's top
+now closes: the top's timing ECO takes out repeaters that stood side by
+side on the core reset's relays to the partitions and pads the tree's
+early leaves again on the extracted tree (run 17), and run 18 gave SIGNOFF
+PASS at both levels of release 2.1 under the release bars, with every own
+check passing but RC correlation. The figures below come from run 18, the
+closing `make signoff` from a clean checkout and an empty build folder at
+commit `2bb9eca`, unless the Run column names another run. Run 18 rebuilt
+all four releases bit for bit (their recorded digests compared before
+their checks). `runs/runs.rst` has the table of runs and
+`signoff/reports/` the verdict lines.
 
 | Target (specification) | Limit, 1.x / 2.x | Release 1.1 (133 MHz) | Release 2.0 (150 MHz) | Release 2.1 (150 MHz, spares) | Run |
 |---|---|---|---|---|---|
 | core_clk period | 7.518 ns / 6.666 ns | 7.518 ns | 6.666 ns | 6.666 ns | |
-| Setup slack, slow corner, 5% OCV, 0.23 ns uncertainty | >= 0 | partition +1.010 ns, top +0.208 ns, flat +0.209 ns | partition +0.379 ns, top +0.174 ns, flat +0.181 ns | partition +0.365 ns, top -0.024 ns (missed, pending), flat -0.018 ns (missed) | 12, 16 |
-| Hold slack, fast corner | >= 0 | partition +0.096 ns, top +0.109 ns, flat +0.088 ns | partition +0.077 ns, top +0.100 ns, flat +0.077 ns | partition +0.082 ns, top +0.100 ns, flat +0.066 ns | 12, 16 |
-| Shift mode, both corners | >= 0 | met at both levels and flat | met at both levels and flat | met at both levels and flat | 12, 16 |
-| Data slew, slow corner | library 2.51 ns / 2.1: 1.0 ns | under the library's limit | up to 2.36 ns at the copies | every data net under 1.0 ns in both modes (copies 0.825 ns, scan nets 0.820 ns) | 13, 16 |
-| Throughput | >= 99% of L/8 / exactly L/8 samples per cycle | 1000 results per 1000 cycles at L = 8, also with 180 of 256 subbands excised | the same, at 6.666 ns against hclk 20 ns | 125 results per 1,000 cycles per lane, also with a mask | 12, 16 |
+| Setup slack, slow corner, 5% OCV, 0.23 ns uncertainty | >= 0 | partition +1.010 ns, top +0.208 ns, flat +0.209 ns | partition +0.379 ns, top +0.174 ns, flat +0.181 ns | partition +0.365 ns, top +0.127 ns, flat +0.137 ns | 12, 18 |
+| Hold slack, fast corner | >= 0 | partition +0.096 ns, top +0.109 ns, flat +0.088 ns | partition +0.077 ns, top +0.100 ns, flat +0.077 ns | partition +0.082 ns, top +0.080 ns, flat +0.066 ns | 12, 18 |
+| Shift mode, both corners | >= 0 | met at both levels and flat | met at both levels and flat | met at both levels and flat | 12, 18 |
+| Data slew, slow corner | library 2.51 ns / 2.1: 1.0 ns | under the library's limit | up to 2.36 ns at the copies | every data net under 1.0 ns in both modes (copies 0.825 ns, scan nets 0.820 ns) | 13, 18 |
+| Throughput | >= 99% of L/8 / exactly L/8 samples per cycle | 1000 results per 1000 cycles at L = 8, also with 180 of 256 subbands excised | the same, at 6.666 ns against hclk 20 ns | 125 results per 1,000 cycles per lane, also with a mask | 12, 18 |
 | Lanes per partition | 6 to 9 | 8 | 8 | 8 | 01 |
-| Placed cells | about 80,000 | 98,630 (4 x 22,035 + 10,490) | 97,851 (4 x 22,206 + 9,027) | 106,915 (4 x 23,574 + 12,619) | 12, 14, 16 |
-| Spare cells | 2.1: every register and gate within 250 um of a cluster | none | none | 3,593 cells in 4 x 32 + 77 clusters; farthest logic 212.2 um (partition), 193.8 um (top) | 16 |
-| Partition outline | 1.26 to 1.40 mm2 (53% start) | 1.335 mm2, 1620.48 x 824.04 um | 1.329 mm2, 1620.48 x 820.26 um | 1.329 mm2, 1620.48 x 820.26 um | 12, 16 |
-| Top outline | at most 8.0 mm2 | 7.661 mm2, 4111.20 x 1863.54 um | 7.630 mm2, 4111.20 x 1855.98 um | 7.630 mm2, 4111.20 x 1855.98 um | 12, 16 |
+| Placed cells | about 80,000 | 98,630 (4 x 22,035 + 10,490) | 97,851 (4 x 22,206 + 9,027) | 107,063 (4 x 23,574 + 12,767) | 12, 14, 18 |
+| Spare cells | 2.1: every register and gate within 250 um of a cluster | none | none | 3,593 cells in 4 x 32 + 77 clusters; farthest logic 212.2 um (partition), 193.8 um (top) | 18 |
+| Partition outline | 1.26 to 1.40 mm2 (53% start) | 1.335 mm2, 1620.48 x 824.04 um | 1.329 mm2, 1620.48 x 820.26 um | 1.329 mm2, 1620.48 x 820.26 um | 12, 18 |
+| Top outline | at most 8.0 mm2 | 7.661 mm2, 4111.20 x 1863.54 um | 7.630 mm2, 4111.20 x 1855.98 um | 7.630 mm2, 4111.20 x 1855.98 um | 12, 18 |
 | Top channels | at most 40 um | 40 um | 40 um | 40 um | 03 |
 | Tile write latency | at most 5 cycles after the word reaches the port | 4.55 cycles (write at E4, RTL assertions) | 4.49 cycles | 4.49 cycles | bench |
-| core_clk insertion, flat | at most 5.1 ns | 3.577 ns | 3.444 ns | 4.001 ns | 12, 16 (own check) |
-| core_clk skew, flat | at most 0.7 ns | 0.343 ns | 0.347 ns | 0.569 ns | 12, 16 (own check) |
-| Skew budget per level | 0.35 ns each | top 0.328 ns, partition 0.109 ns | top 0.283 ns, partition 0.195 ns | top 0.379 ns (missed), partition 0.152 ns | 12, 16 (own check) |
-| Static IR drop | 3% (top 1.0%, partition 2.0%) | top 0.08%, partition 0.02% | top 0.05%, partition 0.03% (0.08% in all) | top 0.11%, partition 0.03% (0.13% in all) | 12, 16 |
-| Power, workload | none | 100.57 mW with the partitions | 95.5 mW with the partitions | 104.05 mW with the partitions | 12, 16 |
-| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck no net over 200 | clean at both levels; strict antenna deck no net over 200 | clean at both levels; strict antenna deck: no net over 200 at either level (run by hand on run 16's build) | 12, 16 |
-| RC correlation | 10% on 90% of nets over 50 um | 45.2% (partition), 43.0% (top) (missed) | 44.7% (partition), 43.5% (top) (missed) | 44.0% (partition), 47.9% (top) (missed) | 12, 16 (own check) |
-| Stage margins | no endpoint near failing gains slack after margin | met on release 1.0; not applicable to the ECO | met at both levels (no endpoint within 100 ps at extraction) | partition met; top missed at placement on `u_part0/core_rst_n` (0.590 ns more slack after the margin than extracted) | 12, 16 (own check) |
-| Mutants | 85% and 70% | top 27/30 and 20/20, partition 29/30 and 20/20 | top 27/30 and 20/20, partition 29/30 and 20/20 | top 27/30 and 20/20, partition 29/30 and 20/20 | 12, 16 |
-| Coverage | 90% of lines and branches | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%, partition 100% and 100% | 12, 16 |
+| core_clk insertion, flat | at most 5.1 ns | 3.577 ns | 3.444 ns | 4.001 ns | 12, 18 (own check) |
+| core_clk skew, flat | at most 0.7 ns | 0.343 ns | 0.347 ns | 0.568 ns | 12, 18 (own check) |
+| Skew budget per level | 0.35 ns each | top 0.328 ns, partition 0.109 ns | top 0.283 ns, partition 0.195 ns | top 0.323 ns, partition 0.152 ns | 12, 18 (own check) |
+| Static IR drop | 3% (top 1.0%, partition 2.0%) | top 0.08%, partition 0.02% | top 0.05%, partition 0.03% (0.08% in all) | top 0.11%, partition 0.03% (0.13% in all) | 12, 18 |
+| Power, workload | none | 100.57 mW with the partitions | 95.5 mW with the partitions | 104.26 mW with the partitions | 12, 18 |
+| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck no net over 200 | clean at both levels; strict antenna deck no net over 200 | clean at both levels; strict antenna deck: no net over 200 at either level | 12, 18 |
+| RC correlation | 10% on 90% of nets over 50 um | 45.2% (partition), 43.0% (top) (missed) | 44.7% (partition), 43.5% (top) (missed) | 44.0% (partition), 47.9% (top) (missed) | 12, 18 (own check) |
+| Stage margins | no endpoint near failing gains slack after margin | met on release 1.0; not applicable to the ECO | met at both levels (no endpoint within 100 ps at extraction) | met at both levels (no endpoint within 100 ps at extraction) | 12, 18 (own check) |
+| Mutants | 85% and 70% | top 27/30 and 20/20, partition 29/30 and 20/20 | top 27/30 and 20/20, partition 29/30 and 20/20 | top 27/30 and 20/20, partition 28/30 and 20/20 (release bars, without the partition's own bench; 29/30 in run 16) | 12, 18 |
+| Coverage | 90% of lines and branches | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%, partition 100% and 100% | 12, 18 |
 | ECO: cells added, removed, moved | at most 640, 0, 0 (run 11 record) | 630, 0, 0 | not applicable | not applicable | 12 |
 | ECO: nets routed again | at most 1,400 | 1,262 | not applicable | not applicable | 12 |
 
@@ -87,39 +83,34 @@ for both modes of every release, platform set-up with refitted RC
 (unchanged since release 1.0), synthesis, floorplans, power grids, scan
 chains, clock trees, routing, the top's timing ECO stage, ECO 1 on the
 routed top, spare cell clusters at both levels of release 2.1, GDS and
-hand-off views of all releases, whole sign-off of every release, release
-digests compared on every rebuild, and the own checks of flat timing,
-clock tree, stage margins, IR split, scan shift, four-state reset, the
-strict antenna deck, the west strip and the spare cells.
+hand-off views of all releases, whole sign-off of every release (release
+2.1's under the release bars), release digests compared on every rebuild,
+and the own checks of flat timing, clock tree, stage margins, IR split,
+scan shift, four-state reset, the strict antenna deck, the west strip and
+the spare cells.
 
 Open:
 
 - RC correlation, in `signoff/pending` with its best figure and cause (no
   per-layer value can reach 90%, since the spread comes from each net's
-  surroundings).
-- Release 2.1's setup on the core reset path from `u_core_reset.stage2` to
-  the partitions' `core_rst_n` (top -0.024 ns at sign-off, flat
-  -0.018 ns), in `signoff/pending`. The flow reads the path at +0.06 ns and
-  its routed repair stops short of its 0.15 ns aim; the stage margins
-  check also flags it at placement. A scripted ECO on the routed top that
-  sizes this path against the extracted slack is the next step.
-- Release 2.1's top level skew, 0.379 ns against the 0.35 ns share (flat
-  clock check). Leaf padding held it to 0.311 to 0.338 ns in trials t4,
-  t7 and t8 and missed in t6 (0.367 ns) and run 16; the padding reads
-  placement parasitics, and the extracted spread came out up to 0.06 ns
-  wider than its 0.20 ns window allows for.
-- Release 2.1's release runs (`signoff run --release`) and its views
-  (`make views`) were not run. Its strict antenna deck and four-state
-  check were run by hand on run 16's build beside the chain, which was
-  stopped before its own steps for them.
+  surroundings). It is the only reason that no release is signed off.
 - Release 2.0 keeps slews up to 2.40 ns at its second-stage copies and
   1.21 ns on 18 scan data pins; release 2.1 is its fix.
+- Every top holds clock buffers that drive nothing, left when the gate
+  taps move a buffer's last loads to an earlier net: 11 in release 1.0's,
+  13 in release 2.0's and 15 in release 2.1's (five tree buffers, and ten
+  pads from the padding after the tree whose leaves the routed gate taps
+  moved off them again). The partitions have none. They pass every check
+  and draw some clock power; they were left in place, since removing them
+  changes layouts that are recorded bit for bit. Found by a script on the
+  final databases, not by a check.
 
 ## Release 2.1
 
-Release 2.1 is the ECO-ready base of the 150 MHz grade, commit `3eb4825`,
-with the figures of run 16 (the release 2.1 column above;
-`runs/15_release_2_1_trials.rst` and `runs/16_release_2_1.rst`). Its
+Release 2.1 is the ECO-ready base of the 150 MHz grade, commit `2bb9eca`,
+with the figures of run 18 (the release 2.1 column above;
+`runs/15_release_2_1_trials.rst`, `runs/16_release_2_1.rst`,
+`runs/17_release_2_1_eco.rst` and `runs/18_closing_run.rst`). Its
 function, sources, bench, netlists, clocks, port budgets, outlines,
 floorplans and pins are release 2.0's. It adds spare cell clusters at
 both levels (a cluster builds any two-input function, a 2:1 mux, an XOR
@@ -131,24 +122,35 @@ beside the register port hold flops of both clocks. It holds every data
 net to 1.0 ns of slew (`set_max_transition 1.0` in
 `constraints/*_spare.*.sdc`, `timing.max_slew_ns = 1.0` in
 `signoff/dde_partition_spare.toml` and `signoff/dde_top_spare.toml`).
-Four flow settings differ from release 2.0 (specification, section 11.5):
-a slew-only routed repair with the scan pins free, a flow-only hold margin
-on the top's core_clk inputs, port nets held from repair, and padding of
-the tree's early leaves. Build folders, flow variant and make targets
-carry `spare` (`make route-dde_top_spare`, `make owncheck-spare`,
-`make signoff-2.1`); `make views` builds `build/views/dde_partition-2.1/`
-and `build/views/dde_top-2.1/`; `doc/integration.rst`, section 11, gives
-the spare cells as a metal-only change uses them, and `doc/spare/` lists
-every cluster with its place, cells, clocks and chains (`make
-spare-lists`).
+Four flow settings and two steps of the top's timing ECO differ from
+release 2.0 (specification, section 11.5): a slew-only routed repair with
+the scan pins free, a flow-only hold margin on the top's core_clk inputs,
+port nets held from repair, padding of the tree's early leaves, and in
+the ECO the removal of repeaters that stand side by side on the core
+reset's relays to the partitions and a second padding on the extracted
+tree. Build folders, flow variant and make targets carry `spare` (`make
+route-dde_top_spare`, `make owncheck-spare`, `make signoff-2.1`); `make
+views` builds `build/views/dde_partition-2.1/` and
+`build/views/dde_top-2.1/`; `doc/integration.rst`, section 11, gives the
+spare cells as a metal-only change uses them, and `doc/spare/` lists every
+cluster with its place, cells, clocks and chains (`make spare-lists`).
 
-Run 16 signed off releases 1.0, 1.1 and 2.0 again and built release 2.1,
-whose digests `signoff/release_digests.txt` now holds, so that a later
-metal-only change is compared with the layouts made here. Release 2.1's
-partition passes every sign-off check (its `record` row was written after
-the run), and its top every check but setup on the core reset path (above).
-`signoff run --release` was not run on release 2.1, since its top cannot
-pass. The design is **not signed off**.
+Run 16 built release 2.1 first; its top missed setup by 0.024 ns on the
+core reset's relay to a partition and its level skew share (0.379 ns
+against 0.35 ns). Run 17 found the cause of both on run 16's routed top
+and added the two ECO steps (setup +0.127 ns, level skew 0.323 ns). Run
+18, the closing `make signoff`, rebuilt release 2.1 bit for bit with the
+digests recorded from run 17 and ran its whole sign-off runs under the
+release bars (`signoff run --release`, the release runs R4): SIGNOFF PASS
+for `dde_partition_spare` (30 checks) and `dde_top_spare` (31 checks),
+`signoff/reports/dde_*_spare.txt`. Every own check passes on its layouts
+but RC correlation (`signoff/reports/own_checks_spare.txt`). Under the
+release bars sign-off leaves out the kit's extra DRC rules on a release
+of over 10,000 cells and the partition's own bench in the mutant count;
+the extra rules ran and passed on the partition's layout in run 16, and
+on the top they were run after run 18 outside the release bars
+(`runs/18_closing_run.rst`: DRC_EXTRA_README). The design is **not signed off**, on RC
+correlation alone.
 
 ## Release 2.0
 
@@ -283,16 +285,28 @@ loaded in full before the other half was summed, and the mutant survived
 (19 of 20 in control logic). Both `stalls` runs now end with a case that
 pauses the source after beat 0 of a subband while the other half is
 summed, which catches it (commit 93af78d). Run 14 ran the bench before
-that case; run 16 ran the current bench in every whole sign-off and gives
-20 of 20 in control logic for the grade, release 1.1 and release 2.1.
+that case; runs 16 and 18 ran the current bench in every whole sign-off
+and give 20 of 20 in control logic for the grade, release 1.1 and release
+2.1.
+
+Two mutant verdicts in run 18 differ from run 16 with the same draw. In
+release 2.1's partition, whose whole run now applies the release bars,
+partition mutant 19 (`u_write.offset[2]` stuck at 0 in the write keep
+logic) survives: only the partition's own bench catches it (its `stalls`
+run), and the release bars leave that extra bench out of the count, so
+the figure is 28 of 30 (29 of 30 in run 16). In release 1.0's top, mutant
+30 (bit 1 of a comparison in `u_input.half_state_next`) was proved
+equivalent in run 16, but sign-off's proof did not decide within its
+time in run 18, so it counts as a survivor (26 of 30, bar 26). No better
+test was written for either.
 
 ## Test command
 
     make ci
 
 This is what `.ci/run` calls, and it took 23 minutes (42 steps, all
-passed) on a fresh clone with HOME unset at commit `3eb4825`, beside the
-start of run 16. It runs the sign-off command's lock, design,
+passed) on a fresh clone with HOME unset at commit `2bb9eca`, beside the
+start of run 18. It runs the sign-off command's lock, design,
 bench and coverage checks and its mutants on release 1.0 and on release
 1.1's patched sources, the lock and design checks of the grade's and
 release 2.1's configurations, the partition bench, synthesizes both
@@ -311,7 +325,7 @@ placements need the partitions routed first, which is why CI runs past the
 `make signoff` builds the shared steps once (platform, release 1.1's
 patched sources, the grade's and release 2.1's sources, every synthesis)
 and then runs two chains side by side: release 1.0 and then 1.1, and
-release 2.0 and then 2.1. Each release is laid out from a clean checkout to
+release 2.1 and then 2.0. Each release is laid out from a clean checkout to
 GDS, compared with its recorded digests (`signoff/release_digests.txt`;
 the final DEF and hand-off SDC of releases 1.0 to 2.0, and the final DEF,
 GDS and hand-off SDC of release 2.1, the GDS with its write dates zeroed),
@@ -320,11 +334,11 @@ tree, RC correlation, stage margins, IR split, scan shift, strict antenna
 deck, four-state reset, and for the grade's and 2.1's tops the west strip
 and spare-cell checks on the final layouts). Whole sign-off runs go one at
 a time behind a lock, while the other chain lays out or runs its own
-checks. Each step runs even when one before it fails, and each chain
-prints its summary. `make signoff-2.1` (or `signoff-1.0`, `-1.1`, `-2.0`)
-runs one release. It runs outside CI. Run 16 ran it from a fresh clone and
-an empty build folder for 3 h 35 min, up to release 2.1's last own checks,
-which were run by hand (`runs/16_release_2_1.rst`).
+checks; release 2.1's apply the release bars. Each step runs even when one
+before it fails, and each chain prints its summary. `make signoff-2.1` (or
+`signoff-1.0`, `-1.1`, `-2.0`) runs one release. It runs outside CI. Run
+18 ran it from a fresh clone and an empty build folder in 3 h 23 min; only
+the four RC correlation steps failed (`runs/18_closing_run.rst`).
 
 ## Tools
 

@@ -114,7 +114,7 @@ release bars sign-off leaves out the kit's extra DRC rules for a release
 of over 10,000 cells. They ran and passed on release 2.1's partition in
 run 16 (same digests). On its top they were run after run 18 by
 ``signoff run signoff/dde_top_spare.toml --only drc`` on run 18's build,
-outside the release bars: DRC_EXTRA. A first try of the same on trial
+outside the release bars: PASS, 3 of 3 items, the extra rules included, in 1,874 s (``signoff/reports/dde_top_spare_drc_extra.txt``). A first try of the same on trial
 t9's build, with two cores, ran the kit's whole deck as one job and was
 stopped after 108 minutes to make way for it.
 

@@ -149,7 +149,7 @@ release bars sign-off leaves out the kit's extra DRC rules on a release
 of over 10,000 cells and the partition's own bench in the mutant count;
 the extra rules ran and passed on the partition's layout in run 16, and
 on the top they were run after run 18 outside the release bars
-(`runs/18_closing_run.rst`: DRC_EXTRA_README). The design is **not signed off**, on RC
+(`runs/18_closing_run.rst`: PASS with the extra rules). The design is **not signed off**, on RC
 correlation alone.
 
 ## Release 2.0

@@ -51,3 +51,4 @@ include tools/tools.mk
 -include spare/spare.mk
 -include checks/placed.mk
 -include eco/faults/faults.mk
+-include compact/compact.mk

@@ -74,13 +74,17 @@ pnr_def = $(call pnr_make,$(1)) run RUN_LOG_NAME_STEM=write_$(2)_def \
 # Targets of one level
 # ============================================================================
 
+# Constraints of both modes are named for the level, unless the level
+# keeps another release's (SDC_STEM_LEVEL)
+pnr_sdc_stem = $(or $(SDC_STEM_$(1)),constraints/$(1))
+
 # Inputs of a level's layout: a change of content in any of them starts the
 # level again from its floorplan
 partition_view_files = $(call partition_lef,$(1)) $(VIEW_CORNERS:%=$(call pnr_results,$(1))/dde_partition_%.lib) \
   $(call pnr_results,$(1))/6_final.gds
 REPORT_SCRIPTS = $(addprefix flow/scripts/,check_placed.tcl cross_die_timing.tcl picture.tcl picture_eco.tcl report_clock_tree.tcl \
   report_timing.tcl write_stage_def.tcl)
-pnr_inputs = $(NETLIST_$(1)) $(SDC_$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+pnr_inputs = $(NETLIST_$(1)) $(SDC_$(1)) $(call pnr_sdc_stem,$(1)).func.sdc $(call pnr_sdc_stem,$(1)).shift.sdc \
   flow/$(1)/config.mk $(filter-out $(REPORT_SCRIPTS),$(wildcard flow/scripts/*.tcl)) tools/hooks \
   $(PNR_PLATFORM) \
   $(if $(PARTITION_OF_$(1)),$(call partition_view_files,$(PARTITION_OF_$(1))))
@@ -149,12 +153,12 @@ picture-$(1):
 timing-$(1):
 	$(call pnr_make,$(1)) $$(call stage_variant,$(1),$$(CHECK_STAGE)) run RUN_LOG_NAME_STEM=timing_$(CHECK_STAGE)_$(TIMING_MODE) \
 	  RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) STAGE=$(CHECK_STAGE) \
-	  TIMING_MODE=$(TIMING_MODE) FLOW_SDC_FILE=$(abspath constraints/$(1).$(TIMING_MODE).sdc)
+	  TIMING_MODE=$(TIMING_MODE) FLOW_SDC_FILE=$(abspath $(call pnr_sdc_stem,$(1)).$(TIMING_MODE).sdc)
 
 cross-die-timing-$(1):
 	$(call pnr_make,$(1)) $$(call stage_variant,$(1),$$(CHECK_STAGE)) run RUN_LOG_NAME_STEM=cross_die_$(CHECK_STAGE) \
 	  RUN_SCRIPT=$(abspath flow/scripts/cross_die_timing.tcl) STAGE=$(CHECK_STAGE) \
-	  FLOW_SDC_FILE=$(abspath constraints/$(1).func.sdc) | grep '^CROSSDIE'
+	  FLOW_SDC_FILE=$(abspath $(call pnr_sdc_stem,$(1)).func.sdc) | grep '^CROSSDIE'
 
 clock-tree-$(1):
 	$(call pnr_make,$(1)) $$(call stage_variant,$(1),$$(CHECK_STAGE)) run RUN_LOG_NAME_STEM=clock_tree_$(CHECK_STAGE) \
@@ -228,7 +232,7 @@ views-$(3): $(call pnr_variant,$(1),$(2))/$(call pnr_design,$(1)).lef
 	  grep -q "^\*C_UNIT $$$${scale:-1} PF$$$$" $(VIEWS_DIR)/$(3)/$(call pnr_design,$(1))_$$$$corner.spef || exit 1; \
 	done
 	cp $(call pnr_variant,$(1),$(2))/6_final.sdc $(VIEWS_DIR)/$(3)/$(call pnr_design,$(1)).func.sdc
-	cp constraints/$(1).shift.sdc $(VIEWS_DIR)/$(3)/$(call pnr_design,$(1)).shift.sdc
+	cp $(call pnr_sdc_stem,$(1)).shift.sdc $(VIEWS_DIR)/$(3)/$(call pnr_design,$(1)).shift.sdc
 	ls -l $(VIEWS_DIR)/$(3)
 endef
 

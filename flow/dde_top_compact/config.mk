@@ -1,0 +1,7 @@
+# ============================================================================
+# flow/dde_top_compact/config.mk
+# Layout settings of the engine top level, release 3.0 (compact outline)
+# ============================================================================
+
+# Release 2.1's settings of the top, on the compact partitions
+include $(dir $(DESIGN_CONFIG))/../dde_top_spare/config.mk

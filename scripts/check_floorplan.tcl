@@ -86,6 +86,27 @@ switch $level {
   }
 }
 
+# A compact outline (release 3.0) replaces the starting utilization by the
+# die area goal of its locked limits (FLOORPLAN_LIMITS), with the settings
+# that give it: the partition's core rows and the top's strip widths.
+set outline_limits ""
+if {[info exists ::env(FLOORPLAN_LIMITS)] && $::env(FLOORPLAN_LIMITS) ne ""} {
+  set outline_limits $::env(FLOORPLAN_LIMITS)
+  set target(utilization) ""
+  switch $outline_limits {
+    dde_partition_compact {
+      set target(core_rows)   173
+    }
+    dde_top_compact {
+      set target(strip_width) 842.4
+      set target(channel)     40.0
+    }
+    default {
+      fail "no outline targets for $outline_limits"
+    }
+  }
+}
+
 # ============================================================================
 # Utilization
 # ============================================================================
@@ -123,6 +144,47 @@ if {$target(utilization) ne ""} {
   }
   if {$::env(CORE_UTILIZATION) != $target(utilization)} {
     fail "CORE_UTILIZATION is $::env(CORE_UTILIZATION), target $target(utilization)"
+  }
+}
+
+# Compact outline
+if {$outline_limits ne ""} {
+  set goal_file [file join [file dirname [file dirname [file normalize [info script]]]] \
+    signoff $outline_limits.limits.toml]
+  set goal_channel [open $goal_file]
+  set goal_text [read $goal_channel]
+  close $goal_channel
+  if {![regexp {figure = "die_area_um2"\s*\nmax = ([0-9.eE+]+)} $goal_text -> area_goal]} {
+    fail "no die_area_um2 goal in $goal_file"
+  } else {
+    set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+    if {$die_area > $area_goal} {
+      fail [format "die area %.0f um2 over the goal of %.0f um2" $die_area $area_goal]
+    } else {
+      pass [format "die area %.0f um2, goal %.0f um2" $die_area $area_goal]
+    }
+  }
+  set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set core_rows  [expr {round([microns [$core dy]] / $row_height)}]
+  if {[info exists target(core_rows)]} {
+    if {$core_rows > $target(core_rows) || $::env(CORE_ROWS) > $target(core_rows)} {
+      fail "core of $core_rows rows (CORE_ROWS $::env(CORE_ROWS)), target at most $target(core_rows)"
+    } else {
+      pass "core of $core_rows rows"
+    }
+  }
+  if {[info exists target(strip_width)]} {
+    set strips [expr {$::env(STRIP_WEST) + $::env(STRIP_EAST)}]
+    if {$strips > $target(strip_width)} {
+      fail [format "west and east strips %.1f um together, target at most %.1f um" $strips $target(strip_width)]
+    } else {
+      pass [format "west and east strips %.1f um together" $strips]
+    }
+    if {$::env(PARTITION_CHANNEL) > $target(channel)} {
+      fail "partition channel $::env(PARTITION_CHANNEL) um, target at most $target(channel) um"
+    } else {
+      pass "partition channel $::env(PARTITION_CHANNEL) um"
+    }
   }
 }
 

@@ -5,3 +5,6 @@
 
 # Release 2.1's settings of the top, on the compact partitions
 include $(dir $(DESIGN_CONFIG))/../dde_top_spare/config.mk
+
+# Floorplan check targets of the compact outline
+export FLOORPLAN_LIMITS              = dde_top_compact

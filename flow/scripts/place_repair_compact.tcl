@@ -1,0 +1,36 @@
+# ============================================================================
+# place_repair_compact.tcl
+# Lane strips dropped, then the placed design's repair
+# ============================================================================
+
+# The lane strips hold their lanes during global placement, which decides
+# the lane order and the handoff. In the compact band they are dropped
+# before repair: the repair's and the tree's buffers join no group, and
+# legalizing keeps every cell outside a group out of a region, so with the
+# strips kept the write, read and drain logic and all later buffers would
+# share the few rows between them. Detailed placement then moves the lanes'
+# cells only to the nearest legal site. The capture rows stay.
+set block [ord::get_db_block]
+set dropped 0
+foreach region [$block getRegions] {
+  set name [$region getName]
+  if {![string match $::env(LANE_REGION_PATTERN) $name]} {
+    continue
+  }
+  set held 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+      incr held
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  utl::info FLW 404 "Region $name removed after global placement, $held instances released."
+  incr dropped
+}
+if {$dropped != $::env(LANES)} {
+  utl::error FLW 405 "Removed $dropped lane regions matching $::env(LANE_REGION_PATTERN), expected $::env(LANES)."
+}
+
+source [file join [file dirname [info script]] place_repair.tcl]

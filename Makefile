@@ -52,3 +52,4 @@ include tools/tools.mk
 -include checks/placed.mk
 -include eco/faults/faults.mk
 -include compact/compact.mk
+-include checks/drivers.mk

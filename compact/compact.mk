@@ -138,3 +138,66 @@ EARLY_INPUT_dde_top_$(COMPACT)       = $(BUILD)/synth/dde_top_$(COMPACT)/synth.v
 $(COMPACT_CONFIGS:%=early-%): early-%: $(COMPACT)-sources
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT_$*) \
 	  --out $(BUILD)/signoff/$*.early
+
+# ============================================================================
+# Floorplan checks
+# ============================================================================
+
+# The compact partition through global placement, held to its constraints,
+# macro legality and supply connections, then to the floorplan, outline and
+# scan targets, as continuous integration runs it
+.PHONY: ci-flow-$(COMPACT) check-outline-faults
+ci-flow-$(COMPACT): globalplace-dde_partition_$(COMPACT)
+	$(call pnr_make,dde_partition_$(COMPACT)) run RUN_LOG_NAME_STEM=check_placed \
+	  RUN_SCRIPT=$(abspath flow/scripts/check_placed.tcl) STAGE=3_3_place_gp
+	$(call pnr_make,dde_partition_$(COMPACT)) run RUN_LOG_NAME_STEM=check_floorplan \
+	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) STAGE=3_3_place_gp
+
+# A core and die two rows over the outline must fail the floorplan check
+OUTLINE_FAULT_LOG = $(call pnr_work,dde_partition_$(COMPACT))/check_outline_faults.log
+check-outline-faults: globalplace-dde_partition_$(COMPACT)
+	! $(call pnr_make,dde_partition_$(COMPACT)) run RUN_LOG_NAME_STEM=check_outline_faults \
+	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) STAGE=3_3_place_gp \
+	  CHECK_CASE=$(abspath tests/cases/outline_rows_fault.tcl) > $(OUTLINE_FAULT_LOG) 2>&1
+	grep '^FAIL.*core of 175 rows' $(OUTLINE_FAULT_LOG)
+	grep '^FAIL.*die area 1108700 um2 over' $(OUTLINE_FAULT_LOG)
+
+# Spare cells, west strip and drivers of both levels, on the first global
+# placement, the legal placement or a final layout (CHECK_STAGE)
+SPARE_FAULTS_dde_top_$(COMPACT) := $(SPARE_FAULTS_dde_top_$(SPARE))
+$(foreach level,$(COMPACT_LEVELS),$(eval $(call spare_check,$(level))))
+$(eval $(call west_check,dde_top_$(COMPACT)))
+
+.PHONY: check-west-dde_top_$(COMPACT)-3_place check-west-faults-dde_top_$(COMPACT)-3_place
+check-west-dde_top_$(COMPACT)-3_place check-west-faults-dde_top_$(COMPACT)-3_place: %-3_place:
+	$(MAKE) --no-print-directory $* CHECK_STAGE=3_place
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+# Every own check on both layouts, from release 3.0's sign-off outputs and
+# release 2.1's constraints, into a folder of their own
+COMPACT_OWNCHECK      := $(BUILD)/owncheck-$(COMPACT)
+COMPACT_OWN_CHECKS    := $(GRADE_OWN_CHECKS)
+COMPACT_OWNCHECK_INPUTS = SIGNOFF_OUT_dde_partition=$(BUILD)/signoff/dde_partition_$(COMPACT) \
+  SIGNOFF_OUT_dde_top=$(BUILD)/signoff/dde_top_$(COMPACT) \
+  LAYOUTS_dde_partition=$(call pnr_final,dde_partition_$(COMPACT)) STAGES_dde_partition=$(call pnr_results,dde_partition_$(COMPACT)) \
+  LAYOUTS_dde_top=$(call pnr_final,dde_top_$(COMPACT)) STAGES_dde_top=$(call pnr_results,dde_top_$(COMPACT)) \
+  OWN_SDC_dde_partition=constraints/dde_partition_$(SPARE) OWN_SDC_dde_top=constraints/dde_top_$(SPARE) \
+  OWNCHECK=$(COMPACT_OWNCHECK) ANTENNA_OUT=$(COMPACT_OWNCHECK)/antenna \
+  ANTENNA_GDS_dde_partition=$(call pnr_final,dde_partition_$(COMPACT))/6_final.gds \
+  ANTENNA_GDS_dde_top=$(call pnr_final,dde_top_$(COMPACT))/6_final.gds
+COMPACT_PLACED_CHECKS := $(COMPACT_LEVELS:%=check-spare-%) check-west-dde_top_$(COMPACT) \
+  $(COMPACT_LEVELS:%=check-drivers-%)
+
+.PHONY: owncheck-$(COMPACT) $(COMPACT_OWN_CHECKS:%=%-$(COMPACT)) $(COMPACT_PLACED_CHECKS:%=%-6_final)
+$(COMPACT_OWN_CHECKS:%=%-$(COMPACT)): %-$(COMPACT):
+	$(MAKE) --no-print-directory $* $(COMPACT_OWNCHECK_INPUTS)
+
+$(COMPACT_PLACED_CHECKS:%=%-6_final): %-6_final:
+	$(MAKE) --no-print-directory $* CHECK_STAGE=6_final
+
+owncheck-$(COMPACT):
+	scripts/run_steps.sh --log $(COMPACT_OWNCHECK)/steps $(COMPACT_OWN_CHECKS:%=%-$(COMPACT)) \
+	  $(COMPACT_PLACED_CHECKS:%=%-6_final)

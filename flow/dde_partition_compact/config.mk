@@ -33,3 +33,11 @@ export MACRO_PLACEMENT_TCL           = $(FLOW_SCRIPTS)/partition_lanes.tcl
 # ============================================================================
 
 export POST_RESIZE_TCL               = $(FLOW_SCRIPTS)/place_repair_compact.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Tree buffers that the gate taps or the leaf padding leave without loads
+# are taken out after each (post_cts_compact.tcl).
+export POST_CTS_TCL                  = $(FLOW_SCRIPTS)/post_cts_compact.tcl

@@ -8,3 +8,11 @@ include $(dir $(DESIGN_CONFIG))/../dde_top_spare/config.mk
 
 # Floorplan check targets of the compact outline
 export FLOORPLAN_LIMITS              = dde_top_compact
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Tree buffers that the gate taps or the leaf padding leave without loads
+# are taken out after each (post_cts_compact.tcl).
+export POST_CTS_TCL                  = $(FLOW_SCRIPTS)/post_cts_compact.tcl

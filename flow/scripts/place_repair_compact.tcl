@@ -33,4 +33,40 @@ if {$dropped != $::env(LANES)} {
   utl::error FLW 405 "Removed $dropped lane regions matching $::env(LANE_REGION_PATTERN), expected $::env(LANES)."
 }
 
+# Tie cells without loads
+# The scan stitch moves each scan output to its chain's end, and global
+# placement then takes out the buffer that held the port low, which leaves
+# its tie cell driving nothing (8 in release 2.1's partition). Spare ties
+# are kept.
+set ties 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]+_} [string map {\\ ""} [$inst getName]]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set inputs 0
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  if {$inputs > 0 || [llength $outputs] != 1} {
+    continue
+  }
+  set net [[lindex $outputs 0] getNet]
+  if {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+      continue
+    }
+  }
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  incr ties
+}
+utl::info FLW 409 "$ties tie cells without loads removed."
+
 source [file join [file dirname [info script]] place_repair.tcl]

@@ -160,3 +160,28 @@ equiv-place-dde_partition_spare: $(EQUIV_SPARE_LAYOUT) grade-sources
 	$(call equiv_netlist,$<,$(call equiv_folder,dde_partition,spare)/in/net.v,$(EQUIV_SCAN_OUTPUTS),$(EQUIV_SCAN_DATA_PIN) $(EQUIV_SCAN_ENABLE))
 	$(call equiv_job,dde_partition,spare)
 	$(call equiv_prove,dde_partition,spare,0)
+
+# Release 3.0's partition, placed on the compact outline, against release
+# 2.2's patched sources. With one gate changed it must be found unequal.
+EQUIV_COMPACT_LAYOUT ?= $(BUILD)/pnr/dde_partition_compact/results/ihp-sg13g2/dde_partition/compact/3_3_place_gp.odb
+EQUIV_KEYS_dde_partition_compact          := registers=paired
+EQUIV_CONSTANTS_dde_partition_compact     := $(EQUIV_SCAN_ENABLE)=0
+EQUIV_KEYS_dde_partition_compact_fault      := $(EQUIV_KEYS_dde_partition_place)
+EQUIV_CONSTANTS_dde_partition_compact_fault := $(EQUIV_CONSTANTS_dde_partition_place)
+
+.PHONY: equiv-place-dde_partition_compact equiv-fault-dde_partition_compact
+equiv-place-dde_partition_compact: $(EQUIV_COMPACT_LAYOUT) compact-sources
+	$(call equiv_reference,dde_partition,compact,$(EQUIV_SCAN_OUTPUTS),$(call compact_sources,dde_partition))
+	$(call equiv_netlist,$<,$(call equiv_folder,dde_partition,compact)/in/net.v,$(EQUIV_SCAN_OUTPUTS),$(EQUIV_SCAN_DATA_PIN) $(EQUIV_SCAN_ENABLE))
+	$(call equiv_job,dde_partition,compact)
+	$(call equiv_prove,dde_partition,compact,0)
+
+equiv-fault-dde_partition_compact: $(EQUIV_COMPACT_LAYOUT) compact-sources tests/cases/equiv_and_to_or.sed
+	$(call equiv_reference,dde_partition,compact_fault,$(EQUIV_SCAN_OUTPUTS),$(call compact_sources,dde_partition))
+	$(call equiv_netlist,$<,$(call equiv_folder,dde_partition,compact_fault)/in/placed.v,$(EQUIV_SCAN_OUTPUTS),)
+	sed -f tests/cases/equiv_and_to_or.sed $(call equiv_folder,dde_partition,compact_fault)/in/placed.v \
+	  > $(call equiv_folder,dde_partition,compact_fault)/in/net.v
+	test $$(diff $(call equiv_folder,dde_partition,compact_fault)/in/placed.v \
+	  $(call equiv_folder,dde_partition,compact_fault)/in/net.v | grep -c '^>') -eq 1
+	$(call equiv_job,dde_partition,compact_fault)
+	$(call equiv_prove,dde_partition,compact_fault,1)

@@ -10,27 +10,28 @@ export BUILD THREADS
 .PHONY: all test ci
 all: test
 
-# The continuous-integration run: bench, mutants, the partition through
-# global placement with its checks, equivalence, and early sign-off, with
-# the bench and synthesis of ECO 1 on the patched sources, the 150 MHz
-# grade's descriptions, synthesis and early sign-off of its top, release
-# 2.1's descriptions, partition placement with its spare cell checks, top
-# placement with its west strip checks and early sign-off, and release
-# 2.2's bench, mutants, synthesis and early sign-off. Release 1.1's mutants
-# and release 2.0's placements with their checks run in make signoff.
+# The continuous-integration run: bench, mutants and early sign-off of
+# every release, with release 3.0's bench, mutants and syntheses, and its
+# compact partition through global placement with the floorplan, outline,
+# spare cell and equivalence checks and their planted faults, its routed
+# partition's driver check, its top's placement with the west strip checks,
+# and the early sign-off of both compact levels. The older partitions' and
+# tops' placements with their checks, and release 1.1's mutants, run in
+# make signoff.
 CI_STEPS := lock signoff-function-dde_top signoff-function-dde_partition bench-partition-verilator mutants \
   signoff-function-dde_top_excise signoff-function-dde_top_faults mutants-dde_top_faults \
+  signoff-function-dde_partition_compact signoff-function-dde_top_compact mutants-dde_top_compact \
   signoff-design-dde_partition_150 signoff-design-dde_top_150 \
   signoff-design-dde_partition_spare signoff-design-dde_top_spare \
   platform synth-dde_partition synth-dde_top synth-eco synth-dde_partition_150 synth-dde_top_150 synth-faults \
-  ci-flow check-faults \
-  globalplace-dde_partition_spare check-spare-dde_partition_spare check-spare-faults-dde_partition_spare \
-  equiv-place-dde_partition_spare \
-  place-dde_top_spare check-west-dde_top_spare-3_place check-west-faults-dde_top_spare-3_place \
-  equiv-place-dde_partition equiv-fault-dde_partition \
-  early-dde_partition early-dde_top early-dde_top_150 \
-  early-dde_partition_spare early-dde_top_spare early-dde_top_faults \
-  check-xprop check-xprop-fault owncheck-antenna-fault digests-fault
+  synth-dde_partition_compact synth-dde_top_compact \
+  ci-flow-compact check-faults-compact check-outline-faults \
+  check-spare-dde_partition_compact check-spare-faults-dde_partition_compact \
+  equiv-place-dde_partition_compact equiv-fault-dde_partition_compact \
+  place-dde_top_compact check-west-dde_top_compact-3_place check-west-faults-dde_top_compact-3_place \
+  check-drivers-dde_partition_compact check-drivers-faults-dde_partition_compact \
+  early-dde_partition_compact early-dde_top_compact early-dde_top early-dde_top_150 early-dde_top_spare \
+  early-dde_top_faults check-xprop check-xprop-fault owncheck-antenna-fault digests-fault
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -201,3 +201,41 @@ $(COMPACT_PLACED_CHECKS:%=%-6_final): %-6_final:
 owncheck-$(COMPACT):
 	scripts/run_steps.sh --log $(COMPACT_OWNCHECK)/steps $(COMPACT_OWN_CHECKS:%=%-$(COMPACT)) \
 	  $(COMPACT_PLACED_CHECKS:%=%-6_final)
+
+# The placed-design and floorplan checks on their planted faults, on the
+# compact partition
+COMPACT_FAULT_LOG = $(call pnr_work,dde_partition_$(COMPACT))/check_faults.log
+.PHONY: check-faults-$(COMPACT)
+check-faults-$(COMPACT): globalplace-dde_partition_$(COMPACT)
+	! $(call pnr_make,dde_partition_$(COMPACT)) run RUN_LOG_NAME_STEM=check_placed_faults \
+	  RUN_SCRIPT=$(abspath flow/scripts/check_placed.tcl) STAGE=3_3_place_gp \
+	  FLOW_SDC_FILE=$(abspath tests/cases/placed_faults.sdc) \
+	  CHECK_CASE=$(abspath tests/cases/placed_faults.tcl) > $(COMPACT_FAULT_LOG) 2>&1
+	for fault in $(PLACED_FAULTS); do grep -q "^FAIL.*$$fault" $(COMPACT_FAULT_LOG) || { echo "missed: $$fault"; exit 1; }; done
+	! $(call pnr_make,dde_partition_$(COMPACT)) run RUN_LOG_NAME_STEM=check_floorplan_faults \
+	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) STAGE=3_3_place_gp \
+	  CHECK_CASE=$(abspath tests/cases/floorplan_faults.tcl) > $(COMPACT_FAULT_LOG) 2>&1
+	for fault in $(FLOORPLAN_FAULTS); do grep -q "^FAIL.*$$fault" $(COMPACT_FAULT_LOG) || { echo "missed: $$fault"; exit 1; }; done
+
+# ============================================================================
+# Release 3.0
+# ============================================================================
+
+# Both levels' final files, compared with the recorded digests
+DIGEST_FILES_3.0 = $(call digest_files,partition,$(call pnr_final,dde_partition_$(COMPACT)),def gds sdc) \
+  $(call digest_files,top,$(call pnr_final,dde_top_$(COMPACT)),def gds sdc)
+
+# Cluster lists of both final layouts for the integration notes
+.PHONY: spare-lists-$(COMPACT)
+spare-lists-$(COMPACT):
+	mkdir -p doc/spare
+	$(foreach level,$(COMPACT_LEVELS),$(MAKE) --no-print-directory check-spare-$(level) CHECK_STAGE=6_final \
+	  SPARE_LIST=$(abspath doc/spare/$(level)_clusters.csv) &&) true
+
+# Every step of the release, from its netlists
+RELEASE_STEPS_3.0 := route-dde_partition_$(COMPACT) abstract-dde_partition_$(COMPACT) route-dde_top_$(COMPACT) \
+  digests-3.0 ci-flow-$(COMPACT) check-outline-faults early-dde_partition_$(COMPACT) \
+  check-west-dde_top_$(COMPACT)-3_place check-west-faults-dde_top_$(COMPACT)-3_place \
+  check-drivers-faults-dde_partition_$(COMPACT) check-drivers-faults-dde_top_$(COMPACT) \
+  signoff-run-dde_partition_$(COMPACT) signoff-run-dde_top_$(COMPACT) \
+  $(COMPACT_OWN_CHECKS:%=%-$(COMPACT)) $(COMPACT_PLACED_CHECKS:%=%-6_final) spare-lists-$(COMPACT)

@@ -200,8 +200,8 @@ $(GRADE_PLACED_CHECKS:%=%-6_final) $(SPARE_PLACED_CHECKS:%=%-6_final): %-6_final
 # run has no record yet: its step records the files into the build folder
 # in place of a compare, and says so. Take the release off DIGESTS_PENDING
 # once its lines are committed.
-RELEASES        := 1.0 1.1 2.0 2.1 2.2
-DIGESTS_PENDING :=
+RELEASES        := 1.0 1.1 2.0 2.1 2.2 3.0
+DIGESTS_PENDING := 3.0
 DIGEST_DRAFT     = $(BUILD)/digests/release_digests.txt
 DIGESTS          = python3 scripts/release_digests.py --build $(BUILD)
 
@@ -279,6 +279,7 @@ OWN_CHECKS := owncheck-flat owncheck-rc owncheck-margins owncheck-ir owncheck-sc
 # Each release from its layout: the layout levels, the digest compare, then
 # the sign-off runs and own checks that start from them
 RELEASE_STEPS_1.0 := route-dde_partition abstract-dde_partition route-dde_top digests-1.0 \
+  ci-flow check-faults equiv-place-dde_partition equiv-fault-dde_partition early-dde_partition \
   signoff-run-dde_partition signoff-run-dde_top $(OWN_CHECKS)
 RELEASE_STEPS_1.1 := route-excise digests-1.1 signoff-run-$(EXCISE_CONFIG) $(EXCISE_OWN_CHECKS:%=%-excise)
 RELEASE_STEPS_2.0 := route-dde_partition_150 abstract-dde_partition_150 route-dde_top_150 digests-2.0 \
@@ -286,31 +287,34 @@ RELEASE_STEPS_2.0 := route-dde_partition_150 abstract-dde_partition_150 route-dd
   signoff-run-dde_partition_150 signoff-run-dde_top_150 $(GRADE_OWN_CHECKS:%=%-150) \
   $(GRADE_PLACED_CHECKS:%=%-6_final)
 RELEASE_STEPS_2.1 := route-dde_partition_spare abstract-dde_partition_spare route-dde_top_spare digests-2.1 \
+  check-spare-dde_partition_spare check-spare-faults-dde_partition_spare equiv-place-dde_partition_spare \
+  early-dde_partition_spare check-west-dde_top_spare-3_place check-west-faults-dde_top_spare-3_place \
   signoff-run-dde_partition_spare signoff-run-dde_top_spare $(SPARE_OWN_CHECKS:%=%-spare) \
   $(SPARE_PLACED_CHECKS:%=%-6_final) spare-lists
 
-# Release 2.2's steps come from eco/faults/faults.mk, which is read later.
-# Until it defines them, release 2.2 has no steps and is left out of the
-# summary line.
+# Release 2.2's and 3.0's steps come from eco/faults/faults.mk and
+# compact/compact.mk, which are read later. Until they define them, those
+# releases have no steps and are left out of the summary line.
 RELEASE_STEPS_2.2 ?=
+RELEASE_STEPS_3.0 ?=
 
 # Two chains of releases. Releases 1.1 and 2.2 build on the routed tops of
 # releases 1.0 and 2.1. Release 2.0 lays out the grade's netlists apart from
-# release 2.1 and ends the first chain, so that the chains take about as
-# long once release 2.2 follows 2.1.
+# release 2.1 and ends the first chain, and release 3.0, which lays out its
+# own netlists, ends the second, so that the chains take about as long.
 CHAINS       := 1.x 2.x
 CHAIN_1.x    := 1.0 1.1 2.0
-CHAIN_2.x    := 2.1 2.2
+CHAIN_2.x    := 2.1 2.2 3.0
 SIGNOFF_LOGS := $(BUILD)/signoff-steps
 
 # Steps that more than one release reads. They are built once, before any
 # release, and each release's steps then take their outputs as built
 # (make -o), so that no rule that empties or rewrites them runs twice at
 # once.
-SHARED_STEPS := platform eco-sources synth-eco grade-sources spare-sources \
+SHARED_STEPS := platform eco-sources synth-eco grade-sources spare-sources faults-sources compact-sources \
   synth-dde_partition synth-dde_top synth-dde_partition_150 synth-dde_top_150
 SHARED_BUILT  = $(PLATFORM_OUT)/config.mk $(ECO_DESIGN) $(ECO_SYNTH)/synth.v $(GRADE_DESIGN_dde_top) \
-  $(GRADE_DESIGNS:%=$(SPARE_DESIGNS)/%.json) \
+  $(GRADE_DESIGNS:%=$(SPARE_DESIGNS)/%.json) $(FAULTS_DESIGN) $(COMPACT_DESIGN_dde_top) \
   $(foreach level,dde_partition dde_top dde_partition_150 dde_top_150,$(BUILD)/synth/$(level)/synth.v)
 
 # Side by side, the two chains share the machine's 15 cores and 47 GB. Each

@@ -98,7 +98,7 @@ if {[info exists ::env(FLOORPLAN_LIMITS)] && $::env(FLOORPLAN_LIMITS) ne ""} {
       set target(core_rows)   173
     }
     dde_top_compact {
-      set target(strip_width) 842.4
+      set target(strip_width) 842.24
       set target(channel)     40.0
     }
     default {

@@ -41,3 +41,15 @@ export POST_RESIZE_TCL               = $(FLOW_SCRIPTS)/place_repair_compact.tcl
 # Tree buffers that the gate taps or the leaf padding leave without loads
 # are taken out after each (post_cts_compact.tcl).
 export POST_CTS_TCL                  = $(FLOW_SCRIPTS)/post_cts_compact.tcl
+
+# ============================================================================
+# Placement repair
+# ============================================================================
+
+# The placement repair took the port buffers off five wr_data inputs and
+# wired them straight to logic, which sign-off's electrical check fails
+# (first routed partition of release 3.0). Every input without a buffer
+# gets one again after the repair, and the nets from the ports to their
+# buffers are held through the later repairs (place_repair.tcl).
+export PORT_BUFFER_CELL              = sg13g2_buf_1
+export PORT_BUFFER_HOLD              = 1

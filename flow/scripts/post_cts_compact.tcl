@@ -40,8 +40,14 @@ if {[env_var_exists_and_non_empty GATE_TAP_CLOCK]} {
 }
 
 # SRAM clock taps for the read paths
+# Each round moves the SRAMs' clock pins one level further up the tree
+# (MACRO_TAP_ROUNDS, one unless given).
 if {[env_var_exists_and_non_empty MACRO_TAP_MASTERS]} {
-  source [file dirname [info script]]/macro_clock_taps.tcl
+  set rounds [expr {[env_var_exists_and_non_empty MACRO_TAP_ROUNDS] ? $::env(MACRO_TAP_ROUNDS) : 1}]
+  for {set round 0} {$round < $rounds} {incr round} {
+    source [file dirname [info script]]/macro_clock_taps.tcl
+  }
+  remove_unloaded_buffers "SRAM clock taps"
 }
 
 # Early leaves padded

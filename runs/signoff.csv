@@ -28,6 +28,22 @@ dde_partition_150,setup_slack_ns,0.379122
 dde_partition_150,synth_cells,17789
 dde_partition_150,timed_endpoints,15313
 dde_partition_150,wire_length_um,1.70792e+06
+dde_partition_compact,bench_lanes,8
+dde_partition_compact,bench_masked_results_per_kcycle,1000
+dde_partition_compact,bench_results_per_kcycle,1000
+dde_partition_compact,cell_area_um2,410223
+dde_partition_compact,core_area_um2,1.04651e+06
+dde_partition_compact,die_area_um2,1.09645e+06
+dde_partition_compact,excepted_endpoints,0
+dde_partition_compact,exceptions,5
+dde_partition_compact,hold_slack_ns,0.08294
+dde_partition_compact,period_ns,6.666
+dde_partition_compact,power_mw,20.6025
+dde_partition_compact,results_per_kcycle_per_lane,125
+dde_partition_compact,setup_slack_ns,0.576443
+dde_partition_compact,synth_cells,17789
+dde_partition_compact,timed_endpoints,15413
+dde_partition_compact,wire_length_um,1.60789e+06
 dde_partition_spare,bench_lanes,8
 dde_partition_spare,bench_masked_results_per_kcycle,1000
 dde_partition_spare,bench_results_per_kcycle,1000
@@ -77,6 +93,24 @@ dde_top_150,setup_slack_ns,0.174031
 dde_top_150,synth_cells,3426
 dde_top_150,timed_endpoints,10091
 dde_top_150,wire_length_um,2.68643e+06
+dde_top_compact,bench_lanes,8
+dde_top_compact,bench_masked_results_per_kcycle,1000
+dde_top_compact,bench_results_per_kcycle,1000
+dde_top_compact,cell_area_um2,237784
+dde_top_compact,core_area_um2,6.32483e+06
+dde_top_compact,die_area_um2,6.44924e+06
+dde_top_compact,excepted_endpoints,428
+dde_top_compact,exceptions,16
+dde_top_compact,hold_slack_ns,0.006471
+dde_top_compact,masked_results_per_kcycle_per_lane,125
+dde_top_compact,max_delays_ns,6.666
+dde_top_compact,period_ns,6.666
+dde_top_compact,power_mw,103.01
+dde_top_compact,results_per_kcycle_per_lane,125
+dde_top_compact,setup_slack_ns,0.275937
+dde_top_compact,synth_cells,3405
+dde_top_compact,timed_endpoints,10472
+dde_top_compact,wire_length_um,2.94719e+06
 dde_top_excise,bench_lanes,8
 dde_top_excise,bench_masked_results_per_kcycle,1000
 dde_top_excise,bench_results_per_kcycle,1000

@@ -560,3 +560,88 @@ the GDS comparison found only Metal1 to Metal4 and Via1 to Via3 changed
 existing repeaters, against 76 and 92 ps with spare taps on the fault
 terms (F6), and equivalence to the patched RTL's synthesis was proved
 (F7).
+
+7. Review of the compact outline
+================================
+
+The plan of release 3.0, the 150 MHz grade with release 2.2's function on
+a partition die of at most 1.10 mm2 and a top die of at most 6.50 mm2, was
+reviewed against the requirements, release 2.1's and 2.2's specification,
+the outline, lane strip and region scripts of both levels and the
+placed-design checks. The review worked the outline's rounding to rows,
+the lane band at the compact height, the regions' life through the flow
+and the checks' rules on spare cells through concrete cases. Findings C1
+and C2 concern the budgets, C3 operation. The plan and the specification
+(section 13) carry every fix. Table 6 lists the findings and the test or
+run that covers each.
+
+.. list-table:: Table 6. Review findings of the compact outline
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At 173 core rows the band between the SRAM rows, halos and capture
+       bands is 378.58 um. A lane of about 1,915 cells is about 37,000 to
+       38,400 um2 after the scan swap and needs a 13-row strip at
+       LANE_DENSITY 0.5. Eight strips of 49.14 um exceed 378.58 um, and
+       the floorplan stops (FLW 116). Even 12-row strips leave under one
+       row between them, and the fences stay through the flow, so the
+       write, read and drain logic (about 42,000 um2) and the later tree
+       and repair buffers (about 48,000 um2) have no legal row. The
+       placement of this partition in continuous integration fails too.
+     - serious
+     - The lane strips are derived again for the compact band from the
+       lane areas of the first synthesis and placement: strip density,
+       rows between strips, and whether the fences stay after global
+       placement. The specification gives the arithmetic.
+     - Run 23: partition trials p1 to p3 at placement and global route,
+       read against the strips. The compact partition's placement in
+       continuous integration (``make ci-flow-compact``). The floorplan
+       check.
+   * - C2
+     - The outline script rounds the core to whole rows. A die of
+       1.10e6 um2 at 1620.48 um allows at most 173 rows (1,096,449 um2).
+       64% utilization gives a core of about 661 um, 175 rows and
+       1,108,700 um2, over the goal, and the top built on it has 413 rows
+       and 6.511 mm2. With 173 rows the top has 409 rows and 6.449 mm2,
+       the strips may widen by only about 32 um, and the west logic
+       region loses about 38,000 um2.
+     - serious
+     - The partition core is set as at most 173 rows. The strips widen by
+       at most about 32 um together or are rebalanced. The floorplan
+       check in continuous integration holds the row count and the strip
+       widths.
+     - Sign-off's ``die_area_um2`` goals at both levels. The floorplan
+       check, shown failing on a 175-row core (``make
+       check-outline-faults``, ``tests/cases/outline_rows_fault.tcl``).
+   * - C3
+     - The rule that no cell drives nothing fails on every spare gate,
+       whose output is open by design (11 in each cluster).
+     - minor
+     - The rule covers the design's own clock and data cells. Spare gates
+       are told apart by their cluster names.
+     - The placed-design check (``scripts/check_drivers.tcl``, ``make
+       check-drivers-LEVEL``) with planted cases: a clock buffer without
+       loads fails, an open spare gate passes (``make
+       check-drivers-faults-LEVEL``).
+
+Run 23 and run 24 cover the rows of Table 6. In
+run 23, release 2.1's strips with the named cells only (p1) and whole
+lanes under one strip height (p2) both stopped global placement, and
+strips sized for each lane at LANE_DENSITY 0.7 with 3.8 rows between
+them, held through global placement only (p3 and p4), placed and routed the
+partition with 0 DRC violations (C1). The partition was laid out on 173
+rows in a die of 1,096,449 um2 and the top on 409 rows in a die of
+6,449,239 um2, with release 2.1's strip widths, after a west strip of
+384 um overflowed 582 gcell edges (C2). The floorplan check fails on the
+planted 175-row core, naming the core of 175 rows and the die of
+1,108,700 um2 over the goal (``make check-outline-faults``, C2). The
+driver check fails on the planted clock buffer and data cell and passes
+the planted open spare gate, counting it among the spares, at both
+levels (``make check-drivers-faults-LEVEL``, C3), and passes on both
+final layouts.

@@ -503,3 +503,63 @@ clusters spare_00, spare_17, spare_42 and spare_43. The other 73 clusters
 and the unused cells of those four are as release 2.1 placed them, and
 the spare check of ``make check-spare-faults`` holds them to release
 2.1's rules. The partition's spares are all free.
+
+13. Release 3.0, compact outline
+================================
+
+Release 3.0 is release 2.2's function laid out afresh at both levels on
+smaller outlines, with release 2.1's spare cells, slew limit and
+constraints (specification, section 13). Registers and ports are release
+2.2's, and INFO reads 0x0000_0028 as in release 2.2 (interface, section
+4.6). The chip takes a new footprint and new views of the top, and every
+mask is new. Both levels give SIGNOFF PASS under the release bars (run 24).
+Table 16 lists what differs for the chip from release 2.2.
+
+==============================  ==============================================
+Item                            Release 3.0 against release 2.2
+==============================  ==============================================
+Outline of the top              die 4111.20 x 1568.70 um (6.449 mm2), core
+                                4091.04 x 1546.02 um, insets as in Table 2
+Partition                       die 1620.48 x 676.62 um (1.096 mm2), laid out
+                                afresh, in the same 2x2 array and
+                                orientations
+Pins                            the same edges and layers as Table 3,
+                                every position, core_clk's and
+                                core_rst_n's included, from the abstract
+Function, registers, ports      release 2.2's
+Port budgets and constraints    release 2.1's, ``constraints/*_spare.*.sdc``
+Cells                           new layouts at both levels, spare
+                                clusters in ``doc/spare/``
+Clock arrival (slow corner)     core_clk mean 3.121 ns, largest port
+                                register offset -0.122 ns; hclk mean
+                                1.252 ns, offset -0.047 ns (release 2.2:
+                                Table 6's method on its own top)
+Power, workload                 103.01 mW with the partitions (release
+                                2.2: 104.26 mW)
+Views of the top                ``build/views/dde_top-3.0/``
+Views of the partition          ``build/views/dde_partition-3.0/``, for
+                                reference
+Masks                           every layer new
+==============================  ==============================================
+
+``make views`` writes both folders from release 3.0's final layouts, with
+the views of Table 1. The top's views come from the routed layout itself,
+because release 3.0's top needs no timing ECO stage. The chip places the
+top alone, from its LEF, GDS and Liberty views, and needs the partition's
+views only to read the partition inside the top. The pin placer sets
+the position of each pin along its edge, so the chip's floorplan takes
+every position from the new LEF and none from release 2.2's. The chip's
+tree must meet release 3.0's core_clk mean arrival, read as in section 4.
+Release 2.2's views stay in their own folders.
+
+``doc/spare/dde_partition_compact_clusters.csv`` and
+``doc/spare/dde_top_compact_clusters.csv`` list every cluster of release
+3.0's final layouts in the form of section 11.1 (``make
+spare-lists-compact``). Every spare is free. The clusters are new, so the
+cluster numbers of release 2.1 and 2.2 (spare_00, spare_17, spare_42 and
+spare_43 among them) name other places in release 3.0. The partition
+holds 25 clusters (425 cells) and the top 65 (1,201 cells), every
+register and gate within 212.2 um of one.
+A later change in metal uses the procedure of section 11.1, as release
+2.2's change did on release 2.1 (section 12), and takes the masks that
+its layer comparison names.

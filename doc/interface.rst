@@ -21,7 +21,8 @@ the REVISION field of INFO, and releases 2.0 and 2.1 have the function of
 release 1.1. Release 2.2 adds a count of tile stream faults to ERRORS
 (section 2.6) and raises the revision. Where releases differ, the text
 gives what the earlier ones do, and sections 4.4 and 4.5 sum up what a
-release 1.0 or a release 2.1 driver sees.
+release 1.0 or a release 2.1 driver sees. Release 3.0 is release 2.2 on a
+smaller layout, with the same function and registers (section 4.6).
 
 1. Top ports
 ============
@@ -33,7 +34,7 @@ Port               Dir    Width   Clock       Use
 =================  =====  ======  ==========  ==================================
 core_clk           in     1                   engine clock, 133 MHz in
                                               releases 1.0 and 1.1, 150 MHz
-                                              in releases 2.0 to 2.2
+                                              in releases 2.0 to 3.0
 hclk               in     1                   register port clock, 50 MHz
 core_rst_n         in     1       async       engine reset, active low
 s_axis_tvalid      in     1       core_clk    tile stream valid
@@ -160,9 +161,9 @@ boundary, with no pair lost.
 2.6 Fault count
 ---------------
 
-In release 2.2, ``ERRORS.FAULTS`` counts the faults seen since the last
-ERRORS read, so that software can judge the health of the tile link from
-one read. A fault is an accepted beat that sets ``ERRORS.LAST``,
+From release 2.2 on, ``ERRORS.FAULTS`` counts the faults seen since the
+last ERRORS read, so that software can judge the health of the tile link
+from one read. A fault is an accepted beat that sets ``ERRORS.LAST``,
 ``ERRORS.GROUP`` or both (Table 2), so a beat with both faults counts once.
 Beats discarded while the engine aligns are not checked and are not
 counted. The count stops at 15 and holds there until it is read.
@@ -379,14 +380,15 @@ Offset         Name      Access    Reset (core reset)       Fields
 TABLE[s] is at 0x400 + 4s. Offsets 0x014 to 0x3FC are not mapped. Unused
 bits of CTRL, STATUS, ERRORS, INFO and EXCISE read 0. A write of 1 to a bit
 of ERRORS clears it. A fault seen in the same cycle as the clearing write
-leaves the bit set. ``ERRORS.FAULTS`` is present in release 2.2 only and is
+leaves the bit set. ``ERRORS.FAULTS`` is present from release 2.2 on and is
 cleared by an ERRORS read (section 2.6). In earlier releases bits 7 to 4 of
 ERRORS read 0.
 
 ``INFO.REVISION`` is 0 in release 1.0, 1 in releases 1.1 to 2.1 and 2 in
-release 2.2, so INFO reads 0x0000_0008, 0x0000_0018 and 0x0000_0028 at
-L = 8. EXCISE is present from release 1.1 on. In release 1.0 a transfer to
-offset 0x010 ends with ERROR as one to an unmapped address.
+releases 2.2 and 3.0, so INFO reads 0x0000_0008, 0x0000_0018 and
+0x0000_0028 at L = 8. EXCISE is present from release 1.1 on. In release
+1.0 a transfer to offset 0x010 ends with ERROR as one to an unmapped
+address.
 
 4.3 Requests that meet
 ----------------------
@@ -444,6 +446,16 @@ A driver written for release 2.1 sees the following on release 2.2:
 
 Everything else is as in release 2.1.
 
+4.6 Release 3.0
+---------------
+
+Release 3.0 has the function, ports, registers, reset values and port
+timing of release 2.2. INFO reads 0x0000_0028 at L = 8 in both, so
+REVISION does not tell them apart, and a release 2.2 driver runs on
+release 3.0 unchanged. Only the layout differs: the outline of both levels
+and the positions of the pins along their edges (Senlis-DDE integration
+notes, section 13).
+
 5. Resets
 =========
 
@@ -452,8 +464,8 @@ Everything else is as in release 2.1.
 
 ``core_rst_n`` is asserted asynchronously and released through a
 synchronizer in the core_clk domain. While the core_clk logic is in reset,
-``s_axis_tready`` and ``m_axis_tvalid`` are 0, and register transfers end
-with ERROR. A core reset clears CTRL, STATUS and ERRORS, sets
+``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser``
+are 0, and register transfers end with ERROR. A core reset clears CTRL, STATUS and ERRORS, sets
 ``STATUS.ALIGN``, and drops every pair in the engine. In release 1.1 it
 also clears EXCISE. Results not yet accepted by the sink are lost. The
 delay table keeps its contents. Since CTRL.ENABLE is 0 after the reset,

@@ -1060,3 +1060,357 @@ Count to count, worst hold                                 +0.246 ns
 Register port to the count, worst setup                    +2.919 ns
 Count to the response register, worst hold                 +0.360 ns
 ==========================================  =============  =============
+
+13. Release 3.0, compact outline
+================================
+
+Release 3.0 is the 150 MHz grade on a smaller outline at both levels. Its
+function and registers are release 2.2's, built from release 1.0's RTL
+with the patches of releases 1.1 and 2.2 (``eco/*.patch`` and
+``eco/faults/*.patch``). Its spare cells, 1.0 ns data slew limit and
+constraints (``constraints/dde_*_spare.*.sdc``) are release 2.1's. Both
+levels are laid out afresh. The partition's synthesized netlist is release
+2.0's partition netlist byte for byte, since neither patch touches the
+partition. It holds 17,793 cells: 3,490 flip-flops, 27 clock gates, 13,612
+logic cells, 660 buffers and 4 SRAMs. The partition die is at most
+1.10 mm2 (release 2.1: 1.329 mm2) and the top die at most 6.50 mm2
+(release 2.1: 7.630 mm2). Every other limit of sections 10 and 11 holds,
+and sections 10 to 12 hold for release 3.0 except where this section
+differs.
+
+13.1 Outline
+------------
+
+The partition core is as wide as its SRAM row: two scratchpad SRAMs of
+784.48 um and the 31 um gap between them, 1600.32 um on the site grid, in
+a die 1620.48 um wide. The area goal therefore sets only the height. A die
+of 1.10e6 um2 at 1620.48 um is 678.81 um high, which leaves 656.13 um of
+core inside the two insets of 11.34 um, or 173.6 rows of 3.78 um. The core
+is set as 173 rows (``CORE_ROWS``, ``flow/scripts/partition_rows.tcl``),
+1600.32 x 653.94 um, in a die of 1620.48 x 676.62 um (1,096,449 um2).
+The netlist with its SRAMs, 677,960 um2, starts at 64.8% of that core
+(release 2.1: 53%).
+
+The outline cannot be set as a utilization, as in releases 1.0 to 2.2,
+because the outline script rounds the core height to the nearest whole
+row. Only utilizations from 64.6% to 65.0% of this netlist round to 173
+rows, and a later synthesis moves the netlist's area. At 64% the core is
+about 661 um high and rounds to 175 rows, a die of 1,108,700 um2 over the
+goal, and the top built on that partition has 413 rows and a die of
+6.511 mm2, over its own goal. The floorplan check holds the partition core
+to at most 173 rows and each level's die to sign-off's ``die_area_um2``
+goal.
+
+The top is built as in sections 6.2 and 7.3, with the west strip 360 um
+wide, the east strip 450 um, the south strip 150 um high and 40 um
+channels. Its core is 360 + 2 x 1620.48 + 40 + 450 = 4090.96 um wide,
+4091.04 um on the site grid, and 150 + 2 x 676.62 + 40 = 1543.24 um high,
+which rounds up to 409 rows (1546.02 um). The die is 4111.20 x 1568.70 um,
+6,449,239 um2. At that height the goal allows a die 4143.56 um wide, so
+the west and east strips can widen by 32.24 um together once the core is
+rounded up to whole sites. The floorplan check holds the two strips to at
+most 842.24 um together and the channels to 40 um. Table 21 gives both outlines beside release 2.1's.
+
+======================  =========================  =========================  ================
+Figure                  Release 2.1                Release 3.0                Limit of 3.0
+======================  =========================  =========================  ================
+Partition core          1600.32 x 797.58 um,       1600.32 x 653.94 um,       at most 173 rows
+                        211 rows                   173 rows
+Partition die           1620.48 x 820.26 um,       1620.48 x 676.62 um,       at most 1.10 mm2
+                        1.329 mm2                  1.096 mm2
+Top core                4091.04 x 1833.30 um,      4091.04 x 1546.02 um,      strips at most
+                        485 rows                   409 rows                   842.24 um together
+Top die                 4111.20 x 1855.98 um,      4111.20 x 1568.70 um,      at most 6.50 mm2
+                        7.630 mm2                  6.449 mm2
+======================  =========================  =========================  ================
+
+13.2 Lane strips
+----------------
+
+The lanes fill the band between the two SRAM rows, their halos (3.78 um)
+and the capture bands (15.12 um) as horizontal strips, lane 0 at the north
+(section 6.1). At 173 rows the band is 653.94 - 2 x (118.78 + 3.78 +
+15.12) = 378.58 um high (release 2.1: 522.22 um). The netlist is flat, so
+only 5,676 cells of the eight lanes carry a lane's name, and 8,577 unnamed
+gates between them belong to the lanes by their connections.
+
+Release 2.1's strip rule does not carry over to the compact band. It
+takes one strip height from the largest lane at LANE_DENSITY 0.5, keeps
+the fences through the whole flow and holds the named cells only. Sized
+for whole lanes, a lane of about 37,000 um2 after the scan swap needs a
+strip of 13 rows (49.14 um) at 0.5, and eight such strips (393.12 um)
+exceed the band, so the floorplan stops (FLW 116). Strips of 12 rows
+would leave under one row between them, and with the fences kept the
+write, read and drain logic (about 42,000 um2) and the later tree and
+repair buffers (about 48,000 um2) would have no legal row. Held to the
+named cells, the strips leave the unnamed gates of every lane to the rows
+between them. Table 22 gives the three strip rules tried on the compact
+partition (run 23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - Trial
+     - Strips
+     - Global placement
+   * - p1
+     - Release 2.1's rule with the named cells only, LANE_DENSITY 0.6,
+       8 rows each
+     - stopped (GPL-0301), 171,568 um2 of cells outside the strips for
+       164,473 um2 of rows outside them
+   * - p2
+     - Whole lanes, one height from the largest lane (45,545 um2 at 0.7),
+       11 rows (41.58 um) each
+     - stopped (GPL-0301), 91,319 um2 of cells outside for 67,686 um2 of
+       rows
+   * - p3
+     - Whole lanes, each strip sized for its own lane at 0.7, the rows
+       left over shared evenly between the strips
+     - completed, the region outside the strips at 51.7%
+
+In p1 the unnamed gates of every lane had to sit between the strips. In
+p2 every strip took the largest lane's height, which left too few rows
+between the strips for the cells outside the lanes. The adopted
+rule (``flow/scripts/partition_lanes.tcl``, LANE_DENSITY 0.7) joins a gate
+to a lane when every named cell that it meets, directly or through gates
+that joined before, belongs to that lane, as the top's west logic region
+joins its gates (section 10.3). Nets of more than 16 pins (clock, reset,
+scan enable, broadcast words) join nothing. Each strip then takes the
+whole rows that its own lane needs at 0.7. Table 23 gives the strips.
+
+======  ============  ====  =======
+Lane    Area (um2)    Rows  Density
+======  ============  ====  =======
+0       45,545        11    0.68
+1       36,517        9     0.67
+2       36,840        9     0.68
+3       35,954        9     0.66
+4       36,656        9     0.67
+5       36,107        9     0.66
+6       32,356        8     0.67
+7       21,608        6     0.60
+All     281,583       70    0.66
+======  ============  ====  =======
+
+Lane 0 also takes the gates between the tile pins and its input register,
+and the last handoff gates of lane 7 join lane 6, so these two differ
+from the others. The strips take 264.60 um of the band and leave
+113.98 um, shared as 14.25 um (about 3.8 rows) between strips. At 0.6 the
+same lanes would take 81 rows and leave 2.4 rows between strips. The lanes
+fill 46.5% of the compact band (281,583 um2 over 378.58 x 1600.32 um),
+against 33.7% of release 2.1's band.
+
+The strips hold their lanes through global placement only, which sets
+the lane order and the short vertical handoffs. They are removed before
+repair (``flow/scripts/place_repair_compact.tcl``), because the repair's
+and the tree's buffers join no group and legalization keeps every cell
+outside a group out of a region, so kept strips would leave those buffers
+only the rows between them. Detailed placement then moves a lane's cells
+only to the nearest legal site. The capture rows stay. The flow stops when
+the strips leave less than one row between them (FLW 406) and when it
+does not remove exactly LANES strips (FLW 405).
+
+13.3 Top strips and regions
+---------------------------
+
+The strip widths, channels and the rules that place the top's SRAMs,
+stage regions, west logic region and table capture band are release
+2.1's. The west and east strips are 287.28 um shorter than in release
+2.1, by the height that the two partitions lost. The west strip still
+holds the table, 136.97 um deep once turned, with the input and broadcast
+registers beside it.
+
+A wider west strip of 384 um, within the goal (die 6.487 mm2), overflowed
+582 gcell edges at global route, tightest 147% at (403.2, 158.4) um at the
+south-west partition's corner (run 23, t2), so the widths stay. With them
+the global route of the first top overflowed on 14 gcell edges in its
+final report (release 2.1: 9). The tightest, 113% at (129.6, 460.8) um,
+lay beside the table capture band's north-east corner, where the table's
+east-edge pins meet the west stage region, and the others in the channel
+between the transpose buffers. The final top overflows on 17 edges (14
+after the repairs), tightest 113% at (3614.4, 158.4) um below the
+south-east partition's corner. Every edge is over its reserve by one to
+three tracks with free tracks left, and detailed routing ends with no
+violation at both levels.
+
+The west logic region holds 1,258 named instances and 297 gates between
+them (release 2.1: 1,253 and 347). Its boxes cover 234,493 um2 (release
+2.1: 272,417 um2), read from the region at global placement, and its 1,614
+cells of 42,279 um2 fill 18% of them (release 2.1: 1,643 cells, 42,246
+um2, 16%). The stage regions cover 139,827 um2 each (release 2.1:
+170,415 um2) at 10% density.
+The table capture band is 60 um deep below the table, as in section
+10.3, and holds 92 registers.
+
+13.4 Clock tree, power and repair
+---------------------------------
+
+The budgets of Table 9 hold at each level and flat: core_clk insertion
+2.5 ns at the top, 2.4 ns in the partition and 5.1 ns flat, skew 0.35 ns
+at each level and 0.7 ns flat, static IR drop 1.0% at the top and 2.0% in
+the partition. The tree settings of both levels are release 2.1's. The
+tree builder gives the compact partition 1.454 to 1.724 ns of latency and
+0.270 ns of skew, and the top 1.51 to 3.51 ns over all its sinks, the
+partitions' clock pins included. On the extracted tree, flat
+insertion is 3.382 ns (1.522 ns to the partitions' pins and 1.787 ns
+inside a partition), flat skew 0.306 ns, and the level skew 0.306 ns at
+the top and 0.094 ns in each partition.
+The power grids are built by release 2.1's scripts on the new outlines,
+and the static IR drop is 0.07% at the top and 0.03% in the partition
+(0.10% in all).
+
+Four flow settings of release 2.1 (section 11.5) are kept, because the
+causes that they answer do not change with the outline. No trial of run
+23 took them out, so their need in release 3.0 rests on these reasons and
+not on a run:
+
+- The routed repair aims 20% under the 1.0 ns slew limit and is followed
+  by the slew-only round with the scan pins free. The top keeps its width,
+  so the cross-die nets of the south strip keep their length, and
+  sign-off's extraction still reads more slew than the flow on single long
+  nets.
+- The nets from the top's input ports to their buffers are kept from
+  repair after placement, so that no repair takes out a port buffer.
+- Hold on the tile inputs and the core_clk scan inputs is repaired with
+  0.2 ns over their minimum delay, since flat timing still counts the
+  input budget from the mean arrival over the partitions' registers too.
+- Leaves of the top whose registers arrive more than 0.20 ns before the
+  top's latest register get one buffer after the tree, since the spare
+  flops still add core_clk sinks along every strip.
+
+Three settings are new in release 3.0, each from a sign-off miss of a
+routed trial (run 23):
+
+- The partition's placement repair took the port buffers off five
+  ``wr_data`` inputs and wired them straight to logic, which sign-off's
+  electrical check fails. Every input without a buffer gets one again after
+  the repair, and the nets from the ports to their buffers are held
+  (``PORT_BUFFER_CELL``, ``PORT_BUFFER_HOLD``), as at the top.
+- Sign-off read the result path from u_part0 to the transpose buffer
+  0.21 ns worse than the flow's extraction (-0.057 ns against +0.15 ns).
+  The partition's output drives 142 fF of top wire to its first buffer at
+  0.90 ns of slew, where the delay follows the load closely. The top's
+  routed repair keeps 0.25 ns of setup in hand (``ROUTED_SETUP_MARGIN``,
+  0.15 ns in release 2.1).
+- With that margin the table's port A clock stood 0.31 ns after the clock
+  of its capture registers, one level up the tree from its leaf, and the
+  read path missed by 0.030 ns. The clock pins of the top's SRAMs are moved
+  two levels up the tree (``MACRO_TAP_ROUNDS`` 2 in
+  ``post_cts_compact.tcl``). The SRAMs' write sides keep over 5 ns in hand.
+
+The top's timing ECO stage (section 11.5) is not used. Its two steps
+answered run 16's routed top, which missed setup on the core reset relay
+to a partition and spread its registers over 0.379 ns on the extracted
+tree. Release 3.0's routed top meets timing at sign-off (setup +0.276 ns,
+hold +0.006 ns) with a level skew of 0.306 ns, so its final layout is the
+routed one. Its hold slack is thin: the table's port A write data, from
+registers behind their own clock gate, reach the SRAM 6 ps over its hold
+time at the fast corner.
+
+13.5 Cells that drive nothing
+-----------------------------
+
+No standard cell of the design's own clock and data logic may drive
+nothing. The gate tap step of section 7.4 moves a buffer's last loads to
+an earlier net, and a tap after the leaf padding can move a padded leaf
+off its pad, so the tops of releases 1.0 to 2.2 hold tree buffers that
+toggle and drive nothing (15 in release 2.1's). Release 3.0 takes out each
+such tree buffer after the gate taps and again after the leaf padding,
+with its driver when that is left without loads in turn
+(``flow/scripts/post_cts_compact.tcl`` and ``unloaded_buffers.tcl``).
+Spare cells, ``dont_touch`` cells and nets, and the buffers on a port's
+net are left, and the step runs again after the SRAM clock taps. The
+final top lost 13 such buffers after the gate taps and 4 after the SRAM
+taps, and none after the padding.
+
+The scan stitch moves each scan output of the partition to its chain's
+end, and global placement then takes out the buffer that held the port
+low, which leaves its tie cell without loads. The partition's eight such
+ties are removed after global placement (FLW 409). Release 2.1's
+partition holds them too.
+
+The rule does not cover the spare gates, whose outputs are open by design
+(11 in each cluster). The placed-design check (``scripts/check_drivers.tcl``,
+``make check-drivers-LEVEL``) tells them apart by their cluster names
+(``spare_NN_``), passes them and counts them. It stops on a cell kind or
+net type that it does not know, on a missing database, and on a level
+with spare clusters that shows none. It reads the clock tree stage, or the
+final layout with ``CHECK_STAGE=6_final``. ``make
+check-drivers-faults-LEVEL`` applies ``tests/cases/driver_faults.tcl``,
+which plants three cases. A clock buffer whose loads move to its input
+net must fail as a clock cell, and a data cell with its output on no net
+must fail as a data cell. An open spare gate added to a cluster must pass
+and be counted among the spares. The target also requires the check to
+fail on a stage that was never saved. On the final layouts of release 3.0
+the check passes, with 22,789 cells read and 275 open spare gates passed
+in the partition and 10,862 cells and 715 spare gates at the top (run
+24).
+
+13.6 Figures
+------------
+
+Table 24 gives the figures of release 3.0 beside those of release 2.1.
+Release 2.1's figures are run 18's and release 3.0's run 24's.
+Wire length and overflow are read at global route. Utilization is cells
+and macros over the core, the final one from sign-off's cell area and the
+four SRAMs of 93,180 um2 each. Lane band density is the eight lanes'
+cells at the floorplan (281,583 um2) over the band's area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Release 2.1
+     - Release 3.0
+   * - Die area
+     - partition 1.329 mm2, top 7.630 mm2
+     - partition 1.096 mm2, top 6.449 mm2
+   * - Core area
+     - partition 1,276,383 um2 (211 rows), top 7,500,104 um2 (485 rows)
+     - partition 1,046,513 um2 (173 rows), top 6,324,830 um2 (409 rows)
+   * - Starting utilization, partition
+     - 53%
+     - 64.8%
+   * - Final utilization, partition
+     - 61.8% (cells 416,338 um2)
+     - 74.8% (cells 410,223 um2)
+   * - Lane band density
+     - 33.7% (band 522.22 um)
+     - 46.5% (band 378.58 um)
+   * - Cells
+     - partition 23,574 placed (17,793 synthesized), top 12,767 placed
+     - partition 22,789 placed (17,793 synthesized), top 11,961 placed
+   * - Spare clusters
+     - partition 32, farthest logic 212.2 um; top 77, farthest logic
+       193.8 um
+     - partition 25, farthest logic 212.2 um; top 65, farthest logic
+       200.8 um
+   * - Wire length
+     - partition 2,305,058 um, top 3,436,408 um
+     - partition 2,064,060 um, top 3,238,804 um
+   * - Overflow
+     - partition 1 gcell edge, top 9
+     - partition 11 gcell edges (2 after the repairs), top 17 (14)
+   * - Setup slack (WNS)
+     - partition +0.365 ns, top +0.127 ns
+     - partition +0.576 ns, top +0.276 ns, flat +0.262 ns
+   * - TNS
+     - 0 at both levels
+     - 0 at both levels
+   * - Hold slack
+     - partition +0.082 ns, top +0.080 ns
+     - partition +0.083 ns, top +0.006 ns, flat +0.007 ns
+   * - core_clk insertion, flat
+     - 4.001 ns
+     - 3.382 ns
+   * - core_clk skew
+     - flat 0.568 ns, top level 0.323 ns, partition 0.152 ns
+     - flat 0.306 ns, top level 0.306 ns, partition 0.094 ns
+   * - Static IR drop
+     - 0.13% (top 0.11%, partition 0.03%)
+     - 0.10% (top 0.07%, partition 0.03%)
+   * - Power, workload
+     - 104.26 mW with the partitions (partition 20.83 mW)
+     - 103.01 mW with the partitions (partition 20.60 mW)

@@ -92,6 +92,20 @@ R4   top 2.1         2bb9eca     release      +0.127    0.00       +0.080    \- 
 R4   partition 2.1   7ab819e     release      +0.365    0.00       +0.082    \-        0           416,338
 R4   top 2.1         7ab819e     release      +0.127    0.00       +0.080    \-        0           249,685
 R5   top 2.2         7ab819e     release      +0.127    0.00       +0.080    \-        0           249,685
+23   partition 3.0   89cb8bd     6_final      +0.54     0.00       +0.10     4 tracks  0           \-
+23   partition 3.0   89cb8bd     sign-off     +0.521    0.00       +0.069    \-        0           409,940
+23   top 3.0         89cb8bd     6_final      +0.15     0.00       \-        14 edges  0           \-
+23   top 3.0         89cb8bd     sign-off     -0.057    \-         \-        \-        \-          \-
+23   top 3.0 (t2)    89cb8bd     5_1_grt      \-       \-         \-        582 edges \-          \-
+23   partition 3.0   6ea55fd     6_final      +0.59     0.00       +0.10     2 edges   0           \-
+23   partition 3.0   6ea55fd     sign-off     +0.576    0.00       +0.083    \-        0           410,223
+23   top 3.0         6ea55fd     slack only   -0.030    \-         +0.116    \-        \-          \-
+23   top 3.0         6ea55fd     6_final      +0.29     0.00       \-        14 edges  0           \-
+23   top 3.0         6ea55fd     sign-off     +0.276    0.00       +0.006    \-        0           237,784
+24   partition 3.0   53e5f00     sign-off     +0.576    0.00       +0.083    \-        0           410,223
+24   top 3.0         53e5f00     sign-off     +0.276    0.00       +0.006    \-        0           237,784
+R6   partition 3.0   53e5f00     release      +0.576    0.00       +0.083    \-        0           410,223
+R6   top 3.0         53e5f00     release      +0.276    0.00       +0.006    \-        0           237,784
 ===  ==============  ==========  ===========  ========  =========  ========  ========  ==========  ===========
 
 Sign-off rows are the sign-off command's extracted figures. Overflow "1
@@ -122,9 +136,16 @@ without change; its slack is the design's worst on the flow's slow-corner
 extraction), ``21_release_2_2_eco.rst`` (run 21, release 2.2's ECO on a
 rebuilt release 2.1 top: its first row from ``signoff run --only`` with
 ten checks on the final layout, its second a whole run under the release
-bars on that build before the closing run) and ``22_closing_run.rst``
+bars on that build before the closing run), ``22_closing_run.rst``
 (run 22; its release 2.1 and 2.2 runs applied the release bars, so rows
-R4 and R5 of commit 7ab819e are the same runs).
+R4 and R5 of commit 7ab819e are the same runs), ``23_compact_trials.rst`` (run 23, release 3.0's trials on the compact
+outline: partitions p1 to p4 and tops t1 to t4; p1 and p2 stopped in
+global placement, so they have no row, and t2 was rejected at global
+route; the top's ``slack only`` row is ``signoff run --only
+slack,electrical,clocks``) and ``24_closing_run.rst`` (run 24; its
+release 3.0 runs applied the release bars, so rows R6 of commit 53e5f00
+are the same runs; it rebuilt releases 1.0 to 2.2 bit for bit, and their
+sign-off figures equal run 22's rows).
 
 Rows marked ECO are the layout of release 1.1, made by ECO 1 on run 10's
 routed top. Their 6_final slack is the E1-to-E2 and design slack of

@@ -570,9 +570,10 @@ floorplan and equivalence checks and early sign-off, and release 2.1's
 partition placement with its spare-cell and equivalence checks, early
 sign-off and top west strip checks, moved to `make signoff`, which runs
 them in those releases' chains, as it already ran release 1.1's mutants
-and release 2.0's placements. Its 46 steps took 16 min 49 s on a fresh
-clone with HOME unset at commit `53e5f00`, beside release 3.0's own
-checks (the 40 steps before took 7 min 40 s alone). The mutants steps run
+and release 2.0's placements. Its 46 steps took 10 min 27 s alone on a
+fresh clone with HOME unset at commit `5b76b57` (16 min 49 s at
+`53e5f00` beside release 3.0's own checks; the 40 steps before took
+7 min 40 s). The mutants steps run
 alone with 8 jobs, and wait for a `make signoff` on the same machine to
 end, so CI is run before `make signoff`, not beside it.
 

@@ -185,3 +185,28 @@ equiv-fault-dde_partition_compact: $(EQUIV_COMPACT_LAYOUT) compact-sources tests
 	  $(call equiv_folder,dde_partition,compact_fault)/in/net.v | grep -c '^>') -eq 1
 	$(call equiv_job,dde_partition,compact_fault)
 	$(call equiv_prove,dde_partition,compact_fault,1)
+
+# Release 3.1's partition, placed, against release 3.1's sources. With one
+# gate changed it must be found unequal.
+EQUIV_LOWPOWER_LAYOUT ?= $(BUILD)/pnr/dde_partition_lowpower/results/ihp-sg13g2/dde_partition/lowpower/3_3_place_gp.odb
+EQUIV_KEYS_dde_partition_lowpower          := registers=paired
+EQUIV_CONSTANTS_dde_partition_lowpower     := $(EQUIV_SCAN_ENABLE)=0
+EQUIV_KEYS_dde_partition_lowpower_fault      := $(EQUIV_KEYS_dde_partition_place)
+EQUIV_CONSTANTS_dde_partition_lowpower_fault := $(EQUIV_CONSTANTS_dde_partition_place)
+
+.PHONY: equiv-place-dde_partition_lowpower equiv-fault-dde_partition_lowpower
+equiv-place-dde_partition_lowpower: $(EQUIV_LOWPOWER_LAYOUT) lowpower-sources
+	$(call equiv_reference,dde_partition,lowpower,$(EQUIV_SCAN_OUTPUTS),$(call lowpower_sources,dde_partition))
+	$(call equiv_netlist,$<,$(call equiv_folder,dde_partition,lowpower)/in/net.v,$(EQUIV_SCAN_OUTPUTS),$(EQUIV_SCAN_DATA_PIN) $(EQUIV_SCAN_ENABLE))
+	$(call equiv_job,dde_partition,lowpower)
+	$(call equiv_prove,dde_partition,lowpower,0)
+
+equiv-fault-dde_partition_lowpower: $(EQUIV_LOWPOWER_LAYOUT) lowpower-sources tests/cases/equiv_and_to_or.sed
+	$(call equiv_reference,dde_partition,lowpower_fault,$(EQUIV_SCAN_OUTPUTS),$(call lowpower_sources,dde_partition))
+	$(call equiv_netlist,$<,$(call equiv_folder,dde_partition,lowpower_fault)/in/placed.v,$(EQUIV_SCAN_OUTPUTS),)
+	sed -f tests/cases/equiv_and_to_or.sed $(call equiv_folder,dde_partition,lowpower_fault)/in/placed.v \
+	  > $(call equiv_folder,dde_partition,lowpower_fault)/in/net.v
+	test $$(diff $(call equiv_folder,dde_partition,lowpower_fault)/in/placed.v \
+	  $(call equiv_folder,dde_partition,lowpower_fault)/in/net.v | grep -c '^>') -eq 1
+	$(call equiv_job,dde_partition,lowpower_fault)
+	$(call equiv_prove,dde_partition,lowpower_fault,1)

@@ -1,5 +1,5 @@
 # ============================================================================
-# signoff/dde_partition_spare.toml
+# signoff/dde_partition_compact.toml
 # Sign-off configuration of the hardened partition, release 3.0 (compact
 # outline)
 # ============================================================================
@@ -9,10 +9,11 @@ design = "build/compact/src/designs/dde_partition.json"
 
 [vars]
 layout = "build/pnr/dde_partition_compact/results/ihp-sg13g2/dde_partition/compact"
+stage = "6_final"
 
 [files]
 synth = "build/synth/dde_partition_compact/synth.v"
-def = "$layout/6_final.def"
+def = "$layout/$stage.def"
 gds = "$layout/6_final.gds"
 
 [[mode]]

@@ -1,5 +1,5 @@
 # ============================================================================
-# signoff/dde_top_spare.toml
+# signoff/dde_top_compact.toml
 # Sign-off configuration of the engine top level, release 3.0 (compact
 # outline)
 # ============================================================================
@@ -10,11 +10,12 @@ design = "build/compact/src/designs/dde_top.json"
 
 [vars]
 layout = "build/pnr/dde_top_compact/results/ihp-sg13g2/dde_top/compact"
+stage = "6_final"
 partition = "build/pnr/dde_partition_compact/results/ihp-sg13g2/dde_partition/compact"
 
 [files]
 synth = "build/synth/dde_top_compact/synth.v"
-def = "$layout/6_final.def"
+def = "$layout/$stage.def"
 gds = "$layout/6_final.gds"
 
 [[mode]]

@@ -3,9 +3,9 @@
 # Cells whose outputs drive nothing, by level
 # ============================================================================
 
-# Release 3.0's levels, and release 2.1's, whose routed top holds the clock
+# Releases 3.1 and 3.0, and release 2.1, whose routed top holds the clock
 # buffers that the tap steps left without loads
-DRIVER_CHECK_LEVELS := dde_partition_compact dde_top_compact dde_partition_spare dde_top_spare
+DRIVER_CHECK_LEVELS := dde_partition_lowpower dde_top_lowpower dde_partition_compact dde_top_compact dde_partition_spare dde_top_spare
 
 # The check reads the clock tree stage unless CHECK_STAGE is given
 # (CHECK_STAGE=6_final for the layout as handed on).

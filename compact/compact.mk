@@ -234,7 +234,10 @@ spare-lists-$(COMPACT):
 
 # Every step of the release, from its netlists
 RELEASE_STEPS_3.0 := route-dde_partition_$(COMPACT) abstract-dde_partition_$(COMPACT) route-dde_top_$(COMPACT) \
-  digests-3.0 ci-flow-$(COMPACT) check-outline-faults early-dde_partition_$(COMPACT) \
+  digests-3.0 ci-flow-$(COMPACT) check-faults-$(COMPACT) check-outline-faults \
+  check-spare-dde_partition_$(COMPACT) check-spare-faults-dde_partition_$(COMPACT) \
+  equiv-place-dde_partition_$(COMPACT) equiv-fault-dde_partition_$(COMPACT) \
+  early-dde_partition_$(COMPACT) early-dde_top_$(COMPACT) \
   check-west-dde_top_$(COMPACT)-3_place check-west-faults-dde_top_$(COMPACT)-3_place \
   check-drivers-faults-dde_partition_$(COMPACT) check-drivers-faults-dde_top_$(COMPACT) \
   signoff-run-dde_partition_$(COMPACT) signoff-run-dde_top_$(COMPACT) \

@@ -200,8 +200,8 @@ $(GRADE_PLACED_CHECKS:%=%-6_final) $(SPARE_PLACED_CHECKS:%=%-6_final): %-6_final
 # run has no record yet: its step records the files into the build folder
 # in place of a compare, and says so. Take the release off DIGESTS_PENDING
 # once its lines are committed.
-RELEASES        := 1.0 1.1 2.0 2.1 2.2 3.0
-DIGESTS_PENDING :=
+RELEASES        := 1.0 1.1 2.0 2.1 2.2 3.0 3.1
+DIGESTS_PENDING := 3.1
 DIGEST_DRAFT     = $(BUILD)/digests/release_digests.txt
 DIGESTS          = python3 scripts/release_digests.py --build $(BUILD)
 
@@ -280,7 +280,7 @@ OWN_CHECKS := owncheck-flat owncheck-rc owncheck-margins owncheck-ir owncheck-sc
 # the sign-off runs and own checks that start from them
 RELEASE_STEPS_1.0 := route-dde_partition abstract-dde_partition route-dde_top digests-1.0 \
   ci-flow check-faults equiv-place-dde_partition equiv-fault-dde_partition early-dde_partition \
-  signoff-run-dde_partition signoff-run-dde_top $(OWN_CHECKS)
+  signoff-run-dde_partition signoff-run-dde_top $(OWN_CHECKS) owncheck-planted
 RELEASE_STEPS_1.1 := route-excise digests-1.1 signoff-run-$(EXCISE_CONFIG) $(EXCISE_OWN_CHECKS:%=%-excise)
 RELEASE_STEPS_2.0 := route-dde_partition_150 abstract-dde_partition_150 route-dde_top_150 digests-2.0 \
   early-dde_partition_150 check-west-dde_top_150-3_place check-west-faults-dde_top_150-3_place \
@@ -292,36 +292,38 @@ RELEASE_STEPS_2.1 := route-dde_partition_spare abstract-dde_partition_spare rout
   signoff-run-dde_partition_spare signoff-run-dde_top_spare $(SPARE_OWN_CHECKS:%=%-spare) \
   $(SPARE_PLACED_CHECKS:%=%-6_final) spare-lists
 
-# Release 2.2's and 3.0's steps come from eco/faults/faults.mk and
-# compact/compact.mk, which are read later. Until they define them, those
-# releases have no steps and are left out of the summary line.
+# Release 2.2's, 3.0's and 3.1's steps come from eco/faults/faults.mk,
+# compact/compact.mk and lowpower/lowpower.mk, which are read later. Until
+# they define them, those releases have no steps and are left out of the
+# summary line.
 RELEASE_STEPS_2.2 ?=
 RELEASE_STEPS_3.0 ?=
+RELEASE_STEPS_3.1 ?=
 
-# Two chains of releases. Releases 1.1 and 2.2 build on the routed tops of
-# releases 1.0 and 2.1. Release 2.0 lays out the grade's netlists apart from
-# release 2.1 and ends the first chain, and release 3.0, which lays out its
-# own netlists, ends the second, so that the chains take about as long.
-CHAINS       := 1.x 2.x
-CHAIN_1.x    := 1.0 1.1 2.0
-CHAIN_2.x    := 2.1 2.2 3.0
+# Three chains of releases. Release 1.1 builds on release 1.0's routed top
+# and release 2.2 on release 2.1's. Releases 2.0, 3.0 and 3.1 lay out their
+# own netlists, so they stand where the chains come out about even.
+CHAINS       := 1.x 2.x 3.x
+CHAIN_1.x    := 1.0 1.1
+CHAIN_2.x    := 2.0 2.1 2.2
+CHAIN_3.x    := 3.0 3.1
 SIGNOFF_LOGS := $(BUILD)/signoff-steps
 
 # Steps that more than one release reads. They are built once, before any
 # release, and each release's steps then take their outputs as built
 # (make -o), so that no rule that empties or rewrites them runs twice at
 # once.
-SHARED_STEPS := platform eco-sources synth-eco grade-sources spare-sources faults-sources compact-sources \
+SHARED_STEPS := platform eco-sources synth-eco grade-sources spare-sources faults-sources compact-sources lowpower-sources \
   synth-dde_partition synth-dde_top synth-dde_partition_150 synth-dde_top_150
 SHARED_BUILT  = $(PLATFORM_OUT)/config.mk $(ECO_DESIGN) $(ECO_SYNTH)/synth.v $(GRADE_DESIGN_dde_top) \
-  $(GRADE_DESIGNS:%=$(SPARE_DESIGNS)/%.json) $(FAULTS_DESIGN) $(COMPACT_DESIGN_dde_top) \
+  $(GRADE_DESIGNS:%=$(SPARE_DESIGNS)/%.json) $(FAULTS_DESIGN) $(COMPACT_DESIGN_dde_top) $(LOWPOWER_DESIGN_dde_top) \
   $(foreach level,dde_partition dde_top dde_partition_150 dde_top_150,$(BUILD)/synth/$(level)/synth.v)
 
-# Side by side, the two chains share the machine's 15 cores and 47 GB. Each
-# chain runs one step at a time, so at most two whole sign-off runs go at
-# once, each with 7 jobs, and the layout levels keep their own thread
+# Side by side, the three chains share the machine's 15 cores and 47 GB.
+# Each chain runs one step at a time, so at most three whole sign-off runs
+# go at once, each with 5 jobs, and the layout levels keep their own thread
 # counts. Every step holds the heavy work lock shared.
-SIGNOFF_SIDE_JOBS := 7
+SIGNOFF_SIDE_JOBS := 5
 
 # Mutants steps that CI leaves to make signoff. They run once the shared
 # steps are built and before the chains start, alone. The chains start even
@@ -350,7 +352,7 @@ SIGNOFF_RELEASES = $(strip $(foreach release,$(RELEASES),$(if $(strip $(RELEASE_
 # done so far.
 signoff:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 2 --output-sync=target $(CHAINS:%=signoff-%) SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) \
+	$(MAKE) --no-print-directory -j 3 --output-sync=target $(CHAINS:%=signoff-%) SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) \
 	  SIGNOFF_FIRST=signoff-mutants; \
 	status=$$?; \
 	! grep -q "^FAIL" $(SIGNOFF_LOGS)/mutants/summary.txt || status=1; \

@@ -28,3 +28,8 @@ export CTS_ARGS                      = -sink_clustering_enable -repair_clock_net
 # release 2.1, the routed top takes the timing ECO (eco.tcl), which takes
 # side-by-side repeaters out of the reset's relays to the partitions and
 # pads the early leaves again on the extracted tree.
+
+# Sign-off read 200.93 against the antenna limit of 200 on the table's
+# B_ADDR[3] after the ECO's routes (third routed top), which the router's
+# check passes, also with 10% in hand. The ECO puts a diode beside that pin.
+export ECO_DIODE_PINS                = u_table.u_macro/B_ADDR[3]

@@ -92,6 +92,52 @@ if {[info exists ::env(PNR_POST_ROUTE_HOOK)]} {
   source $::env(PNR_POST_ROUTE_HOOK)
 }
 
+# Diodes at macro pins whose nets sign-off reads over the antenna rule
+# while the router's check passes them (ECO_DIODE_PINS, instance/pin
+# names), each beside its pin, with the net routed again
+if {[env_var_exists_and_non_empty ECO_DIODE_PINS]} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $::env(PARTITION_DIODE)]
+  global_route -start_incremental
+  set diodes {}
+  set diode_nets {}
+  foreach name $::env(ECO_DIODE_PINS) {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 501 "No connected pin $name for ECO_DIODE_PINS."
+    }
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master "eco_diode_[llength $diodes]"]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2000}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend diodes $diode
+    lappend diode_nets $net
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $diodes $inst] < 0 && [$inst getPlacementStatus] in {PLACED SUGGESTED}} {
+      lappend held $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+  }
+  foreach net $diode_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  utl::info FLW 502 "[llength $diodes] diodes added at [join $::env(ECO_DIODE_PINS)]."
+}
+
 # Fill, supplies and checks
 filler_placement $::env(FILL_CELLS)
 global_connect

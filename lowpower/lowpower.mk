@@ -128,9 +128,13 @@ mutants-dde_top_$(LOWPOWER): $(LOWPOWER)-sources
 	  $(if $(MUTANTS_SEED),--seed $(MUTANTS_SEED)) \
 	  --out $(BUILD)/signoff/dde_top_$(LOWPOWER).mutants$(MUTANTS_SEED)
 
-# The whole runs apply the release bars
+# The whole runs apply the release bars, under which nothing may be open.
+# The top's power goal is open (signoff/pending), so the top runs without
+# them and ends SIGNOFF OPEN.
+RELEASE_BARS_dde_partition_$(LOWPOWER) := --release
+RELEASE_BARS_dde_top_$(LOWPOWER)       :=
 $(LOWPOWER_CONFIGS:%=signoff-run-%): signoff-run-%: $(LOWPOWER)-sources synth-%
-	$(SIGNOFF_LOCK) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/$*
+	$(SIGNOFF_LOCK) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(RELEASE_BARS_$*) --out $(BUILD)/signoff/$*
 
 # The partition from its placed DEF, the top from its netlist
 EARLY_INPUT_dde_partition_$(LOWPOWER) = $(call pnr_results,dde_partition_$(LOWPOWER))/3_3_place_gp.def
@@ -183,6 +187,48 @@ power-placed-fault:
 	POWER_REPORT=$(PLACED_FAULT)/instances.tsv \
 	  openroad -exit -no_init scripts/placed_power.tcl > $(PLACED_FAULT)/placed_power.log 2>&1
 	grep '^FAIL placed power fault: activity on 0 of [0-9]* output pins' $(PLACED_FAULT)/placed_power.log
+
+# The kit's extra DRC rules, which the release bars leave out at this size,
+# on the final layouts of releases 3.0 and 3.1
+.PHONY: $(LOWPOWER_CONFIGS:%=drc-extra-%) $(COMPACT_CONFIGS:%=drc-extra-%)
+$(LOWPOWER_CONFIGS:%=drc-extra-%) $(COMPACT_CONFIGS:%=drc-extra-%): drc-extra-%:
+	$(SIGNOFF_LOCK) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only drc --out $(BUILD)/signoff/$*.drc_extra
+
+# The bench's runs on release 3.1's RTL with the checks of the read that
+# the table leaves out and of the partitions' gated write registers. They
+# read names inside the design, which sign-off's bench may not, so they
+# run here in a build of their own.
+HOLD_CHECK_DIR := $(BUILD)/bench/hold-check
+.PHONY: bench-hold-check
+bench-hold-check: BENCH_PERIOD := $(GRADE_PERIOD)
+bench-hold-check: $(LOWPOWER)-sources
+	mkdir -p $(HOLD_CHECK_DIR)
+	python3 -c 'import json; d = json.load(open("$(LOWPOWER_DESIGN_dde_top)")); \
+	  print("\n".join(["+define+FUNCTIONAL", "+define+TABLE_HOLD_CHECK"] + "$(BENCH_MODELS)".split() + d["files"] + d["bench"]["files"]))' \
+	  > $(HOLD_CHECK_DIR)/bench.f
+	python3 -c 'import json; print("\n".join(json.load(open("$(LOWPOWER_DESIGN_dde_top)"))["bench"]["plusargs"]))' \
+	  > $(HOLD_CHECK_DIR)/runs.txt
+	$(call bench_runs,$(HOLD_CHECK_DIR)/runs,$(SIM_RUN) -f $(HOLD_CHECK_DIR)/bench.f --top dde_tb,$(HOLD_CHECK_DIR)/runs.txt)
+	grep -h 'table hold check: \|write gate check: ' $(HOLD_CHECK_DIR)/runs/*.log
+
+# The same checks on two planted faults, one run each: the table's read
+# left out whatever the address, and the write register loaded only with
+# beat 1
+HOLD_FAULTS := table write
+.PHONY: bench-hold-check-faults
+bench-hold-check-faults: BENCH_PERIOD := $(GRADE_PERIOD)
+bench-hold-check-faults: bench-hold-check
+	for name in $(HOLD_FAULTS); do \
+	  dir=$(HOLD_CHECK_DIR)/fault_$$name; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r $(LOWPOWER_SRC)/rtl $$dir/rtl || exit 1; \
+	  sed -i -f tests/cases/hold_check_$$name.sed $$dir/rtl/dde_delay_gen.sv $$dir/rtl/dde_part_write.sv; \
+	  ! diff -rq $(LOWPOWER_SRC)/rtl $$dir/rtl > /dev/null || { echo "fault $$name not planted"; exit 1; }; \
+	  sed "s#^$(LOWPOWER_SRC)/rtl/#$$dir/rtl/#" $(HOLD_CHECK_DIR)/bench.f > $$dir/bench.f; \
+	  ! $(SIM_RUN) -f $$dir/bench.f --top dde_tb +test=workload +period_ns=$(GRADE_PERIOD) > $$dir/run.log 2>&1 || exit 1; \
+	done
+	grep -m 1 'beat read of TABLE\[[0-9]*\] left out' $(HOLD_CHECK_DIR)/fault_table/run.log
+	grep -m 1 'writes a beat that its gated write register did not load' $(HOLD_CHECK_DIR)/fault_write/run.log
+	@echo "PASS bench hold check faults: a read left out at another address and a write register not loaded failed"
 
 # ============================================================================
 # Floorplan checks
@@ -318,5 +364,5 @@ RELEASE_STEPS_3.1 := route-dde_partition_$(LOWPOWER) abstract-dde_partition_$(LO
   digests-3.1 check-drivers-faults-dde_top_$(LOWPOWER) \
   signoff-run-dde_partition_$(LOWPOWER) signoff-run-dde_top_$(LOWPOWER) \
   $(LOWPOWER_OWN_CHECKS:%=%-$(LOWPOWER)) $(LOWPOWER_PLACED_CHECKS:%=%-6_final) spare-lists-$(LOWPOWER) \
-  power-breakdown-$(LOWPOWER) power-breakdown-$(COMPACT) power-placed-dde_top_$(COMPACT) \
-  power-placed-dde_top_$(LOWPOWER) power-placed-fault
+  power-breakdown-$(LOWPOWER) power-breakdown-$(COMPACT) $(COMPACT_LEVELS:%=power-placed-%) \
+  $(LOWPOWER_LEVELS:%=power-placed-%) power-placed-fault

@@ -1,0 +1,1 @@
+s/~(held \& same_subband)/~held/

@@ -1,0 +1,1 @@
+s/\.enable      (wr_valid),/.enable      (wr_valid \& wr_beat),/

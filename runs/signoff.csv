@@ -44,6 +44,22 @@ dde_partition_compact,setup_slack_ns,0.576443
 dde_partition_compact,synth_cells,17789
 dde_partition_compact,timed_endpoints,15413
 dde_partition_compact,wire_length_um,1.60789e+06
+dde_partition_lowpower,bench_lanes,8
+dde_partition_lowpower,bench_masked_results_per_kcycle,1000
+dde_partition_lowpower,bench_results_per_kcycle,1000
+dde_partition_lowpower,cell_area_um2,410343
+dde_partition_lowpower,core_area_um2,1.04651e+06
+dde_partition_lowpower,die_area_um2,1.09645e+06
+dde_partition_lowpower,excepted_endpoints,0
+dde_partition_lowpower,exceptions,5
+dde_partition_lowpower,hold_slack_ns,0.085222
+dde_partition_lowpower,period_ns,6.666
+dde_partition_lowpower,power_mw,19.746
+dde_partition_lowpower,results_per_kcycle_per_lane,125
+dde_partition_lowpower,setup_slack_ns,0.558341
+dde_partition_lowpower,synth_cells,18137
+dde_partition_lowpower,timed_endpoints,15423
+dde_partition_lowpower,wire_length_um,1.55152e+06
 dde_partition_spare,bench_lanes,8
 dde_partition_spare,bench_masked_results_per_kcycle,1000
 dde_partition_spare,bench_results_per_kcycle,1000
@@ -147,6 +163,24 @@ dde_top_faults,setup_slack_ns,0.127317
 dde_top_faults,synth_cells,3405
 dde_top_faults,timed_endpoints,10522
 dde_top_faults,wire_length_um,3.1552e+06
+dde_top_lowpower,bench_lanes,8
+dde_top_lowpower,bench_masked_results_per_kcycle,1000
+dde_top_lowpower,bench_results_per_kcycle,1000
+dde_top_lowpower,cell_area_um2,246953
+dde_top_lowpower,core_area_um2,6.32483e+06
+dde_top_lowpower,die_area_um2,6.44924e+06
+dde_top_lowpower,excepted_endpoints,428
+dde_top_lowpower,exceptions,16
+dde_top_lowpower,hold_slack_ns,0.08103
+dde_top_lowpower,masked_results_per_kcycle_per_lane,125
+dde_top_lowpower,max_delays_ns,6.666
+dde_top_lowpower,period_ns,6.666
+dde_top_lowpower,power_mw,98.8205
+dde_top_lowpower,results_per_kcycle_per_lane,125
+dde_top_lowpower,setup_slack_ns,0.19886
+dde_top_lowpower,synth_cells,3448
+dde_top_lowpower,timed_endpoints,10484
+dde_top_lowpower,wire_length_um,2.8751e+06
 dde_top_spare,bench_lanes,8
 dde_top_spare,bench_masked_results_per_kcycle,1000
 dde_top_spare,bench_results_per_kcycle,1000

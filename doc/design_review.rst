@@ -645,3 +645,87 @@ driver check fails on the planted clock buffer and data cell and passes
 the planted open spare gate, counting it among the spares, at both
 levels (``make check-drivers-faults-LEVEL``, C3), and passes on both
 final layouts.
+
+8. Review of the power recovery
+===============================
+
+The plan of release 3.1, release 3.0 with an engine power of at most
+97.0 mW on the same workload, was reviewed against the requirements,
+release 3.0's specification, interface, RTL, bench and sign-off reports.
+The review recomputed the SRAM power from the workload's access counts and
+the Liberty energies, and worked each proposed measure through the
+function, the register semantics and the clock tree budgets. Findings L1,
+L3 and L4 concern the budgets, L2 and L5 operation. Table 7 lists the
+findings and the test or run that covers each.
+
+.. list-table:: Table 7. Review findings of the power recovery
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The plan put about 78 mW of release 3.0's 103.01 mW in the SRAMs
+       and a goal of 95.0 mW left too little for logic, clock and repair,
+       with the spare cells and the 1.0 ns slew limit that release 2.0
+       lacked.
+     - serious
+     - The goal is derived from the breakdown: the table's port A read
+       once a subband and about a sixth of the power beside the SRAMs, at
+       most 97.0 mW. The breakdown comes first and corrects the estimate.
+     - Sign-off's ``goals`` (``power_mw``) at the top, which fails at
+       98.821 mW and stands in the pending list. Specification, section
+       14.1 to 14.3 (breakdown, SRAM share, budget).
+   * - L2
+     - A table write returns the entry that the loading port read last.
+       A read left out because the address is unchanged returns a stale
+       entry after ENABLE is cleared in mid-pair, and beat 0 uses the old
+       K(0) after TABLE[0] is rewritten while idle.
+     - serious
+     - A read is left out only when the output holds the entry at that
+       address and port A has not been accessed since; the first read
+       after a table write, after ENABLE is set and after a core reset
+       stays.
+     - Bench cases of ``lowpower/tb.patch`` in the ``stop`` and ``odd``
+       runs, passing on releases 3.0 and 3.1. The check of every read
+       left out against the table (``make bench-hold-check``), seen to
+       fail on a planted fault (``make bench-hold-check-faults``).
+   * - L3
+     - The top's leaf padding holds the spare flops' early leaves within
+       the top's skew share. Padding only where hold needs it brings the
+       early leaves back and the clock checks fail.
+     - serious
+     - Each padded leaf is judged against the 0.35 ns share and the
+       port-register window.
+     - Run 25: trial 3 aimed the padding at the 99th percentile and
+       left the top's registers spread over 0.371 ns, so the release keeps
+       the padding. Own per-level and flat clock tree checks; sign-off's
+       ``clocks``.
+   * - L4
+     - Tree and repair measures do not exist at placement, and placement
+       reads long nets light, so a trade of buffers for drivers looks
+       better at placement than routed.
+     - minor
+     - RTL measures are judged at placement, tree and repair measures on
+       the routed and extracted layout, each against release 3.0 at the
+       same stage.
+     - Run 25 and specification Table 28 (``make power-placed-LEVEL`` at
+       placement, sign-off on the routed layouts).
+   * - L5
+     - ``taken`` in the partition's drain survives a mutant only because
+       the top pops without a break; the partition's interface allows a
+       pause.
+     - minor
+     - ``taken`` stays.
+     - The partition bench's random pops. Release 3.1 leaves the drain as
+       it is.
+
+Run 25 covers L1, L3 and L4. The partition's power fell from 20.603 to
+19.746 mW and the engine's from 103.010 to 98.821 mW, so the goal of
+L1 is missed after three attempts. Trial 3 of the top is the case of L3.
+The placed and routed figures of Table 28 in the specification cover L4.
+The bench cases and the check of L2 pass on release 3.1's RTL, and the
+cases pass on release 3.0's RTL too.

@@ -563,3 +563,48 @@ register and gate within 212.2 um of one.
 A later change in metal uses the procedure of section 11.1, as release
 2.2's change did on release 2.1 (section 12), and takes the masks that
 its layer comparison names.
+
+14. Release 3.1, power recovery
+===============================
+
+Release 3.1 is release 3.0 with less power on the same workload
+(specification, section 14). Its footprint, pins, function, registers and
+port budgets are release 3.0's, and INFO reads 0x0000_0028 (interface,
+section 4.7). Both levels are laid out again on release 3.0's outlines, so
+the chip takes new views of the top and every mask is new. The partition
+gives SIGNOFF PASS under the release bars. The top gives SIGNOFF OPEN: the
+engine draws 98.82 mW against the goal of 97.0 mW, which stands in the
+pending list, and every other check passes (run 25). Table 17 lists what
+differs for the chip from release 3.0.
+
+==============================  ==============================================
+Item                            Release 3.1 against release 3.0
+==============================  ==============================================
+Outline of the top              release 3.0's, die 4111.20 x 1568.70 um
+Partition                       release 3.0's outline, laid out again
+Pins                            the same edges and layers; positions from
+                                the new abstract
+Function, registers, ports      release 3.0's
+Port budgets and constraints    release 2.1's, ``constraints/*_spare.*.sdc``
+Cells                           new layouts at both levels, spare
+                                clusters in ``doc/spare/``
+Clock arrival (slow corner)     core_clk mean 3.435 ns, largest port
+                                register offset +0.116 ns; hclk mean
+                                1.255 ns, offset +0.182 ns (release 3.0:
+                                3.121 ns and 1.252 ns)
+Power, workload                 98.82 mW with the partitions (release 3.0:
+                                103.01 mW), partition 19.75 mW
+Views of the top                ``build/views/dde_top-3.1/``
+Views of the partition          ``build/views/dde_partition-3.1/``, for
+                                reference
+Masks                           every layer new
+==============================  ==============================================
+
+``make views`` writes both folders from release 3.1's final layouts. The
+top's views come from the layout after its timing ECO. The core_clk mean
+arrival at the top's registers is 0.31 ns later than in release 3.0,
+since the leaf clusters are built from smaller buffers and padded, so the
+chip's tree must be balanced again against release 3.1's views.
+``doc/spare/dde_partition_lowpower_clusters.csv`` and
+``doc/spare/dde_top_lowpower_clusters.csv`` list the clusters of the final
+layouts (``make spare-lists-lowpower``).

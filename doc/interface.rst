@@ -456,6 +456,19 @@ release 3.0 unchanged. Only the layout differs: the outline of both levels
 and the positions of the pins along their edges (Senlis-DDE integration
 notes, section 13).
 
+4.7 Release 3.1
+---------------
+
+Release 3.1 has the function, ports, registers, reset values and port
+timing of release 3.0, and INFO reads 0x0000_0028. Software sees no
+difference. Inside, port A of the delay table leaves out a beat read whose
+entry its output already holds, and the partitions' write registers load
+only with a beat. Table 5 holds unchanged: a table write returns the
+entry that the loading port read last, since a read is left out only
+while the output holds the entry at that address and nothing has
+accessed port A since. The first read after a table write or read, after
+ENABLE is set and after a core reset always goes to the table.
+
 5. Resets
 =========
 

@@ -1414,3 +1414,364 @@ cells at the floorplan (281,583 um2) over the band's area.
    * - Power, workload
      - 104.26 mW with the partitions (partition 20.83 mW)
      - 103.01 mW with the partitions (partition 20.60 mW)
+
+14. Release 3.1, power recovery
+===============================
+
+Release 3.1 is release 3.0 with less power on the same workload: release
+2.2's function at 150 MHz on release 3.0's outlines, with release 2.1's
+spare cells and 1.0 ns data slew. The goal is an engine power of at most
+97.0 mW on the bench's sustained workload (sign-off's ``power_mw`` of the
+top, the four partitions included), against release 3.0's 103.01 mW. Every
+other limit of release 3.0 holds. Its sources are release 3.0's with an
+RTL patch of its own (``lowpower/rtl.patch``), synthesized at 6.666 ns
+with release 2.1's constraints, and its bench is release 3.0's locked
+bench with a patch of its own (``lowpower/tb.patch``). INFO stays
+0x0000_0028.
+
+14.1 Breakdown of release 3.0
+-----------------------------
+
+Sign-off computes power at the typical corner from the simulated activity
+of the bench's workload. The top counts each partition copy with the power
+of the partition's own run, so the engine's 103.01 mW are 4 x 20.60 mW of
+partitions, 1.62 mW of the top's three SRAMs and 18.98 mW of the top's
+other cells. ``scripts/power_breakdown.py`` (``make
+power-breakdown-compact``) groups sign-off's per-instance list by cell
+class and by unit. Buffers that carry no unit name take the unit of the
+cells that they connect to. Table 25 gives the figures of both levels as
+sign-off reports them.
+
+.. list-table:: Table 25. Sign-off power figures, mW
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Partition 3.0
+     - Top 3.0
+     - Partition 3.1
+     - Top 3.1
+   * - Total (top: engine)
+     - 20.603
+     - 103.010
+     - 19.746
+     - 98.821
+   * - Internal
+     - 15.788
+     - 12.231
+     - 15.196
+     - 11.447
+   * - Switching
+     - 4.809
+     - 8.366
+     - 4.544
+     - 8.364
+   * - Leakage
+     - 0.006
+     - 0.004
+     - 0.006
+     - 0.004
+   * - Clock
+     - 4.210
+     - 6.337
+     - 3.812
+     - 6.265
+   * - Sequential
+     - 7.920
+     - 7.216
+     - 7.474
+     - 7.292
+   * - Combinational
+     - 2.773
+     - 5.427
+     - 2.759
+     - 5.460
+   * - Macro (top: partitions and SRAMs)
+     - 5.700
+     - 84.031
+     - 5.700
+     - 79.803
+
+Table 26 gives the engine's power by cell class, each partition class
+counted four times. Tree buffers include the leaf padding, and repair
+buffers are those of slew, timing, hold and port repair.
+
+.. list-table:: Table 26. Engine power by cell class, mW
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Class
+     - Release 3.0
+     - Release 3.1
+     - Change
+   * - SRAMs
+     - 24.420
+     - 23.621
+     - -0.799
+   * - Flip-flops and latches
+     - 36.619
+     - 34.791
+     - -1.828
+   * - Clock tree buffers and padding
+     - 22.743
+     - 21.071
+     - -1.672
+   * - Clock gates
+     - 0.434
+     - 0.444
+     - +0.010
+   * - Repair buffers
+     - 10.330
+     - 9.889
+     - -0.441
+   * - Spare cells
+     - 2.276
+     - 2.399
+     - +0.123
+   * - Logic
+     - 6.188
+     - 6.606
+     - +0.418
+   * - Engine
+     - 103.010
+     - 98.821
+     - -4.189
+
+Table 27 gives the engine's power by unit, with the same counting.
+
+.. list-table:: Table 27. Engine power by unit, mW
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Release 3.0
+     - Release 3.1
+     - Change
+   * - Partition lanes (4 x 8)
+     - 40.095
+     - 40.664
+     - +0.569
+   * - Partition scratchpad SRAMs
+     - 23.009
+     - 23.030
+     - +0.021
+   * - Partition write
+     - 10.593
+     - 6.884
+     - -3.709
+   * - Partition read
+     - 8.395
+     - 8.095
+     - -0.300
+   * - Partition drain
+     - 0.318
+     - 0.312
+     - -0.006
+   * - Broadcast trunk and copies
+     - 8.770
+     - 9.627
+     - +0.857
+   * - Sequencer and read relays
+     - 3.657
+     - 3.195
+     - -0.462
+   * - Transpose and output
+     - 3.375
+     - 3.475
+     - +0.100
+   * - Delay generator and table
+     - 2.362
+     - 1.184
+     - -1.178
+   * - Input stage
+     - 1.797
+     - 1.679
+     - -0.118
+   * - Register port
+     - 0.575
+     - 0.514
+     - -0.061
+   * - Resets
+     - 0.065
+     - 0.163
+     - +0.098
+
+The unit of a tree or repair buffer follows its neighbours, so the tree
+buffers that moved with the leaf change are counted in different units in
+the two releases. The partition write's fall holds both the gated input
+register and the tree buffers that its leaves no longer need.
+
+14.2 SRAM share
+---------------
+
+The plan estimated about 78 mW of SRAM power, from one read and one write
+a cycle in every partition. The bench's workload does not keep the
+scratchpads that busy: a partition macro is written in 14.0% to 16.4% of
+cycles and read in 11.0%, and the table's port A read in 49.6% of cycles
+and port B in 21.9%. With the Liberty energies at the typical corner
+(RM_IHPSG13_1P_256x64: 63.4 pJ a write, 49.6 pJ a read;
+RM_IHPSG13_2P_256x32: 33.4 pJ and 26.0 pJ) these access counts give
+40.9 mW for the 19 macros of release 3.0. Sign-off reports 24.4 mW, about
+60% of that, since its power check weights the macros' state-dependent
+clock energy with the probabilities of the enable pins taken one by one.
+That weighting was not examined further. By either figure the SRAMs are a
+quarter to two fifths of the engine, and about 78 mW lies in logic, clock
+and repair, not 25 mW.
+
+14.3 Budget and measures
+------------------------
+
+Table 28 gives each measure with the saving that the breakdown led to
+expect and the saving measured, each against release 3.0 at the stage
+where the measure first exists (placement for RTL measures, the routed
+and extracted layout for tree and repair measures). The placed figures
+come from ``make power-placed-LEVEL``, since sign-off's power check needs
+routed nets (section 14.5).
+
+.. list-table:: Table 28. Budget and measured savings, mW of the engine
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Measure
+     - Expected
+     - Measured, stage
+     - Measured, sign-off
+   * - Table port A read once a subband
+     - 0.6
+     - 0.56 at placement (top 14.056 to 13.495)
+     - 0.80 (table 1.255 to 0.453)
+   * - Leaf clusters on buf_4, partition
+     - 3.3
+     - \-
+     - 2.35 (4 x 0.587, run 25 trial 1)
+   * - Leaf clusters on buf_4, top
+     - 1.2
+     - \-
+     - about 1.0 before padding, 0.07 after (section 14.4)
+   * - Partition write register loaded only with a beat
+     - 1.0
+     - 1.40 at placement (4 x (17.249 to 16.900))
+     - 1.08 (4 x 0.269)
+   * - Total
+     - 6.1
+     - \-
+     - 4.19 (103.010 to 98.821)
+
+The goal needed 6.01 mW. The partition write measure came from the
+breakdown of the first trial, which showed the 142 registers of the
+partition's write input clocked in every cycle (7.3 uW each), while the
+port's valid is high in 44% of cycles. The partition's share of the saving
+is 3.43 mW (20.603 to 19.746 mW a partition).
+
+14.4 Design changes
+-------------------
+
+Table port A. A beat read of TABLE[s] is left out when the macro's port A
+output already holds that entry and port A has not been accessed since.
+The delay generator keeps a flag that the output holds the entry at
+``a_addr``. A register access through port A, the core reset (through the
+port hold) and a cleared ENABLE drop it, so the first read after a table
+write, after ENABLE is set and after a core reset goes to the macro. Odd
+beats and the repeats of a stall are left out. The compare of ``a_addr``
+with the next beat's subband is made against the registered beat count,
+and the late terms of acceptance only select among three compares (no
+move, one subband on, cleared by a fault), because the compare after the
+count's carry made the port A read the top's worst path (-0.236 ns at the
+tree step of the second top trial).
+
+Partition write. The write address, beat, offset and data registers of the
+partition's write port load only while ``wr_valid`` is high, through a
+clock gate of their own. Their values are read only in the cycle after a
+valid beat (``write_valid``).
+
+Clock tree. Both levels build their leaf clusters from buf_4
+(``CTS_LEAF_BUFFER``, the tree builder's ``-sink_clustering_buffer``). A
+full cluster on buf_4 reaches its pins at under 0.1 ns of slew. The
+partition's tree drew 4.124 mW in release 3.0 and 3.723 mW in release
+3.1, with latency 1.42 to 1.67 ns and skew 0.144 ns. At the top the leaves
+on buf_4 spread the registers' arrivals. Release 3.0's leaf padding, which
+pads every leaf whose earliest register arrives more than 0.20 ns before
+the level's latest register, then padded 292 leaves after the tree and
+the ECO padded more on the extracted tree, so the top's tree power fell
+only from 6.249 to 6.180 mW. The latest registers are spare flops on two
+leaves at 3.73 to 3.74 ns, with the 99th percentile of the top's
+registers at 3.66 ns. Aiming the padding at the 99th percentile (trial 3)
+padded 62 leaves and saved 0.79 mW more, but left the top's registers
+spread over 0.371 ns against the 0.35 ns share, so it was not kept.
+
+Top ECO. The first routed top missed setup by 0.43 ns from the core reset
+to ``u_part2/core_rst_n`` through a chain of 20 slew repeaters, as
+release 2.1's run 16 did. Release 3.1's top takes release 2.1's timing
+ECO (``eco.tcl``): side-by-side repeaters are taken out of the reset's
+relays to the partitions and the early leaves are padded again on the
+extracted tree. After the ECO's routes sign-off read an antenna ratio of
+200.93 against 200 on the table's ``B_ADDR[3]``, which the router's
+check passes, also with a 10% margin, so the ECO puts a diode beside that
+pin (``ECO_DIODE_PINS``).
+
+Settings kept. The routed slew repair with 20% margin, the held port nets,
+the 0.2 ns hold margin on the top's core_clk inputs and the leaf padding
+are kept. The margin answers sign-off's extraction reading up to 0.2 ns
+more slew than the flow on long nets, and no trial removed it, since every
+trial of the top was needed for the tree. The padding is needed, as trial
+3 showed.
+
+Hold at the table. Release 3.0's top held hold at the table's port A write
+data by +0.006 ns at the fast corner: the write data registers sit behind
+their own clock gate, and the SRAM's clock pin, moved two levels up the
+tree for the read path, reached the macro early. In release 3.1 the top's
+worst hold is +0.081 ns; the ECO's padding on the extracted tree delays
+the early leaves that clock those registers.
+
+14.5 Checks
+-----------
+
+Sign-off's power check stops on a placed layout (extraction finds no
+routed net) after its simulation has written the activity of the placed
+netlist. ``scripts/placed_power.tcl`` takes that activity with wires
+estimated from placement at the typical corner, and fails when fewer than
+95% of the standard cells' outputs carry activity. It reads 17.249 and
+16.900 mW for the placed partitions of releases 3.0 and 3.1, and 14.056
+and 13.495 mW for the placed tops without the partitions. Only the
+difference between two placed layouts is used. The breakdown script fails
+when the per-instance list does not add up to the report's figure, on an
+unparsed row, and when the top does not count four copies of the
+partition's run (``make power-breakdown-fault``).
+
+14.6 Figures
+------------
+
+Table 29 gives the figures of release 3.1 beside those of release 3.0.
+Release 3.0's figures are run 24's, release 3.1's run 25's.
+
+.. list-table:: Table 29. Release 3.1 beside release 3.0
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Release 3.0
+     - Release 3.1
+   * - Engine power, workload
+     - 103.01 mW (partition 20.60 mW)
+     - 98.82 mW (partition 19.75 mW), goal 97.0 mW missed
+   * - Die area
+     - partition 1.096 mm2, top 6.449 mm2
+     - partition 1.096 mm2, top 6.449 mm2
+   * - Cells
+     - partition 17,793 synthesized, top 3,440
+     - partition 18,141 synthesized, top 3,455
+   * - Setup slack (WNS)
+     - partition +0.576 ns, top +0.276 ns
+     - partition +0.558 ns, top +0.199 ns
+   * - Hold slack
+     - partition +0.083 ns, top +0.006 ns
+     - partition +0.085 ns, top +0.081 ns
+   * - core_clk latency (sign-off)
+     - partition 1.711 ns, top 3.053 ns
+     - partition 1.665 ns, top 3.435 ns
+   * - core_clk skew (sign-off)
+     - partition 0.089 ns, top 0.291 ns
+     - partition 0.144 ns, top 0.293 ns
+   * - Clock tree buffers
+     - partition 638, top 572 (58 pads)
+     - partition 741, top 1,055 (740 pads)

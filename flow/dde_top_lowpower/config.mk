@@ -33,3 +33,8 @@ export CTS_ARGS                      = -sink_clustering_enable -repair_clock_net
 # B_ADDR[3] after the ECO's routes (third routed top), which the router's
 # check passes, also with 10% in hand. The ECO puts a diode beside that pin.
 export ECO_DIODE_PINS                = u_table.u_macro/B_ADDR[3]
+
+# The ECO's gate taps and padding on the extracted tree left 58 tree
+# buffers without loads (third routed top). They are taken out after each
+# routed step, as after the tree steps (unloaded_buffers.tcl).
+export ECO_REMOVE_UNLOADED           = 1

@@ -22,6 +22,25 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
 }
 
 remove_fillers
+
+# Tree buffers that a routed step left without loads are taken out; the
+# nets to route again lose those that went with them and gain the nets
+# that lost a load
+set ::eco_scripts [file dirname [info script]]
+proc eco_remove_unloaded {step nets} {
+  source [file join $::eco_scripts unloaded_buffers.tcl]
+  set block [ord::get_db_block]
+  set names [lmap net $nets {$net getName}]
+  remove_unloaded_buffers $step
+  set kept {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend kept $net
+    }
+  }
+  return [concat $kept $::unloaded_changed_nets]
+}
 set ::post_route_later 1
 source [file dirname [info script]]/post_route.tcl
 
@@ -35,6 +54,9 @@ if {[env_var_exists_and_non_empty GATE_TAP_CLOCK]} {
   global_route -start_incremental
   set ::env(GATE_TAP_ROUTED) 1
   source [file dirname [info script]]/clock_gate_taps.tcl
+  if {[env_var_equals ECO_REMOVE_UNLOADED 1]} {
+    set ::tap_changed_nets [eco_remove_unloaded "routed gate taps" $::tap_changed_nets]
+  }
   foreach net [lsort -unique $::tap_changed_nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -77,6 +99,9 @@ if {[env_var_exists_and_non_empty RELAY_SINKS] || [env_var_exists_and_non_empty 
         $inst setPlacementStatus $status
       }
     }
+  }
+  if {[env_var_equals ECO_REMOVE_UNLOADED 1]} {
+    set changed [eco_remove_unloaded "routed steps" $changed]
   }
   foreach net [lsort -unique $changed] {
     if {[$net getWire] ne "NULL"} {

@@ -201,7 +201,7 @@ $(GRADE_PLACED_CHECKS:%=%-6_final) $(SPARE_PLACED_CHECKS:%=%-6_final): %-6_final
 # in place of a compare, and says so. Take the release off DIGESTS_PENDING
 # once its lines are committed.
 RELEASES        := 1.0 1.1 2.0 2.1 2.2 3.0 3.1
-DIGESTS_PENDING := 3.1
+DIGESTS_PENDING :=
 DIGEST_DRAFT     = $(BUILD)/digests/release_digests.txt
 DIGESTS          = python3 scripts/release_digests.py --build $(BUILD)
 

@@ -677,7 +677,7 @@ findings and the test or run that covers each.
        once a subband and about a sixth of the power beside the SRAMs, at
        most 97.0 mW. The breakdown comes first and corrects the estimate.
      - Sign-off's ``goals`` (``power_mw``) at the top, which fails at
-       98.821 mW and stands in the pending list. Specification, section
+       98.558 mW and stands in the pending list. Specification, section
        14.1 to 14.3 (breakdown, SRAM share, budget).
    * - L2
      - A table write returns the entry that the loading port read last.
@@ -700,7 +700,7 @@ findings and the test or run that covers each.
      - serious
      - Each padded leaf is judged against the 0.35 ns share and the
        port-register window.
-     - Run 25: trial 3 aimed the padding at the 99th percentile and
+     - Run 25: trial 4 aimed the padding at the 99th percentile and
        left the top's registers spread over 0.371 ns, so the release keeps
        the padding. Own per-level and flat clock tree checks; sign-off's
        ``clocks``.
@@ -724,8 +724,8 @@ findings and the test or run that covers each.
        it is.
 
 Run 25 covers L1, L3 and L4. The partition's power fell from 20.603 to
-19.746 mW and the engine's from 103.010 to 98.821 mW, so the goal of
-L1 is missed after three attempts. Trial 3 of the top is the case of L3.
+19.746 mW and the engine's from 103.010 to 98.558 mW, so the goal of
+L1 is missed after three attempts. Trial 4 of the top is the case of L3.
 The placed and routed figures of Table 28 in the specification cover L4.
 The bench cases and the check of L2 pass on release 3.1's RTL, and the
 cases pass on release 3.0's RTL too.

@@ -573,8 +573,8 @@ port budgets are release 3.0's, and INFO reads 0x0000_0028 (interface,
 section 4.7). Both levels are laid out again on release 3.0's outlines, so
 the chip takes new views of the top and every mask is new. The partition
 gives SIGNOFF PASS under the release bars. The top gives SIGNOFF OPEN: the
-engine draws 98.82 mW against the goal of 97.0 mW, which stands in the
-pending list, and every other check passes (run 25). Table 17 lists what
+engine draws 98.56 mW against the goal of 97.0 mW, which stands in the
+pending list, and every other check passes (run 26). Table 17 lists what
 differs for the chip from release 3.0.
 
 ==============================  ==============================================
@@ -588,11 +588,11 @@ Function, registers, ports      release 3.0's
 Port budgets and constraints    release 2.1's, ``constraints/*_spare.*.sdc``
 Cells                           new layouts at both levels, spare
                                 clusters in ``doc/spare/``
-Clock arrival (slow corner)     core_clk mean 3.435 ns, largest port
-                                register offset +0.116 ns; hclk mean
+Clock arrival (slow corner)     core_clk mean 3.419 ns, largest port
+                                register offset +0.124 ns; hclk mean
                                 1.255 ns, offset +0.182 ns (release 3.0:
                                 3.121 ns and 1.252 ns)
-Power, workload                 98.82 mW with the partitions (release 3.0:
+Power, workload                 98.56 mW with the partitions (release 3.0:
                                 103.01 mW), partition 19.75 mW
 Views of the top                ``build/views/dde_top-3.1/``
 Views of the partition          ``build/views/dde_partition-3.1/``, for
@@ -602,7 +602,7 @@ Masks                           every layer new
 
 ``make views`` writes both folders from release 3.1's final layouts. The
 top's views come from the layout after its timing ECO. The core_clk mean
-arrival at the top's registers is 0.31 ns later than in release 3.0,
+arrival at the top's registers is 0.30 ns later than in release 3.0,
 since the leaf clusters are built from smaller buffers and padded, so the
 chip's tree must be balanced again against release 3.1's views.
 ``doc/spare/dde_partition_lowpower_clusters.csv`` and

@@ -21,9 +21,9 @@ Release 3.1 is release 3.0 with less power on the same workload: release
 2.2's function at 150 MHz on release 3.0's outlines, with release 2.1's
 spare cells and 1.0 ns data slew (specification, section 14). Its goal, an
 engine power of at most 97.0 mW on the bench's sustained workload, is
-missed: the engine draws 98.82 mW (release 3.0: 103.01 mW), after three
+missed: the engine draws 98.56 mW (release 3.0: 103.01 mW), after three
 attempts recorded in run 25 (``runs/25_power_trials.rst``). The figures
-are run 25's, rebuilt by the closing run 26 (``runs/26_closing_run.rst``).
+are run 26's, the closing run (``runs/26_closing_run.rst``).
 
 Sources are release 3.0's with ``lowpower/rtl.patch`` and
 ``lowpower/tb.patch`` on top (``make lowpower-sources``), synthesized at
@@ -32,7 +32,8 @@ delay table's port A read of a beat whose entry the port's output already
 holds (odd beats and stalls), and loads the partition's write register
 only with a valid beat. Both levels are laid out again on release 3.0's
 outlines with leaf clusters of buf_4, and the top takes release 2.1's
-timing ECO with a diode at one table pin. The configurations are
+timing ECO with a diode at one table pin and the tree buffers that its
+routed taps leave without loads taken out. The configurations are
 ``signoff/dde_partition_lowpower.toml`` and
 ``signoff/dde_top_lowpower.toml``; the views are ``dde_partition-3.1``
 and ``dde_top-3.1``.
@@ -41,9 +42,11 @@ The partition gives SIGNOFF PASS under the release bars (30 checks;
 19.746 mW, setup +0.558 ns, hold +0.085 ns). The top gives SIGNOFF OPEN,
 with the power goal as its only open item (``signoff/pending``), and runs
 without the release bars, under which nothing may be open (setup
-+0.199 ns, hold +0.081 ns). Every own check passes on release 3.1's
-layouts but RC correlation. The kit's extra DRC rules pass on releases
-3.0 and 3.1 at both levels (``signoff/reports/*_drc_extra.txt``).
++0.191 ns, hold +0.066 ns). Every own check passes on release 3.1's
+layouts but RC correlation. The kit's extra DRC rules pass on release
+3.0's levels and release 3.1's partition
+(``signoff/reports/*_drc_extra.txt``); on release 3.1's top their run had
+not ended after two hours.
 
 The power breakdown of both releases by figure, cell class and unit, the
 SRAM share and the budget against the measured savings are in the
@@ -319,6 +322,10 @@ verdict lines.
      - Commit
      - Run
      - Verdict lines
+   * - 3.1
+     - ``5a45390``
+     - 26
+     - ``signoff/reports/dde_*_lowpower.txt``
    * - 3.0
      - ``53e5f00``
      - 24

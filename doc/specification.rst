@@ -1439,7 +1439,9 @@ partitions, 1.62 mW of the top's three SRAMs and 18.98 mW of the top's
 other cells. ``scripts/power_breakdown.py`` (``make
 power-breakdown-compact``) groups sign-off's per-instance list by cell
 class and by unit. Buffers that carry no unit name take the unit of the
-cells that they connect to. Table 25 gives the figures of both levels as
+cells that they connect to, ties going to the first unit by name. Tables
+25 to 27 come from run 26 (``make power-breakdown-compact`` and ``make
+power-breakdown-lowpower``). Table 25 gives the figures of both levels as
 sign-off reports them.
 
 .. list-table:: Table 25. Sign-off power figures, mW
@@ -1455,17 +1457,17 @@ sign-off reports them.
      - 20.603
      - 103.010
      - 19.746
-     - 98.821
+     - 98.558
    * - Internal
      - 15.788
      - 12.231
      - 15.196
-     - 11.447
+     - 11.251
    * - Switching
      - 4.809
      - 8.366
      - 4.544
-     - 8.364
+     - 8.318
    * - Leakage
      - 0.006
      - 0.004
@@ -1475,7 +1477,7 @@ sign-off reports them.
      - 4.210
      - 6.337
      - 3.812
-     - 6.265
+     - 6.008
    * - Sequential
      - 7.920
      - 7.216
@@ -1485,7 +1487,7 @@ sign-off reports them.
      - 2.773
      - 5.427
      - 2.759
-     - 5.460
+     - 5.455
    * - Macro (top: partitions and SRAMs)
      - 5.700
      - 84.031
@@ -1510,20 +1512,20 @@ buffers are those of slew, timing, hold and port repair.
      - -0.799
    * - Flip-flops and latches
      - 36.619
-     - 34.791
-     - -1.828
+     - 34.790
+     - -1.829
    * - Clock tree buffers and padding
      - 22.743
-     - 21.071
-     - -1.672
+     - 20.813
+     - -1.930
    * - Clock gates
      - 0.434
      - 0.444
      - +0.010
    * - Repair buffers
      - 10.330
-     - 9.889
-     - -0.441
+     - 9.884
+     - -0.446
    * - Spare cells
      - 2.276
      - 2.399
@@ -1534,8 +1536,8 @@ buffers are those of slew, timing, hold and port repair.
      - +0.418
    * - Engine
      - 103.010
-     - 98.821
-     - -4.189
+     - 98.558
+     - -4.452
 
 Table 27 gives the engine's power by unit, with the same counting.
 
@@ -1548,53 +1550,53 @@ Table 27 gives the engine's power by unit, with the same counting.
      - Release 3.1
      - Change
    * - Partition lanes (4 x 8)
-     - 40.095
-     - 40.664
-     - +0.569
+     - 42.505
+     - 43.338
+     - +0.833
    * - Partition scratchpad SRAMs
-     - 23.009
-     - 23.030
-     - +0.021
+     - 22.810
+     - 23.003
+     - +0.193
    * - Partition write
-     - 10.593
-     - 6.884
-     - -3.709
+     - 8.528
+     - 4.967
+     - -3.561
    * - Partition read
-     - 8.395
-     - 8.095
-     - -0.300
+     - 8.140
+     - 7.289
+     - -0.851
    * - Partition drain
-     - 0.318
-     - 0.312
-     - -0.006
+     - 0.427
+     - 0.386
+     - -0.041
    * - Broadcast trunk and copies
-     - 8.770
-     - 9.627
-     - +0.857
+     - 10.637
+     - 10.426
+     - -0.211
    * - Sequencer and read relays
-     - 3.657
-     - 3.195
-     - -0.462
+     - 2.496
+     - 2.461
+     - -0.035
    * - Transpose and output
-     - 3.375
-     - 3.475
-     - +0.100
+     - 3.074
+     - 3.264
+     - +0.190
    * - Delay generator and table
-     - 2.362
-     - 1.184
-     - -1.178
+     - 2.205
+     - 1.219
+     - -0.986
    * - Input stage
-     - 1.797
-     - 1.679
-     - -0.118
+     - 1.591
+     - 1.599
+     - +0.008
    * - Register port
-     - 0.575
-     - 0.514
-     - -0.061
+     - 0.538
+     - 0.441
+     - -0.097
    * - Resets
-     - 0.065
+     - 0.059
      - 0.163
-     - +0.098
+     - +0.104
 
 The unit of a tree or repair buffer follows its neighbours, so the tree
 buffers that moved with the leaf change are counted in different units in
@@ -1647,7 +1649,7 @@ routed nets (section 14.5).
    * - Leaf clusters on buf_4, top
      - 1.2
      - \-
-     - about 1.0 before padding, 0.07 after (section 14.4)
+     - about 1.0 before padding, 0.33 after (section 14.4)
    * - Partition write register loaded only with a beat
      - 1.0
      - 1.40 at placement (4 x (17.249 to 16.900))
@@ -1655,13 +1657,14 @@ routed nets (section 14.5).
    * - Total
      - 6.1
      - \-
-     - 4.19 (103.010 to 98.821)
+     - 4.45 (103.010 to 98.558)
 
 The goal needed 6.01 mW. The partition write measure came from the
 breakdown of the first trial, which showed the 142 registers of the
 partition's write input clocked in every cycle (7.3 uW each), while the
 port's valid is high in 44% of cycles. The partition's share of the saving
-is 3.43 mW (20.603 to 19.746 mW a partition).
+is 3.43 mW (20.603 to 19.746 mW a partition), the top's 1.02 mW (20.598
+to 19.574 mW of its own).
 
 14.4 Design changes
 -------------------
@@ -1693,9 +1696,9 @@ on buf_4 spread the registers' arrivals. Release 3.0's leaf padding, which
 pads every leaf whose earliest register arrives more than 0.20 ns before
 the level's latest register, then padded 292 leaves after the tree and
 the ECO padded more on the extracted tree, so the top's tree power fell
-only from 6.249 to 6.180 mW. The latest registers are spare flops on two
+only from 6.249 to 5.923 mW, with 556 pads in the final layout. The latest registers are spare flops on two
 leaves at 3.73 to 3.74 ns, with the 99th percentile of the top's
-registers at 3.66 ns. Aiming the padding at the 99th percentile (trial 3)
+registers at 3.66 ns. Aiming the padding at the 99th percentile (trial 4)
 padded 62 leaves and saved 0.79 mW more, but left the top's registers
 spread over 0.371 ns against the 0.35 ns share, so it was not kept.
 
@@ -1707,21 +1710,25 @@ relays to the partitions and the early leaves are padded again on the
 extracted tree. After the ECO's routes sign-off read an antenna ratio of
 200.93 against 200 on the table's ``B_ADDR[3]``, which the router's
 check passes, also with a 10% margin, so the ECO puts a diode beside that
-pin (``ECO_DIODE_PINS``).
+pin (``ECO_DIODE_PINS``). The ECO's gate taps on the extracted tree left 58
+tree buffers without loads, which the driver check failed, so they are
+taken out after each routed step with the nets that lost a load routed
+again (``ECO_REMOVE_UNLOADED``), as after the tree steps. That took
+0.26 mW off the top.
 
 Settings kept. The routed slew repair with 20% margin, the held port nets,
 the 0.2 ns hold margin on the top's core_clk inputs and the leaf padding
 are kept. The margin answers sign-off's extraction reading up to 0.2 ns
 more slew than the flow on long nets, and no trial removed it, since every
 trial of the top was needed for the tree. The padding is needed, as trial
-3 showed.
+4 showed.
 
 Hold at the table. Release 3.0's top held hold at the table's port A write
 data by +0.006 ns at the fast corner: the write data registers sit behind
 their own clock gate, and the SRAM's clock pin, moved two levels up the
 tree for the read path, reached the macro early. In release 3.1 the top's
-worst hold is +0.081 ns; the ECO's padding on the extracted tree delays
-the early leaves that clock those registers.
+worst hold is +0.066 ns (flat +0.066 ns); the ECO's padding on the
+extracted tree delays the early leaves that clock those registers.
 
 14.5 Checks
 -----------
@@ -1742,7 +1749,7 @@ partition's run (``make power-breakdown-fault``).
 ------------
 
 Table 29 gives the figures of release 3.1 beside those of release 3.0.
-Release 3.0's figures are run 24's, release 3.1's run 25's.
+Release 3.0's figures are run 24's, release 3.1's run 26's.
 
 .. list-table:: Table 29. Release 3.1 beside release 3.0
    :header-rows: 1
@@ -1753,25 +1760,27 @@ Release 3.0's figures are run 24's, release 3.1's run 25's.
      - Release 3.1
    * - Engine power, workload
      - 103.01 mW (partition 20.60 mW)
-     - 98.82 mW (partition 19.75 mW), goal 97.0 mW missed
+     - 98.56 mW (partition 19.75 mW), goal 97.0 mW missed
    * - Die area
      - partition 1.096 mm2, top 6.449 mm2
      - partition 1.096 mm2, top 6.449 mm2
    * - Cells
-     - partition 17,793 synthesized, top 3,440
-     - partition 18,141 synthesized, top 3,455
+     - partition 17,793 synthesized, 22,789 placed; top 3,440
+       synthesized, 11,961 placed
+     - partition 18,141 synthesized, 23,002 placed; top 3,455
+       synthesized, 12,537 placed
    * - Setup slack (WNS)
-     - partition +0.576 ns, top +0.276 ns
-     - partition +0.558 ns, top +0.199 ns
+     - partition +0.576 ns, top +0.276 ns, flat +0.262 ns
+     - partition +0.558 ns, top +0.191 ns, flat +0.189 ns
    * - Hold slack
      - partition +0.083 ns, top +0.006 ns
-     - partition +0.085 ns, top +0.081 ns
+     - partition +0.085 ns, top +0.066 ns, flat +0.066 ns
    * - core_clk latency (sign-off)
      - partition 1.711 ns, top 3.053 ns
-     - partition 1.665 ns, top 3.435 ns
+     - partition 1.665 ns, top 3.419 ns
    * - core_clk skew (sign-off)
      - partition 0.089 ns, top 0.291 ns
-     - partition 0.144 ns, top 0.293 ns
+     - partition 0.144 ns, top 0.287 ns
    * - Clock tree buffers
      - partition 638, top 572 (58 pads)
-     - partition 741, top 1,055 (740 pads)
+     - partition 741, top 962 (556 pads)

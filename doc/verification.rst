@@ -367,7 +367,10 @@ What moved: CI's flow through global placement and its early sign-off,
 which took release 3.0's levels, now take release 3.1's. Release 3.0's
 placements with their placed-design, floorplan, outline, spare-cell and
 equivalence checks, and its early sign-off of both levels, moved to
-``make signoff``, which runs them in release 3.0's chain. The mutants
+``make signoff``, which runs them in release 3.0's chain. Its 54 steps
+took 22 min 49 s on a fresh clone with HOME unset at commit ``27822c8``,
+its first mutants step waiting about 8 minutes for a DRC run that held the
+machine's work lock (46 steps took 10 min 27 s before). The mutants
 steps run alone with 8 jobs, and wait for a ``make signoff`` on the same
 machine to end, so CI is run before ``make signoff``, not beside it.
 
@@ -396,4 +399,8 @@ the mutants steps take alone. Each step runs even when one before it
 fails, and each chain prints its summary. ``make signoff-3.1`` (or
 ``signoff-1.0``, ``-1.1``, ``-2.0``, ``-2.1``, ``-2.2``, ``-3.0``) runs one
 release. It runs outside CI, and needs ``HOME`` set: the layout extractor
-that sign-off runs for LVS crashes without it (run 22's first start).
+that sign-off runs for LVS crashes without it (run 22's first start). Run
+26 ran it, with release 3.1, from a fresh clone and an empty build folder
+in 1 h 53 min (run 24, with two chains and without release 3.1: 2 h
+2 min); only the seven RC correlation steps failed
+(``runs/26_closing_run.rst``).

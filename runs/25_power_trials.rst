@@ -54,8 +54,12 @@ the extracted tree). It met timing (setup +0.199 ns, hold +0.081 ns, skew
 0.293 ns) at 19.837 mW of its own, 98.821 mW with the partitions. Sign-off
 read an antenna ratio of 200.93 against 200 on the table's ``B_ADDR[3]``,
 which the ECO's antenna repair with a 10% margin did not see, so the ECO
-puts a diode beside that pin. With it the top's layout is the release's,
-with the same figures.
+puts a diode beside that pin, with the same figures. The driver check
+then failed the final top on 58 tree buffers that the ECO's gate taps on
+the extracted tree had left without loads, so the ECO takes them out after
+each routed step (commit 5a45390). The final top draws 19.574 mW of its
+own, 98.558 mW with the partitions, with setup +0.191 ns and hold
++0.066 ns (run 26).
 
 Trial 4 aimed the top's padding at the 99th percentile of the registers'
 arrivals, since trial 3 padded 292 leaves after the tree (and 156 more in
@@ -85,8 +89,9 @@ to 13.495 mW, and the gated write register the partition's from 17.249 to
 Result
 ======
 
-The goal of 97.0 mW is missed by 1.82 mW after these three attempts, and
-release 3.1 is the layout of trial 3 (98.821 mW). The SRAMs are not where
+The goal of 97.0 mW is missed by 1.56 mW after these three attempts, and
+release 3.1 is the layout of trial 3 with the diode and without the
+unloaded tree buffers (98.558 mW). The SRAMs are not where
 the power is: flip-flops (34.8 mW), the clock tree (21.1 mW) and repair
 buffers (9.9 mW) hold two thirds of the engine. At the top the buf_4
 leaves saved about 1 mW that the padding took back, because two late

@@ -125,12 +125,13 @@ def attribute(rows, netlist, partition):
             if unit[name] is not None:
                 continue
             votes = collections.Counter()
-            for net in instance_nets.get(name, {}).values():
-                for other in net_instances.get(net, ()):
+            for net in sorted(instance_nets.get(name, {}).values()):
+                for other in sorted(net_instances.get(net, ())):
                     if other != name and unit.get(other):
                         votes[unit[other]] += 1
             if votes:
-                unit[name] = votes.most_common(1)[0][0]
+                # Ties go to the first unit by name, so that runs agree
+                unit[name] = max(sorted(votes.items()), key=lambda item: item[1])[0]
                 changed += 1
         if not changed:
             break

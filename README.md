@@ -13,19 +13,19 @@ laid out again with spare cells for metal-only changes, and release 2.2
 adds a count of tile-stream faults to ERRORS in the metal layers of
 release 2.1's top. Release 3.0 is release 2.2's function at 150 MHz on
 a compact outline, both levels laid out afresh on dies 17% and 15%
-smaller.
+smaller. Release 3.1 is release 3.0 with less power on the same workload:
+98.56 mW against 103.01 mW, short of its goal of 97.0 mW.
 
-![Top level of release 3.0 after routing](doc/pictures/dde_top_compact_routed.png)
+![Top level of release 3.1 after routing](doc/pictures/dde_top_lowpower_routed.png)
 
-The picture is the routed top level of release 3.0 (run 24, `make
-pictures-compact`, 800 pixels wide), with the power grid and the wires
+The picture is the routed top level of release 3.1 (run 25, `make
+pictures-lowpower`, 800 pixels wide), with the power grid and the wires
 left out: the four partitions (teal) in a 2x2 array, the delay table
 (amber) and the input logic in the west strip, the two transpose SRAMs in
 the east strip, the transport in the south strip, the stage regions
 (blue), the standard cells (grey) and the spare cell clusters (red).
-`doc/pictures/` also holds release 3.0's partition, release 2.1's levels,
-release 2.0's levels,
-release 1.0's levels, release 1.1's top with the ECO's 630 added cells
+`doc/pictures/` also holds release 3.1's partition, release 3.0's,
+2.1's, 2.0's and 1.0's levels, release 1.1's top with the ECO's 630 added cells
 marked (`make picture-excise`), and release 2.2's change at the register
 bridge, its 32 spare cells in use and 70 nets routed again drawn over the
 layout (`make picture-faults`); at the scale above release 2.2's top
@@ -36,44 +36,66 @@ looks as release 2.1's.
 
 ## Status
 
-There are six releases; the release notes give each, and the work closed.
-**Every release gives SIGNOFF PASS at every level but none is
-signed off**, because RC correlation misses in every release. The figures
-below come from run 24, the closing `make signoff` from a clean checkout
-and an empty build folder at commit `53e5f00`, unless the Run column
-names another run. `runs/runs.rst` has the table of runs and
-`signoff/reports/` the verdict lines.
+There are seven releases; the release notes give each, and the work
+closed. **Releases 1.0 to 3.0 give SIGNOFF PASS at every level and
+release 3.1's partition does; release 3.1's top gives SIGNOFF OPEN on its
+power goal. None is signed off**, because RC correlation misses in every
+release. The figures below come from run 26, the closing `make signoff`
+from a clean checkout and an empty build folder at commit `5a45390`,
+unless the Run column names another run. `runs/runs.rst` has the table of
+runs and `signoff/reports/` the verdict lines.
 
-| Target (specification) | Limit, 1.x / 2.x | Release 1.1 (133 MHz) | Release 2.0 (150 MHz) | Release 2.1 (150 MHz, spares) | Release 2.2 (150 MHz, fault count)| Release 3.0 (150 MHz, compact) | Run |
-|---|---|---|---|---|---| --- |---|
-| core_clk period | 7.518 ns / 6.666 ns | 7.518 ns | 6.666 ns | 6.666 ns | 6.666 ns| 6.666 ns | |
-| Setup slack, slow corner, 5% OCV, 0.23 ns uncertainty | >= 0 | partition +1.010 ns, top +0.208 ns, flat +0.209 ns | partition +0.379 ns, top +0.174 ns, flat +0.181 ns | partition +0.365 ns, top +0.127 ns, flat +0.137 ns | top +0.127 ns, flat +0.137 ns (partition: 2.1)| partition +0.576 ns, top +0.276 ns, flat +0.262 ns | 12, 18, 22, 24 |
-| Hold slack, fast corner | >= 0 | partition +0.096 ns, top +0.109 ns, flat +0.088 ns | partition +0.077 ns, top +0.100 ns, flat +0.077 ns | partition +0.082 ns, top +0.080 ns, flat +0.066 ns | top +0.080 ns, flat +0.066 ns| partition +0.083 ns, top +0.006 ns, flat +0.007 ns | 12, 18, 22, 24 |
-| Shift mode, both corners | >= 0 | met at both levels and flat | met at both levels and flat | met at both levels and flat | met at the top and flat| met at both levels and flat | 12, 18, 22, 24 |
-| Data slew, slow corner | library 2.51 ns / 2.1: 1.0 ns | under the library's limit | up to 2.36 ns at the copies | every data net under 1.0 ns in both modes (copies 0.825 ns, scan nets 0.820 ns) | every data net under 1.0 ns in both modes| every data net under 1.0 ns in both modes | 13, 18, 22, 24 |
-| Throughput | >= 99% of L/8 / exactly L/8 samples per cycle | 1000 results per 1000 cycles at L = 8, also with 180 of 256 subbands excised | the same, at 6.666 ns against hclk 20 ns | 125 results per 1,000 cycles per lane, also with a mask | 125 results per 1,000 cycles per lane, also with a mask| 125 results per 1,000 cycles per lane, also with a mask | 12, 18, 22, 24 |
-| Lanes per partition | 6 to 9 | 8 | 8 | 8 | 8| 8 | 01 |
-| Placed cells | about 80,000 | 98,630 (4 x 22,035 + 10,490) | 97,851 (4 x 22,206 + 9,027) | 107,063 (4 x 23,574 + 12,767) | 107,063, release 2.1's (no cell added, removed, moved or resized)| 103,117 (4 x 22,789 + 11,961) | 12, 14, 18, 22, 24 |
-| Spare cells | 2.1: every register and gate within 250 um of a cluster | none | none | 3,593 cells in 4 x 32 + 77 clusters; farthest logic 212.2 um (partition), 193.8 um (top) | 32 of the top's in use (27 gates, 5 flip-flops) in 4 clusters| 2,901 cells in 4 x 25 + 65 clusters; farthest logic 212.2 um (partition), 200.8 um (top) | 18, 22, 24 |
-| Partition outline | 1.26 to 1.40 mm2 (53% start) / 3.0: at most 1.10 mm2 | 1.335 mm2, 1620.48 x 824.04 um | 1.329 mm2, 1620.48 x 820.26 um | 1.329 mm2, 1620.48 x 820.26 um | release 2.1's| 1.096 mm2, 1620.48 x 676.62 um (173 rows) | 12, 18, 22, 24 |
-| Top outline | at most 8.0 mm2 / 3.0: at most 6.50 mm2 | 7.661 mm2, 4111.20 x 1863.54 um | 7.630 mm2, 4111.20 x 1855.98 um | 7.630 mm2, 4111.20 x 1855.98 um | release 2.1's| 6.449 mm2, 4111.20 x 1568.70 um | 12, 18, 22, 24 |
-| Top channels | at most 40 um | 40 um | 40 um | 40 um | 40 um| 40 um | 03, 24 |
-| Tile write latency | at most 5 cycles after the word reaches the port | 4.55 cycles (write at E4, RTL assertions) | 4.49 cycles | 4.49 cycles | 4.49 cycles| 4.49 cycles | bench |
-| core_clk insertion, flat | at most 5.1 ns | 3.577 ns | 3.444 ns | 4.001 ns | 4.001 ns| 3.382 ns | 12, 18, 22, 24 (own check) |
-| core_clk skew, flat | at most 0.7 ns | 0.343 ns | 0.347 ns | 0.568 ns | 0.568 ns| 0.306 ns | 12, 18, 22, 24 (own check) |
-| Skew budget per level | 0.35 ns each | top 0.328 ns, partition 0.109 ns | top 0.283 ns, partition 0.195 ns | top 0.323 ns, partition 0.152 ns | top 0.323 ns, partition 0.152 ns| top 0.306 ns, partition 0.094 ns | 12, 18, 22, 24 (own check) |
-| Static IR drop | 3% (top 1.0%, partition 2.0%) | top 0.08%, partition 0.02% | top 0.05%, partition 0.03% (0.08% in all) | top 0.11%, partition 0.03% (0.13% in all) | top 0.11%, partition 0.03% (0.13% in all) | top 0.07%, partition 0.03% (0.10% in all) | 12, 18, 22, 24 |
-| Power, workload | none | 100.57 mW with the partitions | 95.5 mW with the partitions | 104.26 mW with the partitions | 104.26 mW with the partitions| 103.01 mW with the partitions | 12, 18, 22, 24 |
-| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck no net over 200 | clean at both levels; strict antenna deck no net over 200 | clean at both levels; strict antenna deck: no net over 200 at either level | clean; strict antenna deck: no net over 200 at the top| clean at both levels; strict antenna deck: no net over 200 at either level | 12, 18, 22, 24 |
-| RC correlation | 10% on 90% of nets over 50 um | 45.2% (partition), 43.0% (top) (missed) | 44.7% (partition), 43.5% (top) (missed) | 44.0% (partition), 47.9% (top) (missed) | 48.1% (top), partition 44.0% as 2.1 (missed) | 43.3% (partition), 47.5% (top) (missed) | 12, 18, 22, 24 (own check) |
-| Stage margins | no endpoint near failing gains slack after margin | met on release 1.0; not applicable to the ECO | met at both levels (no endpoint within 100 ps at extraction) | met at both levels (no endpoint within 100 ps at extraction) | not applicable to the ECO| met at both levels (no endpoint within 100 ps at extraction) | 12, 18, 22, 24 (own check) |
-| Mutants | 85% and 70% | top 27/30 and 20/20, partition 29/30 and 20/20 (release 1.0's top 28/30 in run 22, 26/30 in run 18) | top 27/30 and 20/20, partition 29/30 and 20/20 | top 27/30 and 20/20, partition 28/30 and 20/20 (release bars, without the partition's own bench; 29/30 in run 16) | top 27/30 and 20/20 (patched RTL)| top 27/30 and 20/20, partition 28/30 and 20/20 (release bars) | 12, 18, 22, 24 |
-| Coverage | 90% of lines and branches | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%| top 100% and 98.6%, partition 91.2% and 90.2% (release bars, without the partition's own bench) | 12, 18, 22, 24 |
-| ECO: cells added, removed, moved | at most 640, 0, 0 (run 11 record) | 630, 0, 0 | not applicable | not applicable | 0, 0, 0, and 0 resized (at most 0 each)| not applicable | 12, 22 |
-| ECO: nets routed again | at most 1,400 | 1,262 | not applicable | not applicable | 73 (at most 84, from the change list)| not applicable | 12, 22 |
+| Target (specification) | Limit, 1.x / 2.x | Release 1.1 (133 MHz) | Release 2.0 (150 MHz) | Release 2.1 (150 MHz, spares) | Release 2.2 (150 MHz, fault count)| Release 3.0 (150 MHz, compact) | Release 3.1 (150 MHz, power) | Run |
+|---|---|---|---|---|---| --- | --- |---|
+| core_clk period | 7.518 ns / 6.666 ns | 7.518 ns | 6.666 ns | 6.666 ns | 6.666 ns| 6.666 ns | 6.666 ns | |
+| Setup slack, slow corner, 5% OCV, 0.23 ns uncertainty | >= 0 | partition +1.010 ns, top +0.208 ns, flat +0.209 ns | partition +0.379 ns, top +0.174 ns, flat +0.181 ns | partition +0.365 ns, top +0.127 ns, flat +0.137 ns | top +0.127 ns, flat +0.137 ns (partition: 2.1)| partition +0.576 ns, top +0.276 ns, flat +0.262 ns | partition +0.558 ns, top +0.191 ns, flat +0.189 ns | 12, 18, 22, 24, 26 |
+| Hold slack, fast corner | >= 0 | partition +0.096 ns, top +0.109 ns, flat +0.088 ns | partition +0.077 ns, top +0.100 ns, flat +0.077 ns | partition +0.082 ns, top +0.080 ns, flat +0.066 ns | top +0.080 ns, flat +0.066 ns| partition +0.083 ns, top +0.006 ns, flat +0.007 ns | partition +0.085 ns, top +0.066 ns, flat +0.066 ns | 12, 18, 22, 24, 26 |
+| Shift mode, both corners | >= 0 | met at both levels and flat | met at both levels and flat | met at both levels and flat | met at the top and flat| met at both levels and flat | met at both levels and flat | 12, 18, 22, 24, 26 |
+| Data slew, slow corner | library 2.51 ns / 2.1: 1.0 ns | under the library's limit | up to 2.36 ns at the copies | every data net under 1.0 ns in both modes (copies 0.825 ns, scan nets 0.820 ns) | every data net under 1.0 ns in both modes| every data net under 1.0 ns in both modes | every data net under 1.0 ns in both modes | 13, 18, 22, 24, 26 |
+| Throughput | >= 99% of L/8 / exactly L/8 samples per cycle | 1000 results per 1000 cycles at L = 8, also with 180 of 256 subbands excised | the same, at 6.666 ns against hclk 20 ns | 125 results per 1,000 cycles per lane, also with a mask | 125 results per 1,000 cycles per lane, also with a mask| 125 results per 1,000 cycles per lane, also with a mask | 125 results per 1,000 cycles per lane, also with a mask | 12, 18, 22, 24, 26 |
+| Lanes per partition | 6 to 9 | 8 | 8 | 8 | 8| 8 | 8 | 01 |
+| Placed cells | about 80,000 | 98,630 (4 x 22,035 + 10,490) | 97,851 (4 x 22,206 + 9,027) | 107,063 (4 x 23,574 + 12,767) | 107,063, release 2.1's (no cell added, removed, moved or resized)| 103,117 (4 x 22,789 + 11,961) | 104,545 (4 x 23,002 + 12,537) | 12, 14, 18, 22, 24, 26 |
+| Spare cells | 2.1: every register and gate within 250 um of a cluster | none | none | 3,593 cells in 4 x 32 + 77 clusters; farthest logic 212.2 um (partition), 193.8 um (top) | 32 of the top's in use (27 gates, 5 flip-flops) in 4 clusters| 2,901 cells in 4 x 25 + 65 clusters; farthest logic 212.2 um (partition), 200.8 um (top) | 3,058 cells in 4 x 27 + 66 clusters; farthest logic 207.7 um (partition), 208.6 um (top) | 18, 22, 24, 26 |
+| Partition outline | 1.26 to 1.40 mm2 (53% start) / 3.0: at most 1.10 mm2 | 1.335 mm2, 1620.48 x 824.04 um | 1.329 mm2, 1620.48 x 820.26 um | 1.329 mm2, 1620.48 x 820.26 um | release 2.1's| 1.096 mm2, 1620.48 x 676.62 um (173 rows) | 1.096 mm2, release 3.0's outline | 12, 18, 22, 24, 26 |
+| Top outline | at most 8.0 mm2 / 3.0: at most 6.50 mm2 | 7.661 mm2, 4111.20 x 1863.54 um | 7.630 mm2, 4111.20 x 1855.98 um | 7.630 mm2, 4111.20 x 1855.98 um | release 2.1's| 6.449 mm2, 4111.20 x 1568.70 um | 6.449 mm2, release 3.0's outline | 12, 18, 22, 24, 26 |
+| Top channels | at most 40 um | 40 um | 40 um | 40 um | 40 um| 40 um | 40 um | 03, 24, 26 |
+| Tile write latency | at most 5 cycles after the word reaches the port | 4.55 cycles (write at E4, RTL assertions) | 4.49 cycles | 4.49 cycles | 4.49 cycles| 4.49 cycles | 4.49 cycles | bench |
+| core_clk insertion, flat | at most 5.1 ns | 3.577 ns | 3.444 ns | 4.001 ns | 4.001 ns| 3.382 ns | 3.778 ns | 12, 18, 22, 24, 26 (own check) |
+| core_clk skew, flat | at most 0.7 ns | 0.343 ns | 0.347 ns | 0.568 ns | 0.568 ns| 0.306 ns | 0.649 ns | 12, 18, 22, 24, 26 (own check) |
+| Skew budget per level | 0.35 ns each | top 0.328 ns, partition 0.109 ns | top 0.283 ns, partition 0.195 ns | top 0.323 ns, partition 0.152 ns | top 0.323 ns, partition 0.152 ns| top 0.306 ns, partition 0.094 ns | top 0.302 ns, partition 0.152 ns | 12, 18, 22, 24, 26 (own check) |
+| Static IR drop | 3% (top 1.0%, partition 2.0%) | top 0.08%, partition 0.02% | top 0.05%, partition 0.03% (0.08% in all) | top 0.11%, partition 0.03% (0.13% in all) | top 0.11%, partition 0.03% (0.13% in all) | top 0.07%, partition 0.03% (0.10% in all) | top 0.09%, partition 0.04% (0.13% in all) | 12, 18, 22, 24, 26 |
+| Power, workload | none / 3.1: at most 97.0 mW | 100.57 mW with the partitions | 95.5 mW with the partitions | 104.26 mW with the partitions | 104.26 mW with the partitions| 103.01 mW with the partitions | **98.56 mW** with the partitions (goal at most 97.0 mW, missed; partition 19.75 mW) | 12, 18, 22, 24, 26 |
+| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck no net over 200 | clean at both levels; strict antenna deck no net over 200 | clean at both levels; strict antenna deck: no net over 200 at either level | clean; strict antenna deck: no net over 200 at the top| clean at both levels; strict antenna deck: no net over 200 at either level | clean at both levels, also with the kit's extra DRC rules; strict antenna deck: no net over 200 at either level | 12, 18, 22, 24, 26 |
+| RC correlation | 10% on 90% of nets over 50 um | 45.2% (partition), 43.0% (top) (missed) | 44.7% (partition), 43.5% (top) (missed) | 44.0% (partition), 47.9% (top) (missed) | 48.1% (top), partition 44.0% as 2.1 (missed) | 43.3% (partition), 47.5% (top) (missed) | 43.7% (partition), 48.3% (top) (missed) | 12, 18, 22, 24, 26 (own check) |
+| Stage margins | no endpoint near failing gains slack after margin | met on release 1.0; not applicable to the ECO | met at both levels (no endpoint within 100 ps at extraction) | met at both levels (no endpoint within 100 ps at extraction) | not applicable to the ECO| met at both levels (no endpoint within 100 ps at extraction) | met at both levels (no endpoint within 100 ps at extraction) | 12, 18, 22, 24, 26 (own check) |
+| Mutants | 85% and 70% | top 27/30 and 20/20, partition 29/30 and 20/20 (release 1.0's top 28/30 in run 22, 26/30 in run 18) | top 27/30 and 20/20, partition 29/30 and 20/20 | top 27/30 and 20/20, partition 28/30 and 20/20 (release bars, without the partition's own bench; 29/30 in run 16) | top 27/30 and 20/20 (patched RTL)| top 27/30 and 20/20, partition 28/30 and 20/20 (release bars) | top 27/30 and 20/20, partition 28/30 and 20/20 (partition under the release bars) | 12, 18, 22, 24, 26 |
+| Coverage | 90% of lines and branches | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%| top 100% and 98.6%, partition 91.2% and 90.2% (release bars, without the partition's own bench) | top 100% and 98.6%, partition 91.2% and 90.2% (release bars, without the partition's own bench) | 12, 18, 22, 24, 26 |
+| ECO: cells added, removed, moved | at most 640, 0, 0 (run 11 record) | 630, 0, 0 | not applicable | not applicable | 0, 0, 0, and 0 resized (at most 0 each)| not applicable | not applicable | 12, 22 |
+| ECO: nets routed again | at most 1,400 | 1,262 | not applicable | not applicable | 73 (at most 84, from the change list)| not applicable | not applicable | 12, 22 |
 
 Open:
 
+- Release 3.1's power goal: the engine draws 98.56 mW on the bench's
+  sustained workload against at most 97.0 mW, after three attempts
+  (`signoff/pending`, run 25, specification section 14). The top gives
+  SIGNOFF OPEN and runs without the release bars. The SRAMs hold under a
+  quarter of the power (sign-off's 23.6 mW, not the plan's 78 mW); of
+  about 1 mW that the top's buf_4 leaves saved, the leaf padding took back
+  two thirds, since two late leaves of spare flops set its aim. Moving those leaves up
+  the tree was not tried.
+- Sign-off's power check cannot run on a placed layout, so RTL measures
+  were judged at placement by the project's own `make power-placed-LEVEL`
+  (a `tool:` row in `signoff/pending`).
+- Release 3.1's flat core_clk skew is 0.649 ns against 0.7 ns: the top's
+  padded registers arrive at 3.48 to 3.78 ns and the partitions' at 3.13
+  to 3.39 ns.
+- The kit's extra DRC rules passed on release 3.0's levels and release
+  3.1's partition; on release 3.1's top the run had not ended after two
+  hours beside run 26 (`runs/26_closing_run.rst`).
+- Release 3.1's checks of the reads left out and of the gated write
+  registers read names inside the design, which sign-off's bench may not,
+  so they run in a build of their own (`make bench-hold-check`, in CI),
+  not in sign-off's bench.
 - RC correlation (`signoff/pending`, with its best figure and cause: no
   per-layer value can reach 90%, since the spread comes from each net's
   surroundings), the only reason that no release is signed off.
@@ -90,9 +112,9 @@ Open:
 - Release 2.2's default mutant draw lands no mutant in the new count
   logic; the one new-logic mutant of four further draws (seed 3,
   `u_reg_bridge.faults[1]` stuck at 1) was caught. Seed 5 scores 24 of
-  30 with release 3.0's bench, under the bar of 26; no test at the top's
-  ports reaches its six survivors in the whole draw (reasons in
-  `doc/verification.rst`, section 7).
+  30 with release 3.0's bench and 25 on release 3.1, under the bar of 26;
+  no test at the top's ports reaches its survivors (reasons in
+  `doc/verification.rst`, sections 7 and 8).
 - The top bench holds the 12 runs that sign-off allows, so any later case
   must join an existing run.
 - The fault count's exactly-once rule does not hold across a read that
@@ -101,16 +123,19 @@ Open:
   the three core_clk edges around the carrying edge; release 2.2's, which
   the lock keeps, the looser window.
 - Release 3.0's top holds only +0.006 ns of hold (flat +0.007 ns) on the
-  table's port A write data: the routed repair keeps release 2.1's
-  0.05 ns in hand, sign-off reads the path 0.044 ns closer, and no larger
-  margin was tried.
+  table's port A write data: the write data registers sit behind their
+  own clock gate, and the SRAM's clock pin, moved up the tree for the read
+  path, reaches the macro early. Release 3.1's top holds +0.066 ns of hold,
+  its ECO padding the early leaves on the extracted tree; release 3.0 is
+  kept bit for bit.
 - Release 3.0's partition, under the release bars without its own bench,
   covers 91.2% of lines and 90.2% of branches, just over the bar of 90%,
   as release 2.1's partition does (run 22's build).
-- Release 3.0 keeps four flow settings of release 2.1 (routed slew repair
-  with a 20% margin and the scan pins free, port nets held, the hold
-  margin on the top's core_clk inputs, leaf padding) for the reasons of
-  specification section 13.4; no trial took them out.
+- Releases 3.0 and 3.1 keep four flow settings of release 2.1 (routed
+  slew repair with a 20% margin and the scan pins free, port nets held,
+  the hold margin on the top's core_clk inputs, leaf padding) for the
+  reasons of specification section 13.4. Release 3.1's trial 4 showed the
+  padding needed; no trial took out the other three.
 - Release 3.0's placed top overflows on 14 gcell edges after the repairs,
   each by one to three tracks over its reserve (release 2.1: 9); detailed
   routing ends clean.
@@ -128,20 +153,28 @@ Benches, mutant draws and the reason each survivor is left:
     make ci
 
 This is what `.ci/run` calls. It runs the sign-off command's lock,
-design, bench, coverage and mutant checks on several releases, the
-partition bench, synthesis, release 3.0's levels through placement with
-their own checks and planted faults, and the early sign-off, and prints
-`N passed, N failed`. Its 46 steps took 10 min 27 s alone on a fresh
-clone at commit `5b76b57`. The mutants steps wait for a `make signoff` on
-the same machine to end, so CI is run before `make signoff`, not beside
-it.
+design, bench, coverage and mutant checks on several releases, release
+3.1's bench checks of the reads left out and the gated write registers,
+the partition bench, synthesis, release 3.1's levels through placement
+with their own checks and planted faults, and the early sign-off, and
+prints `N passed, N failed`. CI's flow through global placement and its
+early checks moved from release 3.0's levels to release 3.1's, and
+release 3.0's moved to `make signoff`. Its 54 steps took 22 min 49 s on a fresh
+clone with HOME unset at commit `27822c8`, its first mutants step waiting
+about 8 minutes for a DRC run that held the machine's work lock. The mutants steps wait
+for a `make signoff` on the same machine to end, so CI is run before
+`make signoff`, not beside it.
 
-`make signoff` lays out every release from a clean checkout to GDS in two
-chains, compares it with its recorded digests
-(`signoff/release_digests.txt`), signs it off and runs the own checks;
-`make signoff-3.0` (or `signoff-1.0`, `-1.1`, `-2.0`, `-2.1`, `-2.2`) runs
-one release. It runs outside CI and needs `HOME` set. Both are given in
-full in `doc/verification.rst`, section 9.
+`make signoff` lays out every release from a clean checkout to GDS in
+three chains, compares it with its recorded digests
+(`signoff/release_digests.txt`), signs it off and runs the own checks and
+their planted faults; `make signoff-3.1` (or `signoff-1.0`, `-1.1`,
+`-2.0`, `-2.1`, `-2.2`, `-3.0`) runs one release. It runs outside CI and
+needs `HOME` set. Run 26 took 1 h 53 min from a fresh clone and an empty build folder at
+`5a45390` (run 24, with two chains and without release 3.1: 2 h 2 min). Both are given in full in
+`doc/verification.rst`, section 9. The kit's extra DRC rules, which the
+release bars leave out, run by hand (`make drc-extra-CONFIG`, about 13 to
+23 minutes a level).
 
 ## Tools
 
@@ -162,6 +195,7 @@ which tool runs each step.
 | `grade/` | Release 2.0: sources, synthesis and layout levels of the 150 MHz grade |
 | `spare/` | Release 2.1: layout levels, design descriptions and views with spare cells |
 | `compact/` | Release 3.0: sources (release 2.2's patched sources and the bench patch), synthesis, layout levels, sign-off, own-check and release steps of the compact outline |
+| `lowpower/` | Release 3.1: RTL and bench patches, synthesis, layout levels, sign-off, power breakdown, own-check and release steps of the power recovery |
 | `designs/` | Design descriptions for sign-off |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Platform set-up, synthesis and layout settings and hooks |

@@ -368,9 +368,10 @@ which took release 3.0's levels, now take release 3.1's. Release 3.0's
 placements with their placed-design, floorplan, outline, spare-cell and
 equivalence checks, and its early sign-off of both levels, moved to
 ``make signoff``, which runs them in release 3.0's chain. Its 54 steps
-took 22 min 49 s on a fresh clone with HOME unset at commit ``27822c8``,
-its first mutants step waiting about 8 minutes for a DRC run that held the
-machine's work lock (46 steps took 10 min 27 s before). The mutants
+took 16 min 57 s on a fresh clone with HOME unset at commit ``4d9357f``,
+beside a DRC run on one core (at ``27822c8`` 22 min 49 s, its first
+mutants step waiting about 8 minutes for a DRC run that held the
+machine's work lock; 46 steps took 10 min 27 s before). The mutants
 steps run alone with 8 jobs, and wait for a ``make signoff`` on the same
 machine to end, so CI is run before ``make signoff``, not beside it.
 

@@ -159,9 +159,8 @@ the partition bench, synthesis, release 3.1's levels through placement
 with their own checks and planted faults, and the early sign-off, and
 prints `N passed, N failed`. CI's flow through global placement and its
 early checks moved from release 3.0's levels to release 3.1's, and
-release 3.0's moved to `make signoff`. Its 54 steps took 22 min 49 s on a fresh
-clone with HOME unset at commit `27822c8`, its first mutants step waiting
-about 8 minutes for a DRC run that held the machine's work lock. The mutants steps wait
+release 3.0's moved to `make signoff`. Its 54 steps took 16 min 57 s on a fresh
+clone with HOME unset at commit `4d9357f`, beside a DRC run on one core. The mutants steps wait
 for a `make signoff` on the same machine to end, so CI is run before
 `make signoff`, not beside it.
 

@@ -45,8 +45,9 @@ without the release bars, under which nothing may be open (setup
 +0.191 ns, hold +0.066 ns). Every own check passes on release 3.1's
 layouts but RC correlation. The kit's extra DRC rules pass on release
 3.0's levels and release 3.1's partition
-(``signoff/reports/*_drc_extra.txt``); on release 3.1's top their run had
-not ended after two hours.
+(``signoff/reports/*_drc_extra.txt``). On release 3.1's top their run was
+stopped without a verdict after its back-end deck had flagged Metal1 pin
+shapes as off grid inside the partitions' area, a finding not traced.
 
 The power breakdown of both releases by figure, cell class and unit, the
 SRAM share and the budget against the measured savings are in the

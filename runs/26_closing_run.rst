@@ -143,8 +143,14 @@ at both levels (runs 25 and 26, on builds equal to run 26's). Release
 1,226 s), and release 3.1's partition passed (3 of 3, 835 s), each with
 the SRAMs taken as black boxes, the top's partitions as their own runs,
 and density not checked (``signoff/reports/*_drc_extra.txt``). On release
-3.1's top the run, started beside run 26 with 2 jobs, had not ended after
-two hours, its rule deck holding 20 GB; it is listed as not done.
+3.1's top the run, started beside run 26 with 2 jobs, ran its extra rules
+as one deck, which had not ended after 2 h 35 min (20 GB) and was stopped,
+so it gave no verdict. Its back-end deck, which ended, had flagged
+``metal1_pin_Offgrid`` on at least 16,384 shapes (the report's limit),
+in groups of 144 at x of about 600 to 700 um and 3,400 to 3,500 um, inside
+the partitions' area, where the same deck found none on release 3.0's top
+nor on release 3.1's partition alone. The cause is not traced; the item is
+open.
 
 Not checked
 ===========

@@ -90,8 +90,11 @@ Open:
   padded registers arrive at 3.48 to 3.78 ns and the partitions' at 3.13
   to 3.39 ns.
 - The kit's extra DRC rules passed on release 3.0's levels and release
-  3.1's partition; on release 3.1's top the run had not ended after two
-  hours beside run 26 (`runs/26_closing_run.rst`).
+  3.1's partition. On release 3.1's top their run was stopped after
+  2 h 35 min without a verdict, and its back-end deck had flagged at least
+  16,384 Metal1 pin shapes as off grid inside the partitions' area, which
+  it found on neither release 3.0's top nor release 3.1's partition; the
+  cause is not traced (`runs/26_closing_run.rst`).
 - Release 3.1's checks of the reads left out and of the gated write
   registers read names inside the design, which sign-off's bench may not,
   so they run in a build of their own (`make bench-hold-check`, in CI),

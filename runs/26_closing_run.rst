@@ -149,8 +149,13 @@ so it gave no verdict. Its back-end deck, which ended, had flagged
 ``metal1_pin_Offgrid`` on at least 16,384 shapes (the report's limit),
 in groups of 144 at x of about 600 to 700 um and 3,400 to 3,500 um, inside
 the partitions' area, where the same deck found none on release 3.0's top
-nor on release 3.1's partition alone. The cause is not traced; the item is
-open.
+nor on release 3.1's partition alone. The partitions sit where they sit in
+release 3.0's top, and the SRAM cells keep their names in both GDS files.
+With 2 jobs the extra rules ran as one deck, and with 3 (release 3.0's
+top) or 4 as separate decks, so the flags may come from the run's mode
+rather than the layout; that was not shown. A second run with 4 jobs,
+started after run 26, had not ended when the session stopped. The cause is
+not traced; the item is open.
 
 Not checked
 ===========

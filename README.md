@@ -94,7 +94,8 @@ Open:
   2 h 35 min without a verdict, and its back-end deck had flagged at least
   16,384 Metal1 pin shapes as off grid inside the partitions' area, which
   it found on neither release 3.0's top nor release 3.1's partition; the
-  cause is not traced (`runs/26_closing_run.rst`).
+  cause is not traced, and a second run with 4 jobs had not ended
+  (`runs/26_closing_run.rst`).
 - Release 3.1's checks of the reads left out and of the gated write
   registers read names inside the design, which sign-off's bench may not,
   so they run in a build of their own (`make bench-hold-check`, in CI),

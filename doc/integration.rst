@@ -263,8 +263,9 @@ core_rst_n   asynchronous, released      8 core_clk and 4 hclk    Clears CTRL, S
              the block                   longer (80 ns in func    and drops every pair in the engine. The
                                          mode)                    delay table keeps its contents.
                                                                   ``s_axis_tready`` and ``m_axis_tvalid``
-                                                                  are 0 and register transfers end with
-                                                                  ERROR while it lasts.
+                                                                  are 0 while it lasts, and register
+                                                                  transfers end with ERROR while the
+                                                                  register port sees it.
 ahb_hresetn  asynchronous, released in   2 hclk cycles            Resets the AHB-Lite slave alone. While it
              step with hclk                                       is 0, ``ahb_hreadyout`` is 1 and
                                                                   ``ahb_hresp`` is 0, and the engine keeps
@@ -274,16 +275,18 @@ ahb_hresetn  asynchronous, released in   2 hclk cycles            Resets the AHB
 After a core reset, ``s_axis_tready`` stays 0 until software sets
 CTRL.ENABLE, and the engine discards beats up to the next pair boundary, so
 a source that restarts at a pair boundary loses its first pair. The
-register port sees the core reset end at the second or third hclk edge
-after core_rst_n rises. A transfer whose address phase ends at the first or
-second edge ends with ERROR, and one that ends at the fourth edge or later
-is carried out. A register write under way when ``ahb_hresetn`` is asserted
-may or may not take effect.
+register port sees the core reset from the second or third hclk edge
+after core_rst_n falls up to the third or fourth after it rises, through a
+synchronizer of its own (interface, section 5.1). A transfer whose address
+phase ends at the first to third hclk edge after the rise ends with ERROR,
+and one that ends at the fifth edge or later is carried out. A register
+write under way when ``ahb_hresetn`` is asserted may or may not take
+effect.
 
-The two resets may overlap in any way, and after both are released the
-engine is as after a core reset alone. The logic of each reset is undefined
-until that reset has been applied once, so the chip must apply both after
-power-up.
+The two resets may overlap in any way or not at all, in either order, and
+after both are released the engine is as after a core reset alone. The
+logic of each reset is undefined until that reset has been applied once,
+so the chip must apply both after power-up.
 
 7. Latencies and throughput
 ===========================

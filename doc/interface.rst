@@ -94,9 +94,13 @@ x(s, j) denotes sample j (0 to 31) of subband s (0 to 255) in the pair.
 while the engine discards beats to find a pair boundary (section 2.4). It
 never falls within a pair. It falls at a pair boundary, that is in the
 cycle after the last beat of a pair is accepted, when no scratchpad half is
-free for the next pair or ``CTRL.ENABLE`` is 0, and it falls at once when
-``CTRL.ENABLE`` is cleared while the engine aligns (section 2.5). It is 0 while the core_clk logic is in reset and
-while ``CTRL.ENABLE`` is 0 at a pair boundary. In steady state, with a
+free for the next pair or ``CTRL.ENABLE`` is 0. It falls at once when
+``CTRL.ENABLE`` is cleared while the engine aligns (section 2.5), and at
+the edge that accepts a faulty beat while ``CTRL.ENABLE`` is 0. It is 0
+while the core_clk logic is in reset and while ``CTRL.ENABLE`` is 0 at a
+pair boundary. ``s_axis_tready`` follows a CTRL write one core_clk cycle
+after the edge that carries it out (section 2.6), so a beat accepted at the
+next edge is taken under the old value of ENABLE. In steady state, with a
 source and a sink that never stall, it never falls, so the engine takes one
 beat every cycle.
 
@@ -217,8 +221,8 @@ address phase and its answer, so a fault whose beat arrives in that time can
 be returned by either read.
 
 A transfer that ends with ERROR (Table 6) is not carried out, so it leaves
-FAULTS unchanged. This covers an ERRORS access while the core_clk logic is
-in reset, and one with the wrong size or alignment. The core reset clears
+FAULTS unchanged. This covers an ERRORS access while the register port
+sees a core reset, and one with the wrong size or alignment. The core reset clears
 FAULTS with the rest of ERRORS (section 5.1), also when the register port
 reset is applied with it. The register port reset alone leaves the count
 (section 5.2), except for a read that is under way when ``ahb_hresetn`` is
@@ -336,10 +340,11 @@ Transfer ending OKAY                ``ahb_hrdata``
 read                                the register or table entry read
 write to CTRL, ERRORS or EXCISE     the register before the write
 write to STATUS or INFO             the register, as a read returns it
-table write                         the entry that the table's loading port
-                                    read last, which is the entry of the
-                                    last table read when the engine has
-                                    been idle since
+table write                         the word that port A read last, as
+                                    read: the entry of the last table read
+                                    if CTRL.ENABLE has not been set since,
+                                    else TABLE[0], or the next beat's entry
+                                    if a core reset cut a pair off
 ==================================  ==========================================
 
 In every other cycle, ERROR responses and IDLE or BUSY transfers included,
@@ -354,7 +359,7 @@ Case                                                    Effect
 address that is not in Table 7                          none
 table read or write while ``STATUS.BUSY`` = 1           none
 EXCISE read or write while ``STATUS.BUSY`` = 1          none
-any transfer while the core_clk logic is in reset       none
+any transfer while the register port sees a core reset  none
 ======================================================  =======================
 
 4.2 Registers
@@ -460,14 +465,12 @@ notes, section 13).
 ---------------
 
 Release 3.1 has the function, ports, registers, reset values and port
-timing of release 3.0, and INFO reads 0x0000_0028. Software sees no
-difference. Inside, port A of the delay table leaves out a beat read whose
-entry its output already holds, and the partitions' write registers load
-only with a beat. Table 5 holds unchanged: a table write returns the
-entry that the loading port read last, since a read is left out only
-while the output holds the entry at that address and nothing has
-accessed port A since. The first read after a table write or read, after
-ENABLE is set and after a core reset always goes to the table.
+timing of release 3.0, and INFO reads 0x0000_0028, except that the
+register port takes the core reset through a synchronizer of its own, so
+that it sees the reset one or two hclk edges later than release 3.0 does
+(section 5.1). Inside, port A of the delay table leaves out a beat read
+whose entry its output already holds, and the partitions' write registers
+load only with a beat. A table write returns the word of Table 5.
 
 5. Resets
 =========
@@ -478,21 +481,29 @@ ENABLE is set and after a core reset always goes to the table.
 ``core_rst_n`` is asserted asynchronously and released through a
 synchronizer in the core_clk domain. While the core_clk logic is in reset,
 ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser``
-are 0, and register transfers end with ERROR. A core reset clears CTRL, STATUS and ERRORS, sets
+are 0. A core reset clears CTRL, STATUS and ERRORS, sets
 ``STATUS.ALIGN``, and drops every pair in the engine. In release 1.1 it
 also clears EXCISE. Results not yet accepted by the sink are lost. The
 delay table keeps its contents. Since CTRL.ENABLE is 0 after the reset,
-``s_axis_tready`` stays 0 until software sets it again. The register port
-sees the core reset end at the second or third hclk edge after
-``core_rst_n`` rises, since the two are asynchronous. A transfer is
-accepted or refused on that view as it was before the edge that ends its
-address phase. A transfer whose address phase ends at the first or second
-hclk edge after ``core_rst_n`` rises therefore ends with ERROR, one that
-ends at the third edge may end either way, and one that ends at the fourth
-edge or later is carried out.
+``s_axis_tready`` stays 0 until software sets it again.
 
-A register transfer that is under way when the core reset is seen on the
-hclk side ends as follows. If its acknowledge had already crossed to hclk,
+The register port takes the core reset through a synchronizer of its own
+in the hclk domain, and every hclk register takes that view at the same
+edge. Since the pin is asynchronous to hclk, the port sees the reset from
+the second or third hclk edge after ``core_rst_n`` falls up to the third
+or fourth after it rises, and refuses every transfer in that time with the
+two-cycle ERROR of section 4.1. A transfer is accepted or refused on the
+view as it was before the edge that ends its address phase. A transfer
+whose address phase ends at the first or second hclk edge after
+``core_rst_n`` falls is therefore accepted, one that ends at the third may
+be accepted or refused, and one that ends at the fourth edge or later is
+refused. A transfer whose address phase ends at the first to third hclk
+edge after ``core_rst_n`` rises is refused, one that ends at the fourth may
+be refused or carried out, and one that ends at the fifth edge or later is
+carried out.
+
+A register transfer that is under way when the register port sees the core
+reset ends as follows. If its acknowledge had already crossed to hclk,
 it ends OKAY with its read data. Otherwise it ends with ERROR. After such an
 ERROR, the addressed register or table entry may or may not have been
 written, so software must write it again. No other entry or register is
@@ -530,8 +541,8 @@ core_rst_n     8 core_clk cycles and 4 hclk cycles, whichever is longer
 ahb_hresetn    2 hclk cycles
 =============  ========================================================
 
-The two resets may overlap in any way. After both are released the engine
-is as after a core reset alone. Before each reset has been applied once,
+The two resets may overlap in any way or not at all, in either order.
+After both are released the engine is as after a core reset alone. Before each reset has been applied once,
 the state of the logic it clears, and every output that depends on it, is
 undefined.
 
@@ -552,7 +563,9 @@ Scan is full scan with mux-D flip-flops. Chain j (0 to 7) runs from
 partition to ``scan_out[j]``. Chain 8 holds the hclk registers. Each
 ``scan_out`` bit is gated by ``scan_mode``, so it is 0 in func mode. In the
 RTL the scan outputs are 0 and the chains are stitched in the layout. In
-shift mode both resets come straight from their pins.
+shift mode both resets come straight from their pins. Shift mode leaves the
+contents of every SRAM, the delay table's included, undefined, so the table
+must be loaded again after it.
 
 Release 2.0, the 150 MHz grade, runs core_clk at 6.666 ns in func mode.
 The hclk period and shift mode are as in Table 9, and the port delays stay

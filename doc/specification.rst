@@ -321,8 +321,9 @@ acknowledge handshake. The request and the acknowledge each cross through a
 two-flop synchronizer. The held request (address, write flag, write data)
 and the held response (read data, error flag) are stable while the other
 side reads them and have no reset. The hclk side also sees the core reset
-through a two-flop chain that the raw ``core_rst_n`` clears at once. Each
-crossing is bounded by a maximum delay of at most 7.5 ns.
+through a two-flop chain that the raw ``core_rst_n`` clears at once, which
+release 3.1 replaces (section 14.4). Each crossing is bounded by a maximum
+delay of at most 7.5 ns.
 
 5.3 Resets
 ----------
@@ -1722,6 +1723,62 @@ are kept. The margin answers sign-off's extraction reading up to 0.2 ns
 more slew than the flow on long nets, and no trial removed it, since every
 trial of the top was needed for the tree. The padding is needed, as trial
 4 showed.
+
+Register port view of the core reset. Releases 1.0 to 3.0 take the core
+reset into hclk through ``u_core_ready_sync``, two flops that the raw
+``core_rst_n`` clears, and use its output in the next state of the slave's
+state, HREADYOUT, HRESP and request registers and in the enables of the
+``u_phase_gate`` and ``u_held_gate`` clock gates. A fall of ``core_rst_n``
+shortly before an hclk edge reaches those registers through paths of
+different delay, so they can take different decisions at that edge. The
+master then sees a one-cycle ERROR, or HRESP high inside a wait state.
+Zero-delay simulation and static timing cannot show this, and sign-off's
+crossings check judges structure only. In release 3.1 the pin clears only
+``core_up``, and ``u_core_ready_sync``, now without reset, carries it into
+hclk, so every hclk register takes the reset at one edge. The port sees
+the reset one or two hclk edges later than before, and its end one edge
+later (interface, section 5.1). The gate-level test of section 14.5 steps
+the fall across an hclk edge on the routed top with its extracted delays.
+
+Table 30 lists every register output that a raw reset or the core reset
+clears at once and that reaches a register of another clock or another
+reset, and what takes the crossing.
+
+.. list-table:: Table 30. Reset crossings of release 3.1
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - From (cleared by)
+     - To
+     - Taken by, and result
+   * - ``u_ahb_slave.core_up`` (``core_rst_n``)
+     - hclk slave registers and clock gate enables
+     - ``u_ahb_slave.u_core_ready_sync``, two flops without reset: one edge
+       for every register
+   * - ``u_reg_bridge.acknowledge`` (core reset)
+     - hclk slave
+     - ``u_ahb_slave.u_acknowledge_sync``, two flops
+   * - ``u_ahb_slave.request`` (``ahb_hresetn``)
+     - core_clk bridge
+     - ``u_reg_bridge.u_request_sync``, two flops
+   * - Input stage and bridge registers (core reset), among them the beat
+       count, ``table_read`` and ``table_request``
+     - Table port A registers (``port_hold_n``) and access control
+       (``port_control_rst_n``), both cleared on core_clk edges
+     - Nothing. If ``core_rst_n`` falls within the setup time of a core_clk
+       edge, port A can read one undetermined entry at that edge, and the
+       access control takes its ISSUE step or not (one bit changes). A write
+       needs ISSUE and takes address and data from the held request, so the
+       table gets the requested write or none, as interface section 5.1
+       allows.
+   * - core_clk registers (core reset)
+     - Address, data and enable registers of the scratchpad and transpose
+       SRAMs (synchronous reset or none)
+     - Nothing. At that edge one write can go to an undetermined address,
+       into memories whose pairs the core reset drops.
+
+The held request and the held response have no reset, and no reset
+changes them while the other side reads them.
 
 Hold at the table. Release 3.0's top held hold at the table's port A write
 data by +0.006 ns at the fast corner: the write data registers sit behind

@@ -72,8 +72,8 @@ reason = "levels of the four-phase request and acknowledge handshake"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_port_reset.reset_shift", "u_ahb_slave.u_core_ready_sync.stage1", "u_ahb_slave.u_core_ready_sync.stage2", "u_core_reset.stage1", "u_core_reset.stage2"]
-reason = "the outside reset reaches only the core reset synchronizer, the clocked reset of the macro ports and the register port's view of the core reset"
+to = ["u_port_reset.reset_shift", "u_ahb_slave.core_up", "u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "the outside reset reaches only the core reset synchronizer, the clocked reset of the macro ports and the register port's core_up flop, which only the two-flop synchronizer u_ahb_slave.u_core_ready_sync reads; that synchronizer has no reset, so hclk logic takes the reset's assertion and release at one hclk edge"
 
 [[crossing]]
 scheme = "qualified"

@@ -9,7 +9,7 @@
 # constraints and this release's layout settings.
 LOWPOWER         := lowpower
 LOWPOWER_SRC     := $(BUILD)/$(LOWPOWER)/src
-LOWPOWER_PATCHES := $(COMPACT_PATCHES) $(sort $(wildcard $(LOWPOWER)/*.patch))
+LOWPOWER_PATCHES := $(COMPACT_PATCHES) $(sort $(wildcard $(LOWPOWER)/*.patch)) $(LOWPOWER)/reset/rtl.patch
 LOWPOWER_DESIGNS := dde_partition dde_top
 LOWPOWER_LEVELS  := $(LOWPOWER_DESIGNS:%=%_$(LOWPOWER))
 LOWPOWER_DESIGN_dde_partition := $(LOWPOWER_SRC)/designs/dde_partition.json
@@ -78,7 +78,7 @@ BASE_VARIANT_dde_top_$(LOWPOWER)        := $(LOWPOWER)
 PNR_THREADS_dde_partition_$(LOWPOWER)   := 8
 PNR_THREADS_dde_top_$(LOWPOWER)         := 4
 NETLIST_dde_partition_$(LOWPOWER)       := $(BUILD)/synth/dde_partition_$(LOWPOWER)/synth.v
-NETLIST_dde_top_$(LOWPOWER)             := $(BUILD)/synth/dde_top_$(LOWPOWER)/synth.v
+NETLIST_dde_top_$(LOWPOWER)             := $(BUILD)/synth/dde_top_$(LOWPOWER)_base/synth.v
 SDC_STEM_dde_partition_$(LOWPOWER)      := constraints/dde_partition_$(SPARE)
 SDC_STEM_dde_top_$(LOWPOWER)            := constraints/dde_top_$(SPARE)
 SDC_dde_partition_$(LOWPOWER)           := $(SDC_STEM_dde_partition_$(LOWPOWER)).func.sdc
@@ -86,7 +86,7 @@ SDC_dde_top_$(LOWPOWER)                 := $(SDC_STEM_dde_top_$(LOWPOWER)).func.
 PARTITION_OF_dde_top_$(LOWPOWER)        := dde_partition_$(LOWPOWER)
 ECO_VARIANT_dde_top_$(LOWPOWER)         := $(LOWPOWER)_eco
 FINAL_VARIANT_dde_partition_$(LOWPOWER) := $(LOWPOWER)
-FINAL_VARIANT_dde_top_$(LOWPOWER)       := $(LOWPOWER)_eco
+FINAL_VARIANT_dde_top_$(LOWPOWER)       := $(LOWPOWER)_reset
 
 $(foreach level,$(LOWPOWER_LEVELS),$(eval $(call pnr_level,$(level))))
 $(foreach level,$(LOWPOWER_LEVELS),$(eval $(call pnr_routed,$(level))))
@@ -287,7 +287,7 @@ $(LOWPOWER_OWN_CHECKS:%=%-$(LOWPOWER)): %-$(LOWPOWER):
 	$(MAKE) --no-print-directory $* $(LOWPOWER_OWNCHECK_INPUTS)
 
 $(LOWPOWER_PLACED_CHECKS:%=%-6_final): %-6_final:
-	$(MAKE) --no-print-directory $* CHECK_STAGE=6_final
+	$(MAKE) --no-print-directory $* CHECK_STAGE=6_final $(if $(findstring dde_top,$*),SPARE_USED=1)
 
 owncheck-$(LOWPOWER):
 	scripts/run_steps.sh --log $(LOWPOWER_OWNCHECK)/steps $(LOWPOWER_OWN_CHECKS:%=%-$(LOWPOWER)) \
@@ -357,7 +357,7 @@ DIGEST_FILES_3.1 = $(call digest_files,partition,$(call pnr_final,dde_partition_
 spare-lists-$(LOWPOWER):
 	mkdir -p doc/spare
 	$(foreach level,$(LOWPOWER_LEVELS),$(MAKE) --no-print-directory check-spare-$(level) CHECK_STAGE=6_final \
-	  SPARE_LIST=$(abspath doc/spare/$(level)_clusters.csv) &&) true
+	  $(if $(findstring dde_top,$(level)),SPARE_USED=1) SPARE_LIST=$(abspath doc/spare/$(level)_clusters.csv) &&) true
 
 # Every step of the release, from its netlists
 RELEASE_STEPS_3.1 := route-dde_partition_$(LOWPOWER) abstract-dde_partition_$(LOWPOWER) route-dde_top_$(LOWPOWER) \
@@ -366,3 +366,5 @@ RELEASE_STEPS_3.1 := route-dde_partition_$(LOWPOWER) abstract-dde_partition_$(LO
   $(LOWPOWER_OWN_CHECKS:%=%-$(LOWPOWER)) $(LOWPOWER_PLACED_CHECKS:%=%-6_final) spare-lists-$(LOWPOWER) \
   power-breakdown-$(LOWPOWER) power-breakdown-$(COMPACT) $(COMPACT_LEVELS:%=power-placed-%) \
   $(LOWPOWER_LEVELS:%=power-placed-%) power-placed-fault
+
+include $(LOWPOWER)/reset/reset.mk

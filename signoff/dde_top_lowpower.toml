@@ -9,7 +9,8 @@ patience = 3
 design = "build/lowpower/src/designs/dde_top.json"
 
 [vars]
-layout = "build/pnr/dde_top_lowpower/results/ihp-sg13g2/dde_top/lowpower_eco"
+release = "build/pnr/dde_top_lowpower/results/ihp-sg13g2/dde_top/lowpower_eco"
+layout = "build/pnr/dde_top_lowpower/results/ihp-sg13g2/dde_top/lowpower_reset"
 stage = "6_final"
 partition = "build/pnr/dde_partition_lowpower/results/ihp-sg13g2/dde_partition/lowpower"
 
@@ -17,6 +18,32 @@ partition = "build/pnr/dde_partition_lowpower/results/ihp-sg13g2/dde_partition/l
 synth = "build/synth/dde_top_lowpower/synth.v"
 def = "$layout/$stage.def"
 gds = "$layout/6_final.gds"
+
+[frozen]
+start = "$release/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = ["u_ahb_slave.u_core_ready_sync.stage1$_DFF_PN0_", "u_ahb_slave.u_core_ready_sync.stage2$_DFF_PN0_", "u_ahb_slave.core_up$_DFF_PN0_", "u_ahb_slave.u_core_ready_sync.stage1$_DFF_P_"]
+reason = "the register port's reset synchronizer is a metal-only change on the routed top, made with the core_ready chain's own flops and one spare flop; the chain's two flops keep their places and clock pins and take the RTL's new names (core_up, then the synchronizer's first stage), so they read as removed and added"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 5
 
 [[mode]]
 name = "func"

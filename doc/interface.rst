@@ -485,7 +485,10 @@ are 0. A core reset clears CTRL, STATUS and ERRORS, sets
 ``STATUS.ALIGN``, and drops every pair in the engine. In release 1.1 it
 also clears EXCISE. Results not yet accepted by the sink are lost. The
 delay table keeps its contents. Since CTRL.ENABLE is 0 after the reset,
-``s_axis_tready`` stays 0 until software sets it again.
+``s_axis_tready`` stays 0 until software sets it again. If ``core_rst_n``
+falls within the setup time of a core_clk edge, port A of the table can
+read one undetermined entry at that edge, and the read data of a table
+write (Table 5) is then undefined until port A reads again.
 
 The register port takes the core reset through a synchronizer of its own
 in the hclk domain, and every hclk register takes that view at the same

@@ -1740,6 +1740,19 @@ the reset one or two hclk edges later than before, and its end one edge
 later (interface, section 5.1). The gate-level test of section 14.5 steps
 the fall across an hclk edge on the routed top with its extracted delays.
 
+The top had been routed before this change, so it takes it by a
+metal-only ECO (``lowpower/reset``), and its layout is made from the
+release's sources without the reset patch. The first flop of the old chain
+keeps its reset and becomes ``core_up``, the second is taken off the reset
+(``RESET_B`` to the tie-high net of ``core_up``'s data input) and becomes
+the synchronizer's first stage, and the spare hclk flop
+``spare_47_flop_hclk_1``, about 100 um from the slave's logic, becomes the
+second stage and drives the three gates that read ``core_ready``. The
+scan chains keep their order. Five nets are routed again on Metal1 to
+Metal4, and no cell is placed, moved or resized. Sign-off's frozen check
+compares the result with the routed top, and its equivalence check with
+the synthesized RTL.
+
 Table 30 lists every register output that a raw reset or the core reset
 clears at once and that reaches a register of another clock or another
 reset, and what takes the crossing.

@@ -22,7 +22,7 @@ CI_STEPS := lock signoff-function-dde_top signoff-function-dde_partition bench-p
   signoff-function-dde_top_excise signoff-function-dde_top_faults mutants-dde_top_faults \
   signoff-function-dde_partition_compact signoff-function-dde_top_compact mutants-dde_top_compact \
   signoff-function-dde_partition_lowpower signoff-function-dde_top_lowpower mutants-dde_top_lowpower \
-  bench-hold-check bench-hold-check-faults \
+  bench-hold-check bench-hold-check-faults bench-core-reset-faults \
   signoff-design-dde_partition_150 signoff-design-dde_top_150 \
   signoff-design-dde_partition_spare signoff-design-dde_top_spare \
   platform synth-dde_partition synth-dde_top synth-eco synth-dde_partition_150 synth-dde_top_150 synth-faults \

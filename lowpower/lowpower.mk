@@ -230,6 +230,33 @@ bench-hold-check-faults: bench-hold-check
 	grep -m 1 'writes a beat that its gated write register did not load' $(HOLD_CHECK_DIR)/fault_write/run.log
 	@echo "PASS bench hold check faults: a read left out at another address and a write register not loaded failed"
 
+# The core_reset run on two planted faults of the register port, one run
+# each: release 3.0's view of the core reset (its synchronizer cleared by
+# core_rst_n), and ahb_hresp raised in every wait state. The bench reports
+# a failing run with BENCH FAIL and may still exit 0, so its log is read.
+CORE_RESET_FAULT_DIR := $(BUILD)/bench/core-reset-faults
+CORE_RESET_FAULTS    := view wait_response
+.PHONY: bench-core-reset-faults
+bench-core-reset-faults: $(LOWPOWER)-sources
+	mkdir -p $(CORE_RESET_FAULT_DIR)
+	python3 -c 'import json; d = json.load(open("$(LOWPOWER_DESIGN_dde_top)")); \
+	  print("\n".join(["+define+FUNCTIONAL"] + "$(BENCH_MODELS)".split() + d["files"] + d["bench"]["files"]))' \
+	  > $(CORE_RESET_FAULT_DIR)/bench.f
+	for name in $(CORE_RESET_FAULTS); do \
+	  dir=$(CORE_RESET_FAULT_DIR)/fault_$$name; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r $(LOWPOWER_SRC)/rtl $$dir/rtl || exit 1; \
+	  sed -i -f tests/cases/core_reset_$$name.sed $$dir/rtl/dde_ahb_slave.sv; \
+	  ! diff -rq $(LOWPOWER_SRC)/rtl $$dir/rtl > /dev/null || { echo "fault $$name not planted"; exit 1; }; \
+	  sed "s#^$(LOWPOWER_SRC)/rtl/#$$dir/rtl/#" $(CORE_RESET_FAULT_DIR)/bench.f > $$dir/bench.f; \
+	  $(SIM_RUN) -f $$dir/bench.f --top dde_tb +test=core_reset +period_ns=$(GRADE_PERIOD) > $$dir/run.log 2>&1; \
+	  grep -q '^BENCH FAIL' $$dir/run.log || { echo "fault $$name: the core_reset run did not fail"; exit 1; }; \
+	done
+	grep -m 1 'at hclk edge 3 after core_rst_n rises ended OKAY, refused expected' $(CORE_RESET_FAULT_DIR)/fault_view/run.log
+	grep -m 1 'table read at hclk edge 1 after core_rst_n falls: ERROR from edge 1 after 1 wait cycles' \
+	  $(CORE_RESET_FAULT_DIR)/fault_view/run.log
+	grep -m 1 'ERROR response did not end with hresp 1 and hreadyout 1' $(CORE_RESET_FAULT_DIR)/fault_wait_response/run.log
+	@echo "PASS bench core reset faults: release 3.0's view of the core reset and ahb_hresp in a wait state failed"
+
 # ============================================================================
 # Floorplan checks
 # ============================================================================

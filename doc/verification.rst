@@ -262,6 +262,26 @@ are built only with ``TABLE_HOLD_CHECK`` defined, in a build of their own
 address and a write register gated by ``wr_valid & wr_beat``. Each fails
 its check by name before any result is compared.
 
+The register port's view of the core reset (interface, section 5.1) is
+checked in the ``core_reset`` run, in 48 rounds: a table read or write
+whose address phase ends at hclk edge 1 to 6 after ``core_rst_n`` falls,
+then one at the same edge after it rises, with each edge of
+``core_rst_n`` placed at four phases, 3 to 15 ns after an hclk edge. After
+the fall a transfer at edge 1 or 2 must be accepted and end with ERROR
+from edge 3 or 4, one at edge 3 refused at once or accepted, and one at
+edge 4 or later refused at once. After the rise a transfer at edges 1 to 3
+must be refused, one at edge 4 may go either way, and one at edge 5 or
+later is carried out. The table is read back after each round. The
+bench's register-side monitor checks the two-cycle ERROR of section 4.1 on
+every hclk edge of every run. In zero-delay simulation each "either" edge
+shows one outcome only (edge 3 after the fall refused, edge 4 after the
+rise carried out), so the other outcome is allowed but not exercised.
+``make bench-core-reset-faults`` (in CI) runs ``core_reset`` on two
+planted faults: release 3.0's view of the core reset, which fails the
+windows, and HRESP raised in every wait state, which fails the monitor.
+The default mutant draw on this RTL gave 27 of 30 (2 proved equal) and 20
+of 20, as before.
+
 The three terms that drop the held entry (the port hold of a core reset,
 a cleared ENABLE, a register access through port A) back each other up:
 table accesses are refused while ENABLE is set, and a core reset clears

@@ -8,6 +8,17 @@ SIM          ?= poppy
 SIM_RUN      ?= $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
 SIM_VERILATE ?= $(SIM) verilate
 
+# Gate-level simulation with the layout's delays
+# Timing checks are off, so that a register whose input changes near its
+# clock edge takes the value present at the edge instead of going to X.
+# Each partition instance takes its own SDF, so -sdf_macro none keeps the
+# top's file from timing it again at its pins from the Liberty view. The
+# top's wires into partition pins (up to 0.11 ns) are then left out.
+GATESIM_FLAGS       ?= --timescale 1ns/1ps +notimingchecks -sdf_mtm max -sdf_macro none
+gatesim_sdf          = -sdf max:$(1)=$(2)
+# Annotation summary, one line a file: scope, file, cells annotated
+GATESIM_SDF_SUMMARY ?= sed -n 's/^\[sdf\] \([^ ]*\) .*scope \([^)]*\)): cells \([0-9]*\)\/\([0-9]*\) matched.*/\2 \1 cells \3 of \4 annotated/p'
+
 # Synthesis
 SYNTH        ?= gatesyn
 SYNTH_SCRIPT ?= tools/synth.tcl

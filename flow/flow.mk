@@ -83,7 +83,7 @@ pnr_sdc_stem = $(or $(SDC_STEM_$(1)),constraints/$(1))
 partition_view_files = $(call partition_lef,$(1)) $(VIEW_CORNERS:%=$(call pnr_results,$(1))/dde_partition_%.lib) \
   $(call pnr_results,$(1))/6_final.gds
 REPORT_SCRIPTS = $(addprefix flow/scripts/,check_placed.tcl cross_die_timing.tcl picture.tcl picture_eco.tcl report_clock_tree.tcl \
-  report_timing.tcl write_stage_def.tcl)
+  report_timing.tcl write_sdf.tcl write_stage_def.tcl)
 pnr_inputs = $(NETLIST_$(1)) $(SDC_$(1)) $(call pnr_sdc_stem,$(1)).func.sdc $(call pnr_sdc_stem,$(1)).shift.sdc \
   flow/$(1)/config.mk $(filter-out $(REPORT_SCRIPTS),$(wildcard flow/scripts/*.tcl)) tools/hooks \
   $(PNR_PLATFORM) \

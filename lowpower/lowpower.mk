@@ -366,3 +366,5 @@ RELEASE_STEPS_3.1 := route-dde_partition_$(LOWPOWER) abstract-dde_partition_$(LO
   $(LOWPOWER_OWN_CHECKS:%=%-$(LOWPOWER)) $(LOWPOWER_PLACED_CHECKS:%=%-6_final) spare-lists-$(LOWPOWER) \
   power-breakdown-$(LOWPOWER) power-breakdown-$(COMPACT) $(COMPACT_LEVELS:%=power-placed-%) \
   $(LOWPOWER_LEVELS:%=power-placed-%) power-placed-fault
+
+include $(LOWPOWER)/reset_step.mk

@@ -14,7 +14,8 @@ SIM_VERILATE ?= $(SIM) verilate
 # Each partition instance takes its own SDF, so -sdf_macro none keeps the
 # top's file from timing it again at its pins from the Liberty view. The
 # top's wires into partition pins (up to 0.11 ns) are then left out.
-GATESIM_FLAGS       ?= --timescale 1ns/1ps +notimingchecks -sdf_mtm max -sdf_macro none
+# -sdf_port_wires applies the wires that end at a scope's output ports.
+GATESIM_FLAGS       ?= --timescale 1ns/1ps +notimingchecks -sdf_mtm max -sdf_macro none -sdf_port_wires
 gatesim_sdf          = -sdf max:$(1)=$(2)
 # Annotation summary, one line a file: scope, file, cells annotated
 GATESIM_SDF_SUMMARY ?= sed -n 's/^\[sdf\] \([^ ]*\) .*scope \([^)]*\)): cells \([0-9]*\)\/\([0-9]*\) matched.*/\2 \1 cells \3 of \4 annotated/p'

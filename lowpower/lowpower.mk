@@ -395,3 +395,4 @@ RELEASE_STEPS_3.1 := route-dde_partition_$(LOWPOWER) abstract-dde_partition_$(LO
   $(LOWPOWER_LEVELS:%=power-placed-%) power-placed-fault
 
 include $(LOWPOWER)/reset/reset.mk
+include $(LOWPOWER)/reset/reset_step.mk

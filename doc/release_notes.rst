@@ -25,15 +25,29 @@ missed: the engine draws 98.56 mW (release 3.0: 103.01 mW), after three
 attempts recorded in run 25 (``runs/25_power_trials.rst``). The figures
 are run 26's, the closing run (``runs/26_closing_run.rst``).
 
-Sources are release 3.0's with ``lowpower/rtl.patch`` and
-``lowpower/tb.patch`` on top (``make lowpower-sources``), synthesized at
-6.666 ns with release 2.1's constraints. The RTL patch leaves out the
-delay table's port A read of a beat whose entry the port's output already
-holds (odd beats and stalls), and loads the partition's write register
-only with a valid beat. Both levels are laid out again on release 3.0's
-outlines with leaf clusters of buf_4, and the top takes release 2.1's
-timing ECO with a diode at one table pin and the tree buffers that its
-routed taps leave without loads taken out. The configurations are
+Sources are release 3.0's with ``lowpower/rtl.patch``,
+``lowpower/tb.patch`` and ``lowpower/reset/rtl.patch`` on top (``make
+lowpower-sources``), synthesized at 6.666 ns with release 2.1's
+constraints. The first RTL patch leaves out the delay table's port A read
+of a beat whose entry the port's output already holds (odd beats and
+stalls), and loads the partition's write register only with a valid beat.
+The reset patch gives the register port a synchronizer of the core reset
+that the reset does not clear, so that every hclk register takes the
+reset at one edge (interface, section 5.1; specification, section 14.4).
+Both levels are laid out again on release 3.0's outlines with leaf
+clusters of buf_4, from the sources without the reset patch, and the top
+takes release 2.1's timing ECO with a diode at one table pin and the tree
+buffers that its routed taps leave without loads taken out. The top then
+takes the reset patch by a metal-only ECO on one spare flop
+(``lowpower/reset/reset_eco.tcl``), checked by sign-off's frozen and
+equivalence checks.
+
+In releases 1.0 to 3.0 the register port takes the core reset from a
+chain that the raw ``core_rst_n`` clears, whose output reaches several
+hclk registers through paths of different delay. A fall of ``core_rst_n``
+shortly before an hclk edge can therefore give a one-cycle ERROR, or
+HRESP high inside a wait state, on a register transfer under way. Those
+releases keep this fault. The configurations are
 ``signoff/dde_partition_lowpower.toml`` and
 ``signoff/dde_top_lowpower.toml``; the views are ``dde_partition-3.1``
 and ``dde_top-3.1``.

@@ -59,3 +59,13 @@ reset-step-dde_top_$(LOWPOWER):
 	test $$(wc -l < $(RESET_STEP_DIR)/annotation.txt) -eq $(words dut $(RESET_STEP_PARTS)) || \
 	  { echo "FAIL reset step: the SDF files were not all annotated"; exit 1; }; \
 	test $$status -eq 0 && grep -q '^RESET STEP PASS' $(RESET_STEP_DIR)/reset_step.log
+
+# The same test on the ECO's start, the top as first laid out, must fail
+# with a response that breaks section 4.1
+.PHONY: reset-step-start-dde_top_$(LOWPOWER)
+reset-step-start-dde_top_$(LOWPOWER):
+	mkdir -p $(BUILD)/reset_step
+	! $(MAKE) --no-print-directory reset-step-dde_top_$(LOWPOWER) RESET_STEP_NAME=start \
+	  RESET_STEP_TOP_LAYOUT=$(LOWPOWER_RESET_START) > $(BUILD)/reset_step/start.log 2>&1
+	grep -h '^RESET STEP FAIL: .* first at step .*one-cycle ERROR\|^RESET STEP FAIL: .*inside a wait state' \
+	  $(BUILD)/reset_step/start.log

@@ -169,18 +169,18 @@ dde_top_lowpower,bench_results_per_kcycle,1000
 dde_top_lowpower,cell_area_um2,244866
 dde_top_lowpower,core_area_um2,6.32483e+06
 dde_top_lowpower,die_area_um2,6.44924e+06
-dde_top_lowpower,excepted_endpoints,428
+dde_top_lowpower,excepted_endpoints,426
 dde_top_lowpower,exceptions,16
-dde_top_lowpower,hold_slack_ns,0.06638
+dde_top_lowpower,hold_slack_ns,0.066382
 dde_top_lowpower,masked_results_per_kcycle_per_lane,125
 dde_top_lowpower,max_delays_ns,6.666
 dde_top_lowpower,period_ns,6.666
-dde_top_lowpower,power_mw,98.5577
+dde_top_lowpower,power_mw,98.5579
 dde_top_lowpower,results_per_kcycle_per_lane,125
-dde_top_lowpower,setup_slack_ns,0.190809
-dde_top_lowpower,synth_cells,3448
-dde_top_lowpower,timed_endpoints,10484
-dde_top_lowpower,wire_length_um,2.87215e+06
+dde_top_lowpower,setup_slack_ns,0.190797
+dde_top_lowpower,synth_cells,3462
+dde_top_lowpower,timed_endpoints,10485
+dde_top_lowpower,wire_length_um,2.87229e+06
 dde_top_spare,bench_lanes,8
 dde_top_spare,bench_masked_results_per_kcycle,1000
 dde_top_spare,bench_results_per_kcycle,1000

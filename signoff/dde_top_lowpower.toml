@@ -25,13 +25,17 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 except = ["u_ahb_slave.u_core_ready_sync.stage1$_DFF_PN0_", "u_ahb_slave.u_core_ready_sync.stage2$_DFF_PN0_", "u_ahb_slave.core_up$_DFF_PN0_", "u_ahb_slave.u_core_ready_sync.stage1$_DFF_P_"]
 reason = "the register port's reset synchronizer is a metal-only change on the routed top, made with the core_ready chain's own flops and one spare flop; the chain's two flops keep their places and clock pins and take the RTL's new names (core_up, then the synchronizer's first stage), so they read as removed and added"
 
+# The ECO's change list: the core_ready chain's two flops take the RTL's
+# names, so each reads as one cell removed and one added, in its place and
+# on its master. Five nets are routed again, and two more change name (the
+# chain's first net and the spare's output net).
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 2
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 2
 
 [[goal]]
 figure = "cells_moved"
@@ -43,7 +47,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5
+max = 7
 
 [[mode]]
 name = "func"

@@ -573,12 +573,14 @@ its layer comparison names.
 Release 3.1 is release 3.0 with less power on the same workload
 (specification, section 14). Its footprint, pins, function, registers and
 port budgets are release 3.0's, and INFO reads 0x0000_0028 (interface,
-section 4.7). Both levels are laid out again on release 3.0's outlines, so
+section 4.7). Its register port takes the core reset through a
+synchronizer of its own, so that it sees the reset one or two hclk edges
+later (section 6). Both levels are laid out again on release 3.0's outlines, so
 the chip takes new views of the top and every mask is new. The partition
 gives SIGNOFF PASS under the release bars. The top gives SIGNOFF OPEN: the
 engine draws 98.56 mW against the goal of 97.0 mW, which stands in the
-pending list, and every other check passes (run 26). Table 17 lists what
-differs for the chip from release 3.0.
+pending list, and every other check passes (runs 26 and 27). Table 17
+lists what differs for the chip from release 3.0.
 
 ==============================  ==============================================
 Item                            Release 3.1 against release 3.0
@@ -587,7 +589,8 @@ Outline of the top              release 3.0's, die 4111.20 x 1568.70 um
 Partition                       release 3.0's outline, laid out again
 Pins                            the same edges and layers; positions from
                                 the new abstract
-Function, registers, ports      release 3.0's
+Function, registers, ports      release 3.0's, but for the register
+                                port's view of the core reset
 Port budgets and constraints    release 2.1's, ``constraints/*_spare.*.sdc``
 Cells                           new layouts at both levels, spare
                                 clusters in ``doc/spare/``
@@ -604,7 +607,9 @@ Masks                           every layer new
 ==============================  ==============================================
 
 ``make views`` writes both folders from release 3.1's final layouts. The
-top's views come from the layout after its timing ECO. The core_clk mean
+top's views come from the layout after its timing ECO and the metal-only
+ECO of the register port's reset synchronizer, which uses one spare flop
+(``spare_47_flop_hclk_1``) and changes no cell's place. The core_clk mean
 arrival at the top's registers is 0.30 ns later than in release 3.0,
 since the leaf clusters are built from smaller buffers and padded, so the
 chip's tree must be balanced again against release 3.1's views.

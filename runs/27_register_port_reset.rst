@@ -1,0 +1,103 @@
+.. ===========================================================================
+.. 27_register_port_reset.rst
+.. Register port reset synchronizer of release 3.1
+.. ===========================================================================
+
+=====================================================
+Run 27: register port reset synchronizer, release 3.1
+=====================================================
+
+Cause
+=====
+
+The register port took the core reset from ``u_core_ready_sync``, two hclk
+flops that the raw ``core_rst_n`` clears at once. Its output reaches the
+next state of the slave's three state flops, HREADYOUT, HRESP and request,
+and the enables of two clock gates, through paths of different delay. A
+fall of ``core_rst_n`` shortly before an hclk edge then splits their
+decisions at that edge, and the master sees a malformed ERROR. Zero-delay
+simulation and static timing cannot show this, and sign-off's crossings
+check judges structure only.
+
+Fix
+===
+
+``lowpower/reset/rtl.patch`` lets the pin clear only ``core_up``, behind
+which ``u_core_ready_sync`` now runs without reset, so every hclk register
+takes the reset at one edge (interface, section 5.1; specification,
+section 14.4, with Table 30 listing the other reset crossings).
+Release 3.1's bench was brought to the new windows by an author who did
+not write the change (``doc/verification.rst``, section 8).
+
+A new layout of the top from the changed netlist was tried first. It met
+timing but drew 1.74 mW more at the top, since its tree came out earlier
+and the leaf padding padded 466 leaves instead of 292:
+
+==========================  =====================  =====================
+Top, sign-off figure        Release 3.1 (run 26)   New layout (trial)
+==========================  =====================  =====================
+Setup slack                 +0.191 ns              +0.072 ns
+Hold slack                  +0.066 ns              +0.053 ns
+Top cells' power            19.574 mW              21.312 mW
+Leaf pads (power)           278 (0.846 mW)         702 (2.097 mW)
+==========================  =====================  =====================
+
+The top therefore takes the change by a metal-only ECO on the routed top
+(``lowpower/reset/reset_eco.tcl``), and its layout is made from the
+sources without the reset patch. On this machine the first layout of
+release 3.1, rebuilt from commit cf9f140, matched every recorded digest of
+release 3.1, so the ECO starts from the recorded top (``make
+digests-3.1-start``). The ECO routed five nets again on Metal1 to Metal4,
+with no router violation::
+
+    Net                                       Loads  Wire layers
+    net1603                                       9  Metal1 Metal2 Metal3
+    net12020                                      3  Metal1 Metal2 Metal3
+    u_ahb_slave.u_core_ready_sync.stage1          2  Metal1 Metal2 Metal3 Metal4
+    u_ahb_slave.u_core_ready_sync.stage2          4  Metal1 Metal2 Metal3 Metal4
+    spare_47_tie_low_0_net                        6  Metal1 Metal2 Metal3 Metal4
+
+Gate-level test
+===============
+
+``make reset-step-dde_top_lowpower`` simulates the routed top and its
+partitions with their extracted delays (SDF at the slow or fast corner,
+every cell of each level annotated) and steps the fall of ``core_rst_n``
+in 20 ps steps from 2.0 ns before an hclk edge to 0.5 ns after it, 126
+steps in a wait state of a table read and 126 at the end of an address
+phase, checking every response against interface section 4.1. On the
+top before the ECO it fails, and ``make reset-step-start-dde_top_lowpower``
+requires that failure:
+
+==================  =========================================  =========================================
+Top, corner         Wait state                                 End of address phase
+==================  =========================================  =========================================
+Before, slow        12 steps fail, 0.56 to 0.34 ns before      13 steps fail, 0.72 to 0.48 ns before
+Before, fast        5 steps fail, 0.22 to 0.14 ns before       4 steps fail, 0.26 to 0.20 ns before
+ECO, slow and fast  126 steps pass                             126 steps pass
+==================  =========================================  =========================================
+
+Every failure is a one-cycle ERROR::
+
+    RESET STEP FAIL: 25 violations, first at step 72 (wait state, core_rst_n falls 0.560 ns before the edge), cycle 3: ERROR ended after HREADYOUT 0 HRESP 0, a one-cycle ERROR
+      cycle   2  core_rst_n 0  HREADYOUT 0  HRESP 0
+      cycle   3  core_rst_n 0  HREADYOUT 1  HRESP 1
+
+The path into ``ahb_hresp`` is the longest of the group (3.31 ns against
+2.69 to 3.06 ns for the state flops), so that flop always takes the reset
+last, and the ERROR inside a wait state did not show. The test also
+passed on the trial layout.
+
+Sign-off
+========
+
+SIGNOFF_RESULTS
+
+Not checked
+===========
+
+The test steps one edge of each kind at 20 ps; metastability of the new
+synchronizer's first stage is not simulated, and the "either" edges of
+interface section 5.1 show one outcome each in the bench. The core_clk
+reset crossings of Table 30 in the specification were judged from the RTL
+and the synthesized netlist, not simulated with delays.

@@ -14,11 +14,13 @@ adds a count of tile-stream faults to ERRORS in the metal layers of
 release 2.1's top. Release 3.0 is release 2.2's function at 150 MHz on
 a compact outline, both levels laid out afresh on dies 17% and 15%
 smaller. Release 3.1 is release 3.0 with less power on the same workload:
-98.56 mW against 103.01 mW, short of its goal of 97.0 mW.
+98.56 mW against 103.01 mW, short of its goal of 97.0 mW. Its register
+port takes the core reset through a synchronizer of its own, made in the
+routed top by a metal-only ECO.
 
 ![Top level of release 3.1 after routing](doc/pictures/dde_top_lowpower_routed.png)
 
-The picture is the routed top level of release 3.1 (run 25, `make
+The picture is the routed top level of release 3.1 (run 27, `make
 pictures-lowpower`, 800 pixels wide), with the power grid and the wires
 left out: the four partitions (teal) in a 2x2 array, the delay table
 (amber) and the input logic in the west strip, the two transpose SRAMs in
@@ -55,7 +57,7 @@ runs and `signoff/reports/` the verdict lines.
 | Throughput | >= 99% of L/8 / exactly L/8 samples per cycle | 1000 results per 1000 cycles at L = 8, also with 180 of 256 subbands excised | the same, at 6.666 ns against hclk 20 ns | 125 results per 1,000 cycles per lane, also with a mask | 125 results per 1,000 cycles per lane, also with a mask| 125 results per 1,000 cycles per lane, also with a mask | 125 results per 1,000 cycles per lane, also with a mask | 12, 18, 22, 24, 26 |
 | Lanes per partition | 6 to 9 | 8 | 8 | 8 | 8| 8 | 8 | 01 |
 | Placed cells | about 80,000 | 98,630 (4 x 22,035 + 10,490) | 97,851 (4 x 22,206 + 9,027) | 107,063 (4 x 23,574 + 12,767) | 107,063, release 2.1's (no cell added, removed, moved or resized)| 103,117 (4 x 22,789 + 11,961) | 104,545 (4 x 23,002 + 12,537) | 12, 14, 18, 22, 24, 26 |
-| Spare cells | 2.1: every register and gate within 250 um of a cluster | none | none | 3,593 cells in 4 x 32 + 77 clusters; farthest logic 212.2 um (partition), 193.8 um (top) | 32 of the top's in use (27 gates, 5 flip-flops) in 4 clusters| 2,901 cells in 4 x 25 + 65 clusters; farthest logic 212.2 um (partition), 200.8 um (top) | 3,058 cells in 4 x 27 + 66 clusters; farthest logic 207.7 um (partition), 208.6 um (top) | 18, 22, 24, 26 |
+| Spare cells | 2.1: every register and gate within 250 um of a cluster | none | none | 3,593 cells in 4 x 32 + 77 clusters; farthest logic 212.2 um (partition), 193.8 um (top) | 32 of the top's in use (27 gates, 5 flip-flops) in 4 clusters| 2,901 cells in 4 x 25 + 65 clusters; farthest logic 212.2 um (partition), 200.8 um (top) | 3,058 cells in 4 x 27 + 66 clusters; farthest logic 207.7 um (partition), 208.6 um (top); 1 of the top's in use (`spare_47_flop_hclk_1`) | 18, 22, 24, 26, 27 |
 | Partition outline | 1.26 to 1.40 mm2 (53% start) / 3.0: at most 1.10 mm2 | 1.335 mm2, 1620.48 x 824.04 um | 1.329 mm2, 1620.48 x 820.26 um | 1.329 mm2, 1620.48 x 820.26 um | release 2.1's| 1.096 mm2, 1620.48 x 676.62 um (173 rows) | 1.096 mm2, release 3.0's outline | 12, 18, 22, 24, 26 |
 | Top outline | at most 8.0 mm2 / 3.0: at most 6.50 mm2 | 7.661 mm2, 4111.20 x 1863.54 um | 7.630 mm2, 4111.20 x 1855.98 um | 7.630 mm2, 4111.20 x 1855.98 um | release 2.1's| 6.449 mm2, 4111.20 x 1568.70 um | 6.449 mm2, release 3.0's outline | 12, 18, 22, 24, 26 |
 | Top channels | at most 40 um | 40 um | 40 um | 40 um | 40 um| 40 um | 40 um | 03, 24, 26 |
@@ -70,8 +72,8 @@ runs and `signoff/reports/` the verdict lines.
 | Stage margins | no endpoint near failing gains slack after margin | met on release 1.0; not applicable to the ECO | met at both levels (no endpoint within 100 ps at extraction) | met at both levels (no endpoint within 100 ps at extraction) | not applicable to the ECO| met at both levels (no endpoint within 100 ps at extraction) | met at both levels (no endpoint within 100 ps at extraction) | 12, 18, 22, 24, 26 (own check) |
 | Mutants | 85% and 70% | top 27/30 and 20/20, partition 29/30 and 20/20 (release 1.0's top 28/30 in run 22, 26/30 in run 18) | top 27/30 and 20/20, partition 29/30 and 20/20 | top 27/30 and 20/20, partition 28/30 and 20/20 (release bars, without the partition's own bench; 29/30 in run 16) | top 27/30 and 20/20 (patched RTL)| top 27/30 and 20/20, partition 28/30 and 20/20 (release bars) | top 27/30 and 20/20, partition 28/30 and 20/20 (partition under the release bars) | 12, 18, 22, 24, 26 |
 | Coverage | 90% of lines and branches | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%| top 100% and 98.6%, partition 91.2% and 90.2% (release bars, without the partition's own bench) | top 100% and 98.6%, partition 91.2% and 90.2% (release bars, without the partition's own bench) | 12, 18, 22, 24, 26 |
-| ECO: cells added, removed, moved | at most 640, 0, 0 (run 11 record) | 630, 0, 0 | not applicable | not applicable | 0, 0, 0, and 0 resized (at most 0 each)| not applicable | not applicable | 12, 22 |
-| ECO: nets routed again | at most 1,400 | 1,262 | not applicable | not applicable | 73 (at most 84, from the change list)| not applicable | not applicable | 12, 22 |
+| ECO: cells added, removed, moved | at most 640, 0, 0 (run 11 record) | 630, 0, 0 | not applicable | not applicable | 0, 0, 0, and 0 resized (at most 0 each)| not applicable | 0 placed, moved or resized; the core_ready chain's two flops renamed in place (2 removed and 2 added by name, at most 2 each), one spare flop in use | 12, 22, 27 |
+| ECO: nets routed again | at most 1,400 | 1,262 | not applicable | not applicable | 73 (at most 84, from the change list)| not applicable | 5, and 2 renamed (at most 7) | 12, 22, 27 |
 
 Open:
 
@@ -89,13 +91,16 @@ Open:
 - Release 3.1's flat core_clk skew is 0.649 ns against 0.7 ns: the top's
   padded registers arrive at 3.48 to 3.78 ns and the partitions' at 3.13
   to 3.39 ns.
-- The kit's extra DRC rules passed on release 3.0's levels and release
-  3.1's partition. On release 3.1's top their run was stopped after
-  2 h 35 min without a verdict, and its back-end deck had flagged at least
-  16,384 Metal1 pin shapes as off grid inside the partitions' area, which
-  it found on neither release 3.0's top nor release 3.1's partition; the
-  cause is not traced, and a second run with 4 jobs had not ended
-  (`runs/26_closing_run.rst`).
+- Releases 1.0 to 3.0 keep the register port's reset fault: a fall of
+  `core_rst_n` shortly before an hclk edge can give a one-cycle ERROR on a
+  register transfer under way (release notes, section 1). Release 3.1's
+  gate-level test steps that fall only at one edge of each kind, in 20 ps
+  steps, and simulates no metastability; in the RTL bench each "either"
+  edge of interface section 5.1 shows one outcome only.
+- The reset crossings inside core_clk (specification, Table 30) were
+  judged from the RTL and the netlist, not simulated with delays: at the
+  core_clk edge at which `core_rst_n` falls, the table's port A can read
+  one undetermined entry.
 - Release 3.1's checks of the reads left out and of the gated write
   registers read names inside the design, which sign-off's bench may not,
   so they run in a build of their own (`make bench-hold-check`, in CI),

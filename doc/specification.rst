@@ -1748,8 +1748,9 @@ keeps its reset and becomes ``core_up``, the second is taken off the reset
 the synchronizer's first stage, and the spare hclk flop
 ``spare_47_flop_hclk_1``, about 100 um from the slave's logic, becomes the
 second stage and drives the three gates that read ``core_ready``. The
-scan chains keep their order. Five nets are routed again on Metal1 to
-Metal4, and no cell is placed, moved or resized. Sign-off's frozen check
+spare moves in scan chain 8 to follow the first stage, so that the first
+stage's output reaches no flop but the second stage. Six nets are routed
+again on Metal1 to Metal4, and no cell is placed, moved or resized. Sign-off's frozen check
 compares the result with the routed top, and its equivalence check with
 the synthesized RTL.
 

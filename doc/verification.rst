@@ -282,6 +282,22 @@ windows, and HRESP raised in every wait state, which fails the monitor.
 The default mutant draw on this RTL gave 27 of 30 (2 proved equal) and 20
 of 20, as before.
 
+Zero-delay simulation cannot show a race between hclk registers, so
+``make reset-step-dde_top_lowpower`` simulates the routed top and its four
+partitions with the kit's cell models and SDF written from the extracted
+layouts (slow corner by default, ``RESET_STEP_CORNER=fast``), with timing
+checks off so that each flop takes the value present at its clock edge.
+It steps the fall of ``core_rst_n`` in 20 ps steps from 2.0 ns before an
+hclk edge to 0.5 ns after it, 126 steps in a wait state of a table read
+and 126 at the edge that ends an address phase, and checks on every hclk
+cycle that HREADYOUT and HRESP are known and that every ERROR has the two
+cycles of interface section 4.1, and that each stepped transfer ends with
+ERROR. It fails when the simulator does not report every SDF file as
+annotated. ``make reset-step-start-dde_top_lowpower`` runs it on the top
+as first laid out, where it must fail (25 steps give a one-cycle ERROR at
+the slow corner, run 27). Both run in release 3.1's ``make signoff``
+steps, not in CI, since they need the routed top.
+
 The three terms that drop the held entry (the port hold of a core reset,
 a cleared ENABLE, a register access through port A) back each other up:
 table accesses are refused while ENABLE is set, and a core reset clears

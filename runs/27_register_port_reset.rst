@@ -47,15 +47,22 @@ The top therefore takes the change by a metal-only ECO on the routed top
 sources without the reset patch. On this machine the first layout of
 release 3.1, rebuilt from commit cf9f140, matched every recorded digest of
 release 3.1, so the ECO starts from the recorded top (``make
-digests-3.1-start``). The ECO routed five nets again on Metal1 to Metal4,
-with no router violation::
+digests-3.1-start``). The first ECO left scan chain 8 as it was, so the
+new first stage also fed the next flop's scan input; the project's spare
+cell check failed it (``chain 8 goes on from synchronizer stage
+u_ahb_slave.u_core_ready_sync.stage1$_DFF_P_ to another than its second
+stage``), while sign-off's crossings check, which sees no clock crossing
+there, passed. The ECO now moves the spare in chain 8 to follow the first
+stage. It routed six nets again on Metal1 to Metal4, with no router
+violation::
 
     Net                                       Loads  Wire layers
     net1603                                       9  Metal1 Metal2 Metal3
     net12020                                      3  Metal1 Metal2 Metal3
-    u_ahb_slave.u_core_ready_sync.stage1          2  Metal1 Metal2 Metal3 Metal4
-    u_ahb_slave.u_core_ready_sync.stage2          4  Metal1 Metal2 Metal3 Metal4
+    u_ahb_slave.u_core_ready_sync.stage1          2  Metal1 Metal2 Metal3
+    u_ahb_slave.u_core_ready_sync.stage2          4  Metal1 Metal2 Metal3
     spare_47_tie_low_0_net                        6  Metal1 Metal2 Metal3 Metal4
+    net13075                                      1  Metal1 Metal2 Metal3
 
 Gate-level test
 ===============

@@ -27,8 +27,9 @@ reason = "the register port's reset synchronizer is a metal-only change on the r
 
 # The ECO's change list: the core_ready chain's two flops take the RTL's
 # names, so each reads as one cell removed and one added, in its place and
-# on its master. Five nets are routed again, and two more change name (the
-# chain's first net and the spare's output net).
+# on its master. Six nets are routed again (the spare's scan hops among
+# them), and two more change name (the chain's first net and the spare's
+# output net).
 [[goal]]
 figure = "cells_added"
 max = 2
@@ -47,7 +48,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7
+max = 8
 
 [[mode]]
 name = "func"

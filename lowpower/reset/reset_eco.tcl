@@ -8,8 +8,9 @@
 # first stays as it is and becomes core_up. The second loses the reset and
 # becomes the synchronizer's first stage. The spare hclk flop of cluster
 # spare_47, next to the slave, becomes the second stage and drives the
-# slave's logic. The scan chains keep their order. No cell is placed,
-# removed, moved or resized, the fill stays, and no repair runs.
+# slave's logic. The spare moves in scan chain 8 to follow the first stage,
+# whose output then reaches no flop but the second stage. No cell is
+# placed, removed, moved or resized, the fill stays, and no repair runs.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -81,6 +82,16 @@ if {[llength $moved] != 3} {
   utl::error FLW 286 "core_ready has [llength $moved] logic loads, not the 3 of release 3.1."
 }
 
+# Scan hops: the next flop after the chain's second flop, and the hop out
+# of the spare, which its chain predecessor takes over
+set chain_in [pin_net $second SCD]
+set first_hops [lmap iterm [$first_net getITerms] {
+  expr {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}}]
+set spare_hops [lmap iterm [$second_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $first_hops] != 1 || [llength $spare_hops] != 1} {
+  utl::error FLW 288 "The scan hops after the chain and after the spare are not single loads."
+}
+
 # ============================================================================
 # Reconnection
 # ============================================================================
@@ -102,6 +113,16 @@ foreach iterm $moved {
   $iterm connect $second_net
 }
 
+set hop [lindex $spare_hops 0]
+$hop disconnect
+$hop connect $chain_in
+set scan_pin [$second findITerm SCD]
+$scan_pin disconnect
+$scan_pin connect $first_net
+set hop [lindex $first_hops 0]
+$hop disconnect
+$hop connect $second_net
+
 # Names of the RTL for the two flops that change role and for the nets of
 # all three; the spare keeps its cell name
 $core_up_net rename {u_ahb_slave.core_up}
@@ -114,7 +135,7 @@ $first rename {u_ahb_slave.u_core_ready_sync.stage1$_DFF_P_}
 # Routing
 # ============================================================================
 
-set routed [list $tie_high $core_reset $first_net $second_net $spare_tie]
+set routed [list $tie_high $core_reset $first_net $second_net $spare_tie $chain_in]
 foreach net $routed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

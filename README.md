@@ -73,7 +73,7 @@ runs and `signoff/reports/` the verdict lines.
 | Mutants | 85% and 70% | top 27/30 and 20/20, partition 29/30 and 20/20 (release 1.0's top 28/30 in run 22, 26/30 in run 18) | top 27/30 and 20/20, partition 29/30 and 20/20 | top 27/30 and 20/20, partition 28/30 and 20/20 (release bars, without the partition's own bench; 29/30 in run 16) | top 27/30 and 20/20 (patched RTL)| top 27/30 and 20/20, partition 28/30 and 20/20 (release bars) | top 27/30 and 20/20, partition 28/30 and 20/20 (partition under the release bars) | 12, 18, 22, 24, 26 |
 | Coverage | 90% of lines and branches | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%, partition 100% and 100% | top 100% and 98.6%| top 100% and 98.6%, partition 91.2% and 90.2% (release bars, without the partition's own bench) | top 100% and 98.6%, partition 91.2% and 90.2% (release bars, without the partition's own bench) | 12, 18, 22, 24, 26 |
 | ECO: cells added, removed, moved | at most 640, 0, 0 (run 11 record) | 630, 0, 0 | not applicable | not applicable | 0, 0, 0, and 0 resized (at most 0 each)| not applicable | 0 placed, moved or resized; the core_ready chain's two flops renamed in place (2 removed and 2 added by name, at most 2 each), one spare flop in use | 12, 22, 27 |
-| ECO: nets routed again | at most 1,400 | 1,262 | not applicable | not applicable | 73 (at most 84, from the change list)| not applicable | 5, and 2 renamed (at most 7) | 12, 22, 27 |
+| ECO: nets routed again | at most 1,400 | 1,262 | not applicable | not applicable | 73 (at most 84, from the change list)| not applicable | 6, and 2 renamed (at most 8) | 12, 22, 27 |
 
 Open:
 

@@ -384,7 +384,8 @@ bench, so the draws' verdicts do not depend on it.
 coverage checks on release 1.0 and on the patched sources of releases 1.1,
 2.2, 3.0 and 3.1, its mutants on releases 1.0, 2.2, 3.0 and 3.1, release
 3.1's bench checks of the reads left out and the gated write registers
-(and their planted faults), the lock and design checks of the grade's and
+(and their planted faults), the planted faults of the core reset windows
+(``make bench-core-reset-faults``), the lock and design checks of the grade's and
 release 2.1's configurations, the partition bench, synthesizes both levels
 of release 1.0, the grade, release 3.0 and release 3.1 and the patched
 tops of releases 1.1 and 2.2, takes release 3.1's partition through global
@@ -403,8 +404,10 @@ What moved: CI's flow through global placement and its early sign-off,
 which took release 3.0's levels, now take release 3.1's. Release 3.0's
 placements with their placed-design, floorplan, outline, spare-cell and
 equivalence checks, and its early sign-off of both levels, moved to
-``make signoff``, which runs them in release 3.0's chain. Its 54 steps
-took 16 min 57 s on a fresh clone with HOME unset at commit ``4d9357f``,
+``make signoff``, which runs them in release 3.0's chain. Its 55 steps
+passed in 24 min 10 s on a fresh clone with HOME unset at commit
+``77c486d``, beside an own antenna check and, in its last five minutes,
+the start of run 27. The 54 steps before took 16 min 57 s at ``4d9357f``,
 beside a DRC run on one core (at ``27822c8`` 22 min 49 s, its first
 mutants step waiting about 8 minutes for a DRC run that held the
 machine's work lock; 46 steps took 10 min 27 s before). The mutants

@@ -81,7 +81,7 @@ reason = "levels of the four-phase request and acknowledge handshake"
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_port_reset.reset_shift", "u_ahb_slave.u_core_ready_sync.stage1", "u_ahb_slave.u_core_ready_sync.stage2", "u_core_reset.stage1", "u_core_reset.stage2"]
-reason = "the outside reset reaches only the core reset synchronizer, the clocked reset of the macro ports and the register port's view of the core reset"
+reason = "the outside reset reaches only the core reset synchronizer, the clocked reset of the macro ports and the register port's view of the core reset, a two-flop chain in hclk that the pin clears at once and whose output the slave's registers read directly; that reset crossing can split their decisions at an hclk edge, a fault this release keeps (release 3.1 mends it)"
 
 [[crossing]]
 scheme = "qualified"

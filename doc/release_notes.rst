@@ -23,7 +23,8 @@ spare cells and 1.0 ns data slew (specification, section 14). Its goal, an
 engine power of at most 97.0 mW on the bench's sustained workload, is
 missed: the engine draws 98.56 mW (release 3.0: 103.01 mW), after three
 attempts recorded in run 25 (``runs/25_power_trials.rst``). The figures
-are run 26's, the closing run (``runs/26_closing_run.rst``).
+are run 27's, the closing run after the register port's reset
+synchronizer (``runs/27_register_port_reset.rst``), and equal run 26's.
 
 Sources are release 3.0's with ``lowpower/rtl.patch``,
 ``lowpower/tb.patch`` and ``lowpower/reset/rtl.patch`` on top (``make
@@ -58,10 +59,10 @@ with the power goal as its only open item (``signoff/pending``), and runs
 without the release bars, under which nothing may be open (setup
 +0.191 ns, hold +0.066 ns). Every own check passes on release 3.1's
 layouts but RC correlation. The kit's extra DRC rules pass on release
-3.0's levels and release 3.1's partition
-(``signoff/reports/*_drc_extra.txt``). On release 3.1's top their run was
-stopped without a verdict after its back-end deck had flagged Metal1 pin
-shapes as off grid inside the partitions' area, a finding not traced.
+3.0's levels and release 3.1's (``signoff/reports/*_drc_extra.txt``); on
+release 3.1's top they run inside its sign-off run, which the release
+bars do not limit. The gate-level reset step test passes on the top at
+both corners and fails, as it must, on the top before the ECO.
 
 The power breakdown of both releases by figure, cell class and unit, the
 SRAM share and the budget against the measured savings are in the
@@ -338,8 +339,8 @@ verdict lines.
      - Run
      - Verdict lines
    * - 3.1
-     - ``5a45390``
-     - 26
+     - ``b46ea73``
+     - 27
      - ``signoff/reports/dde_*_lowpower.txt``
    * - 3.0
      - ``53e5f00``

@@ -1820,7 +1820,8 @@ partition's run (``make power-breakdown-fault``).
 ------------
 
 Table 29 gives the figures of release 3.1 beside those of release 3.0.
-Release 3.0's figures are run 24's, release 3.1's run 26's.
+Release 3.0's figures are run 24's, release 3.1's run 26's, which run
+27's register port ECO left unchanged.
 
 .. list-table:: Table 29. Release 3.1 beside release 3.0
    :header-rows: 1

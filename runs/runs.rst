@@ -113,6 +113,10 @@ R6   top 3.0         53e5f00     release      +0.276    0.00       +0.006    \- 
 26   partition 3.1   5a45390     sign-off     +0.558    0.00       +0.085    \-         0           410,343
 26   top 3.1         5a45390     sign-off     +0.191    0.00       +0.066    \-         0           244,865
 R7   partition 3.1   5a45390     release      +0.558    0.00       +0.085    \-         0           410,343
+27   top 3.1 (new)   1e84636     slack only   +0.072    0.00       +0.053    \-         \-          \-
+27   partition 3.1   b46ea73     sign-off     +0.558    0.00       +0.085    \-         0           410,343
+27   top 3.1 (ECO)   b46ea73     sign-off     +0.191    0.00       +0.066    \-         0           244,865
+R8   partition 3.1   b46ea73     release      +0.558    0.00       +0.085    \-         0           410,343
 ===  ==============  ==========  ===========  ========  =========  ========  =========  ==========  ===========
 
 Sign-off rows are the sign-off command's extracted figures. Overflow "1
@@ -159,7 +163,13 @@ at global route and has no row; the last row is the whole run on the final
 top, which ends SIGNOFF OPEN on its power goal) and ``26_closing_run.rst``
 (run 26: its release 3.1 partition run applied the release bars, so row
 R7 of commit 5a45390 is the same run; release 3.1's top, whose power goal
-is open, ran without them).
+is open, ran without them) and ``27_register_port_reset.rst`` (run 27:
+the register port's reset synchronizer; its first row is a new layout of
+the top from the changed netlist, judged by ``signoff run --only
+crossings,power,slack,clocks,electrical`` and not kept; the top then took
+the change by a metal-only ECO, and the closing ``make signoff`` at
+b46ea73 gave the other rows, its partition run under the release bars
+being row R8).
 
 Rows marked ECO are the layout of release 1.1, made by ECO 1 on run 10's
 routed top. Their 6_final slack is the E1-to-E2 and design slack of

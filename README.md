@@ -42,9 +42,11 @@ There are seven releases; the release notes give each, and the work
 closed. **Releases 1.0 to 3.0 give SIGNOFF PASS at every level and
 release 3.1's partition does; release 3.1's top gives SIGNOFF OPEN on its
 power goal. None is signed off**, because RC correlation misses in every
-release. The figures below come from run 26, the closing `make signoff`
-from a clean checkout and an empty build folder at commit `5a45390`,
-unless the Run column names another run. `runs/runs.rst` has the table of
+release. The figures below come from run 27, the closing `make signoff`
+from a clean checkout and an empty build folder at commit `b46ea73`,
+which rebuilt releases 1.0 to 3.0 bit for bit and release 3.1 with its
+register port ECO; where the Run column names an earlier run, run 27
+repeated its figures. `runs/runs.rst` has the table of
 runs and `signoff/reports/` the verdict lines.
 
 | Target (specification) | Limit, 1.x / 2.x | Release 1.1 (133 MHz) | Release 2.0 (150 MHz) | Release 2.1 (150 MHz, spares) | Release 2.2 (150 MHz, fault count)| Release 3.0 (150 MHz, compact) | Release 3.1 (150 MHz, power) | Run |

@@ -98,7 +98,53 @@ passed on the trial layout.
 Sign-off
 ========
 
-SIGNOFF_RESULTS
+Run 27 is one ``make signoff`` from a fresh clone of commit b46ea73 with
+an empty build folder and ``HOME`` set, started at 18:05 beside the last
+minutes of CI. It rebuilt releases 1.0 to 3.0 bit for bit against their
+recorded digests, rebuilt release 3.1's first top bit for bit
+(``digests-3.1-start``) and its ECO top as recorded (``digests-3.1``).
+The reset step test passed on the ECO top and failed, as required, on
+its start. Only the RC correlation steps failed.
+
+==========================  =====================  =====================
+Release 3.1, sign-off       Run 26                 Run 27 (ECO)
+==========================  =====================  =====================
+Partition                   PASS, release bars     PASS, release bars
+Top                         OPEN (power goal)      OPEN (power goal)
+Top checks passed           30                     31 (frozen added)
+Top setup / hold            +0.191 / +0.066 ns     +0.191 / +0.066 ns
+Engine power                98.558 mW              98.558 mW
+Flat skew, insertion        0.649 / 3.778 ns       0.649 / 3.778 ns
+==========================  =====================  =====================
+
+Sign-off's lines for the ECO::
+
+    PASS  frozen       8 of 8 items passed, 128 s
+            note: placement: frozen.except allows 2 changes
+            note: clock_tree: frozen.except allows 4 changes
+    PASS  equiv        6 of 6 items passed, 107 s
+    PASS  crossings    6 of 6 items passed, 71 s
+    PASS  drc          3 of 3 items passed, 1272 s
+    SIGNOFF OPEN dde_top_lowpower (not signed off): 31 passed; open: goals; not applicable: rebuilt, faults
+
+The kit's extra DRC rules
+=========================
+
+Without the release bars, the top's sign-off run runs the kit's extra
+rule decks (six, beside the front, back and well decks) and passed its
+drc check in 1,272 s. This closes the open item of run 26 for the ECO
+top. The off-grid flags of run 26's run with 2 jobs did not appear.
+
+Read by hand, the extra decks' logs of the top show one error that
+sign-off does not count: ``M4.d`` (Metal4 area under 0.144 um2) on a
+0.2 x 0.71 um shape at (371.445, 628.025) um, inside ``u_part1``. It is
+the partition's own Metal4 patch on the via stack of ``wr_addr[5]`` near
+its west edge (``RECT ( -100 -355 100 355 )`` in the partition's DEF,
+0.142 um2). Sign-off takes the partition as a black box at the top, and
+the same decks on the partition alone (``signoff run
+signoff/dde_partition_lowpower.toml --only drc``, after run 27) report
+``M4.d`` with 0 errors. Why the shape passes alone and fails in the top
+was not traced; it is listed as open.
 
 Not checked
 ===========

@@ -61,7 +61,9 @@ without the release bars, under which nothing may be open (setup
 layouts but RC correlation. The kit's extra DRC rules pass on release
 3.0's levels and release 3.1's (``signoff/reports/*_drc_extra.txt``); on
 release 3.1's top they run inside its sign-off run, which the release
-bars do not limit. The gate-level reset step test passes on the top at
+bars do not limit. There the flat decks flag one Metal4 area error inside
+a partition, which sign-off leaves to the partition's own run and which
+the partition alone does not show (``README.md``, open items). The gate-level reset step test passes on the top at
 both corners and fails, as it must, on the top before the ECO.
 
 The power breakdown of both releases by figure, cell class and unit, the

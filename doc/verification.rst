@@ -440,7 +440,9 @@ fails, and each chain prints its summary. ``make signoff-3.1`` (or
 ``signoff-1.0``, ``-1.1``, ``-2.0``, ``-2.1``, ``-2.2``, ``-3.0``) runs one
 release. It runs outside CI, and needs ``HOME`` set: the layout extractor
 that sign-off runs for LVS crashes without it (run 22's first start). Run
-26 ran it, with release 3.1, from a fresh clone and an empty build folder
-in 1 h 53 min (run 24, with two chains and without release 3.1: 2 h
-2 min); only the seven RC correlation steps failed
-(``runs/26_closing_run.rst``).
+27 ran it from a fresh clone of ``b46ea73`` and an empty build folder in
+2 h 7 min, with release 3.1's register port ECO, its digest checks and
+the gate-level reset step tests (run 26: 1 h 53 min; run 24, with two
+chains and without release 3.1: 2 h 2 min). Every release's files
+matched their recorded digests, and only the seven RC correlation steps
+failed (``runs/27_register_port_reset.rst``).

@@ -188,8 +188,9 @@ three chains, compares it with its recorded digests
 (`signoff/release_digests.txt`), signs it off and runs the own checks and
 their planted faults; `make signoff-3.1` (or `signoff-1.0`, `-1.1`,
 `-2.0`, `-2.1`, `-2.2`, `-3.0`) runs one release. It runs outside CI and
-needs `HOME` set. Run 26 took 1 h 53 min from a fresh clone and an empty build folder at
-`5a45390` (run 24, with two chains and without release 3.1: 2 h 2 min). Both are given in full in
+needs `HOME` set. Run 27 took 2 h 7 min from a fresh clone and an empty
+build folder at `b46ea73`, its last 50 minutes in release 2.x's chain
+after the others had ended (run 26 at `5a45390`: 1 h 53 min). Both are given in full in
 `doc/verification.rst`, section 9. The kit's extra DRC rules, which the
 release bars leave out, run by hand (`make drc-extra-CONFIG`, about 13 to
 23 minutes a level).

@@ -101,7 +101,7 @@ Sign-off
 Run 27 is one ``make signoff`` from a fresh clone of commit b46ea73 with
 an empty build folder and ``HOME`` set, started at 18:05 beside the last
 minutes of CI. It took 2 h 7 min; the chain of releases 3.0 and 3.1 ended
-at 19:48 and that of releases 2.0 to 2.2 last, at 20:14, and the summary
+at 19:44 and that of releases 2.0 to 2.2 last, at 20:14, and the summary
 read ``Sign-off of releases 1.0 1.1 2.0 2.1 2.2 3.0 3.1: 2 h 7 min, FAIL,
 see the summaries above``, the seven failed steps being the RC
 correlation checks. It rebuilt releases 1.0 to 3.0 bit for bit against their

@@ -189,7 +189,7 @@ three chains, compares it with its recorded digests
 their planted faults; `make signoff-3.1` (or `signoff-1.0`, `-1.1`,
 `-2.0`, `-2.1`, `-2.2`, `-3.0`) runs one release. It runs outside CI and
 needs `HOME` set. Run 27 took 2 h 7 min from a fresh clone and an empty
-build folder at `b46ea73`, its last 50 minutes in release 2.x's chain
+build folder at `b46ea73`, its last 30 minutes in release 2.x's chain
 after the others had ended (run 26 at `5a45390`: 1 h 53 min). Both are given in full in
 `doc/verification.rst`, section 9. The kit's extra DRC rules, which the
 release bars leave out, run by hand (`make drc-extra-CONFIG`, about 13 to

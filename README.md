@@ -209,12 +209,12 @@ which tool runs each step.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | Bit-exact reference model |
-| `tb/` | Self-checking testbenches of the top and the partition |
+| `tb/` | Self-checking testbenches of the top and the partition, and the gate-level reset step test of release 3.1's routed top |
 | `eco/` | Release 1.1: patches to the RTL, model and testbench, the ECO's layout script and make targets; `eco/faults/`, the same for release 2.2 |
 | `grade/` | Release 2.0: sources, synthesis and layout levels of the 150 MHz grade |
 | `spare/` | Release 2.1: layout levels, design descriptions and views with spare cells |
 | `compact/` | Release 3.0: sources (release 2.2's patched sources and the bench patch), synthesis, layout levels, sign-off, own-check and release steps of the compact outline |
-| `lowpower/` | Release 3.1: RTL and bench patches, synthesis, layout levels, sign-off, power breakdown, own-check and release steps of the power recovery |
+| `lowpower/` | Release 3.1: RTL and bench patches, synthesis, layout levels, sign-off, power breakdown, own-check and release steps of the power recovery; `lowpower/reset/`, the register port's reset synchronizer: its RTL patch, the top's metal-only ECO and the gate-level reset step test |
 | `designs/` | Design descriptions for sign-off |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Platform set-up, synthesis and layout settings and hooks |

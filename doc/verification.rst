@@ -405,9 +405,9 @@ which took release 3.0's levels, now take release 3.1's. Release 3.0's
 placements with their placed-design, floorplan, outline, spare-cell and
 equivalence checks, and its early sign-off of both levels, moved to
 ``make signoff``, which runs them in release 3.0's chain. Its 55 steps
-passed in 24 min 10 s on a fresh clone with HOME unset at commit
-``77c486d``, beside an own antenna check and, in its last five minutes,
-the start of run 27. The 54 steps before took 16 min 57 s at ``4d9357f``,
+passed in 21 min 19 s on a fresh clone with HOME unset at commit
+``fbdb8f4``, alone on the machine (24 min 10 s at ``77c486d``, beside an
+own antenna check and the start of run 27). The 54 steps before took 16 min 57 s at ``4d9357f``,
 beside a DRC run on one core (at ``27822c8`` 22 min 49 s, its first
 mutants step waiting about 8 minutes for a DRC run that held the
 machine's work lock; 46 steps took 10 min 27 s before). The mutants

@@ -176,10 +176,10 @@ the partition bench, synthesis, release 3.1's levels through placement
 with their own checks and planted faults, and the early sign-off, and
 prints `N passed, N failed`. CI's flow through global placement and its
 early checks moved from release 3.0's levels to release 3.1's, and
-release 3.0's moved to `make signoff`. Its 55 steps passed in 24 min 10 s on a
-fresh clone with HOME unset at commit `77c486d`, beside an own antenna check
-and, in its last five minutes, the start of run 27 (54 steps: 16 min 57 s
-at `4d9357f`). The mutants steps wait
+release 3.0's moved to `make signoff`. Its 55 steps passed in 21 min 19 s on a
+fresh clone with HOME unset at commit `fbdb8f4`, alone on the machine
+(24 min 10 s at `77c486d` beside other work; 54 steps: 16 min 57 s at
+`4d9357f`). The mutants steps wait
 for a `make signoff` on the same machine to end, so CI is run before
 `make signoff`, not beside it.
 

@@ -274,14 +274,17 @@ ahb_hresetn  asynchronous, released in   2 hclk cycles            Resets the AHB
 
 After a core reset, ``s_axis_tready`` stays 0 until software sets
 CTRL.ENABLE, and the engine discards beats up to the next pair boundary, so
-a source that restarts at a pair boundary loses its first pair. The
-register port sees the core reset from the second or third hclk edge
-after core_rst_n falls up to the third or fourth after it rises, through a
-synchronizer of its own (interface, section 5.1). A transfer whose address
-phase ends at the first to third hclk edge after the rise ends with ERROR,
-and one that ends at the fifth edge or later is carried out. A register
-write under way when ``ahb_hresetn`` is asserted may or may not take
-effect.
+a source that restarts at a pair boundary loses its first pair. In release
+3.1 the register port sees the core reset from the second or third hclk
+edge after core_rst_n falls up to the third or fourth after it rises,
+through a synchronizer of its own (interface, section 5.1). A transfer
+whose address phase ends at the first to third hclk edge after the rise
+ends with ERROR, and one that ends at the fifth edge or later is carried
+out. In releases 1.0 to 3.0 the register port sees the core reset at once
+and its end at the second or third hclk edge after ``core_rst_n`` rises, so
+a transfer whose address phase ends at the fourth edge or later is carried
+out. A register write under way when ``ahb_hresetn`` is asserted may or may
+not take effect.
 
 The two resets may overlap in any way or not at all, in either order, and
 after both are released the engine is as after a core reset alone. The

@@ -490,20 +490,28 @@ falls within the setup time of a core_clk edge, port A of the table can
 read one undetermined entry at that edge, and the read data of a table
 write (Table 5) is then undefined until port A reads again.
 
-The register port takes the core reset through a synchronizer of its own
-in the hclk domain, and every hclk register takes that view at the same
-edge. Since the pin is asynchronous to hclk, the port sees the reset from
-the second or third hclk edge after ``core_rst_n`` falls up to the third
-or fourth after it rises, and refuses every transfer in that time with the
-two-cycle ERROR of section 4.1. A transfer is accepted or refused on the
-view as it was before the edge that ends its address phase. A transfer
-whose address phase ends at the first or second hclk edge after
-``core_rst_n`` falls is therefore accepted, one that ends at the third may
-be accepted or refused, and one that ends at the fourth edge or later is
-refused. A transfer whose address phase ends at the first to third hclk
-edge after ``core_rst_n`` rises is refused, one that ends at the fourth may
-be refused or carried out, and one that ends at the fifth edge or later is
-carried out.
+In release 3.1 the register port takes the core reset through a
+synchronizer of its own in the hclk domain, and every hclk register takes
+that view at the same edge. Since the pin is asynchronous to hclk, the port
+sees the reset from the second or third hclk edge after ``core_rst_n``
+falls up to the third or fourth after it rises, and refuses every transfer
+in that time with the two-cycle ERROR of section 4.1. A transfer is
+accepted or refused on the view as it was before the edge that ends its
+address phase. A transfer whose address phase ends at the first or second
+hclk edge after ``core_rst_n`` falls is therefore accepted, one that ends
+at the third may be accepted or refused, and one that ends at the fourth
+edge or later is refused. A transfer whose address phase ends at the first
+to third hclk edge after ``core_rst_n`` rises is refused, one that ends at
+the fourth may be refused or carried out, and one that ends at the fifth
+edge or later is carried out.
+
+In releases 1.0 to 3.0 the register port sees the core reset at once when
+``core_rst_n`` falls, and its end at the second or third hclk edge after it
+rises. A transfer whose address phase ends while ``core_rst_n`` is 0, or at
+the first or second hclk edge after it rises, ends with ERROR, one that
+ends at the third edge may end either way, and one that ends at the fourth
+edge or later is carried out. Their fault on a transfer under way when
+``core_rst_n`` falls is given in the Senlis-DDE release notes, section 1.
 
 A register transfer that is under way when the register port sees the core
 reset ends as follows. If its acknowledge had already crossed to hclk,

@@ -298,6 +298,25 @@ as first laid out, where it must fail (25 steps give a one-cycle ERROR at
 the slow corner, run 27). Both run in release 3.1's ``make signoff``
 steps, not in CI, since they need the routed top.
 
+The test's SDF files are written in one session with the slow and fast
+corners loaded. ``make sdf-corners-dde_top_lowpower`` writes each level's
+SDF again in a session of each corner alone, from the same constraints
+without their ``set_driving_cell`` lines (which name the slow library, so
+that a fast session cannot read them), and requires each file to equal,
+byte for byte, that corner's file from the session with both. It passed on
+the layouts of run 27 (partition 140,151 and top 48,797 delay lines a
+corner, equal at both corners), and ``make sdf-corners-fault-dde_top_lowpower``
+shows it failing on one planted delay. The files that the test reads keep
+the driving cells: they differ from the stripped ones only in the
+interconnect delays at the level's input ports (659 lines in the partition,
+up to 0.10 ns at the fast corner, and 575 in the top, up to 0.08 ns). Inside
+the simulated top the partitions' inputs are driven by the top's cells, so
+their port wires carry that driving cell's delay on top of the top's own
+wire delay where the simulator applies it; the simulator reports 1,913 of
+the top's 24,615 interconnect entries as not applied, and 1,376 of the
+entries begin or end at a partition pin. The crossing under test lies in
+the top, and this was not changed.
+
 The three terms that drop the held entry (the port hold of a core reset,
 a cleared ENABLE, a register access through port A) back each other up:
 table accesses are refused while ENABLE is set, and a core reset clears

@@ -69,3 +69,72 @@ reset-step-start-dde_top_$(LOWPOWER):
 	  RESET_STEP_TOP_LAYOUT=$(LOWPOWER_RESET_START) > $(BUILD)/reset_step/start.log 2>&1
 	grep -h '^RESET STEP FAIL: .* first at step .*one-cycle ERROR\|^RESET STEP FAIL: .*inside a wait state' \
 	  $(BUILD)/reset_step/start.log
+
+# One session a corner against one session for all corners
+# The test's SDF files come from one session with every corner loaded. A
+# session with several corners can give the fast corner the slow one's
+# delays, so each level's SDF is written again in a session of each corner
+# alone and must equal, byte for byte, that corner's file from the session
+# with all of them. The layout's set_driving_cell lines name the slow
+# library, which a fast session does not load, so all sessions here read a
+# copy of the constraints without them. SDF_CORNERS_PLANT=1 changes one
+# delay of the last file and the check must then fail.
+SDF_CORNERS_DIR   = $(abspath $(BUILD)/reset_step/sdf_corners)
+SDF_CORNERS_PLANT ?=
+
+# $(1): layout level, $(2): layout folder, $(3): corners, $(4): SDF folder
+define sdf_corners_write
+	mkdir -p $(4)/layout
+	ln -sfn $(abspath $(2))/6_final.odb $(4)/layout/6_final.odb
+	ln -sfn $(abspath $(2))/6_final.spef $(4)/layout/6_final.spef
+	sed '/^set_driving_cell/d' $(2)/6_final.sdc > $(4)/layout/6_final.sdc
+	$(call pnr_make,$(1)) run WORK_HOME=$(4)/work NUM_CORES=$(THREADS) CORNERS="$(3)" \
+	  PLATFORM_DIR=$(abspath $(RESET_STEP_PLATFORM)) PARTITION_VIEWS=$(abspath $(RESET_STEP_PARTITION_LAYOUT)) \
+	  RUN_LOG_NAME_STEM=write_sdf RUN_SCRIPT=$(abspath flow/scripts/write_sdf.tcl) \
+	  SDF_LAYOUT=$(4)/layout SDF_DIR=$(4)/sdf > $(4).log 2>&1 || { tail -n 20 $(4).log; exit 1; }
+endef
+
+# $(1): layout level, $(2): layout folder, $(3): short name
+define sdf_corners_level
+	$(call sdf_corners_write,$(1),$(2),$(SDF_CORNERS),$(SDF_CORNERS_DIR)/$(3)_all)
+	$(foreach corner,$(SDF_CORNERS),$(call sdf_corners_write,$(1),$(2),$(corner),$(SDF_CORNERS_DIR)/$(3)_$(corner))
+	)
+endef
+
+SDF_CORNERS = slow fast
+
+.PHONY: sdf-corners-dde_top_$(LOWPOWER)
+sdf-corners-dde_top_$(LOWPOWER):
+	@for file in $(RESET_STEP_INPUTS); do \
+	  test -f $$file || { echo "FAIL sdf corners: $$file is missing (make route-dde_top_$(LOWPOWER) builds this build's layout)"; exit 1; }; \
+	done
+	rm -rf $(SDF_CORNERS_DIR) && mkdir -p $(SDF_CORNERS_DIR)
+	$(call sdf_corners_level,dde_partition_$(LOWPOWER),$(RESET_STEP_PARTITION_LAYOUT),partition)
+	$(call sdf_corners_level,dde_top_$(LOWPOWER),$(RESET_STEP_TOP_LAYOUT),top)
+	if [ -n "$(SDF_CORNERS_PLANT)" ]; then \
+	  sed -i '0,/(INTERCONNECT /s/(INTERCONNECT \([^ ]*\) \([^ ]*\) (\([0-9.]*\)::/(INTERCONNECT \1 \2 (9\3::/' \
+	    $(SDF_CORNERS_DIR)/top_$(lastword $(SDF_CORNERS))/sdf/$(lastword $(SDF_CORNERS)).sdf; \
+	fi
+	@status=0; \
+	for level in partition top; do \
+	  for corner in $(SDF_CORNERS); do \
+	    one=$(SDF_CORNERS_DIR)/$${level}_$$corner/sdf/$$corner.sdf; all=$(SDF_CORNERS_DIR)/$${level}_all/sdf/$$corner.sdf; \
+	    arcs=$$(grep -c '(IOPATH \|(INTERCONNECT ' $$one); \
+	    if [ ! -s $$one ] || [ ! -s $$all ] || [ "$$arcs" -eq 0 ]; then \
+	      echo "FAIL sdf corners: $$level $$corner: a file is missing or has no delays"; status=1; \
+	    elif cmp -s $$one $$all; then \
+	      echo "$$level $$corner: $$arcs delay lines, alone equal to with all corners"; \
+	    else \
+	      echo "FAIL sdf corners: $$level $$corner: $$(diff $$one $$all | grep -c '^<') lines differ alone and with all corners"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS sdf corners"; else exit 1; fi
+
+# The check must fail on a planted difference
+.PHONY: sdf-corners-fault-dde_top_$(LOWPOWER)
+sdf-corners-fault-dde_top_$(LOWPOWER):
+	mkdir -p $(BUILD)/reset_step
+	! $(MAKE) --no-print-directory sdf-corners-dde_top_$(LOWPOWER) SDF_CORNERS_PLANT=1 \
+	  SDF_CORNERS_DIR=$(abspath $(BUILD)/reset_step/sdf_corners_fault) > $(BUILD)/reset_step/sdf_corners_fault.log 2>&1
+	grep '^FAIL sdf corners: top $(lastword $(SDF_CORNERS)): 1 lines differ' $(BUILD)/reset_step/sdf_corners_fault.log

@@ -95,6 +95,17 @@ The path into ``ahb_hresp`` is the longest of the group (3.31 ns against
 last, and the ERROR inside a wait state did not show. The test also
 passed on the trial layout.
 
+After run 27, ``make sdf-corners-dde_top_lowpower`` wrote each level's SDF
+again in a session of each corner alone, from the layouts' constraints
+without their ``set_driving_cell`` lines, and compared each file with
+that corner's file from a session with both corners loaded, read from the
+same constraints. Both corners of both levels were equal byte for byte
+(partition 140,151 and top 48,797 delay lines a corner), so the fast SDF
+that the test reads carries the fast corner's delays. The test's own files,
+written with the driving cells, differ from these only in interconnect
+delays at the level's input ports (659 lines in the partition, at most
+0.10 ns; 575 in the top, at most 0.08 ns; fast corner).
+
 Sign-off
 ========
 
@@ -147,8 +158,21 @@ its west edge (``RECT ( -100 -355 100 355 )`` in the partition's DEF,
 0.142 um2). Sign-off takes the partition as a black box at the top, and
 the same decks on the partition alone (``signoff run
 signoff/dde_partition_lowpower.toml --only drc``, after run 27) report
-``M4.d`` with 0 errors. Why the shape passes alone and fails in the top
-was not traced; it is listed as open.
+``M4.d`` with 0 errors.
+
+Traced after run 27 by reading both files with KLayout's Python module.
+In the top's merged GDS (``6_final.gds`` of ``lowpower_reset``) every
+Metal4 shape at that place belongs to the partition: the 0.2 x 0.71 um
+patch, and the Metal4 pads of the via stack's Via3 (0.20 x 0.29 um) and
+Via4 (0.21 x 0.29 um) cells, each placed twice at the same spot. Merged,
+they form one polygon of 0.1449 um2, above the rule's 0.144 um2, since the
+Via4 pad is 5 nm wider on each side than the patch. The file that the
+decks read in the top's sign-off run (``drc/checked.gds``) has no
+partition cell; it holds the partition's shapes near its edges as shapes
+of the top cell, this patch among them, but not the via cells' pads, so
+the patch stands alone there at 0.142 um2. The flag therefore comes from
+the partition being read as a black box, and the chip's GDS meets
+``M4.d`` at that place. No layout was changed.
 
 Not checked
 ===========

@@ -69,7 +69,7 @@ runs and `signoff/reports/` the verdict lines.
 | Skew budget per level | 0.35 ns each | top 0.328 ns, partition 0.109 ns | top 0.283 ns, partition 0.195 ns | top 0.323 ns, partition 0.152 ns | top 0.323 ns, partition 0.152 ns| top 0.306 ns, partition 0.094 ns | top 0.301 ns, partition 0.152 ns | 12, 18, 22, 24, 26 (own check) |
 | Static IR drop | 3% (top 1.0%, partition 2.0%) | top 0.08%, partition 0.02% | top 0.05%, partition 0.03% (0.08% in all) | top 0.11%, partition 0.03% (0.13% in all) | top 0.11%, partition 0.03% (0.13% in all) | top 0.07%, partition 0.03% (0.10% in all) | top 0.09%, partition 0.04% (0.13% in all) | 12, 18, 22, 24, 26 |
 | Power, workload | none / 3.1: at most 97.0 mW | 100.57 mW with the partitions | 95.5 mW with the partitions | 104.26 mW with the partitions | 104.26 mW with the partitions| 103.01 mW with the partitions | **98.56 mW** with the partitions (goal at most 97.0 mW, missed; partition 19.75 mW) | 12, 18, 22, 24, 26 |
-| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck no net over 200 | clean at both levels; strict antenna deck no net over 200 | clean at both levels; strict antenna deck: no net over 200 at either level | clean; strict antenna deck: no net over 200 at the top| clean at both levels; strict antenna deck: no net over 200 at either level | clean at both levels, also with the kit's extra DRC rules (but one Metal4 area shape inside a partition that the top's flat decks flag, open); strict antenna deck: no net over 200 at either level | 12, 18, 22, 24, 26, 27 |
+| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck no net over 200 | clean at both levels; strict antenna deck no net over 200 | clean at both levels; strict antenna deck: no net over 200 at either level | clean; strict antenna deck: no net over 200 at the top| clean at both levels; strict antenna deck: no net over 200 at either level | clean at both levels, also with the kit's extra DRC rules (the top's decks flag one Metal4 area shape of a partition that their input holds without its via pads; merged with them it has 0.1449 um2, above 0.144, run 27 record); strict antenna deck: no net over 200 at either level | 12, 18, 22, 24, 26, 27 |
 | RC correlation | 10% on 90% of nets over 50 um | 45.2% (partition), 43.0% (top) (missed) | 44.7% (partition), 43.5% (top) (missed) | 44.0% (partition), 47.9% (top) (missed) | 48.1% (top), partition 44.0% as 2.1 (missed) | 43.3% (partition), 47.5% (top) (missed) | 43.7% (partition), 48.2% (top) (missed) | 12, 18, 22, 24, 26 (own check) |
 | Stage margins | no endpoint near failing gains slack after margin | met on release 1.0; not applicable to the ECO | met at both levels (no endpoint within 100 ps at extraction) | met at both levels (no endpoint within 100 ps at extraction) | not applicable to the ECO| met at both levels (no endpoint within 100 ps at extraction) | met at both levels (no endpoint within 100 ps at extraction) | 12, 18, 22, 24, 26 (own check) |
 | Mutants | 85% and 70% | top 27/30 and 20/20, partition 29/30 and 20/20 (release 1.0's top 28/30 in run 22, 26/30 in run 18) | top 27/30 and 20/20, partition 29/30 and 20/20 | top 27/30 and 20/20, partition 28/30 and 20/20 (release bars, without the partition's own bench; 29/30 in run 16) | top 27/30 and 20/20 (patched RTL)| top 27/30 and 20/20, partition 28/30 and 20/20 (release bars) | top 27/30 and 20/20, partition 28/30 and 20/20 (partition under the release bars) | 12, 18, 22, 24, 26 |
@@ -99,11 +99,6 @@ Open:
   gate-level test steps that fall only at one edge of each kind, in 20 ps
   steps, and simulates no metastability; in the RTL bench each "either"
   edge of interface section 5.1 shows one outcome only.
-- The kit's extra DRC decks, run flat on release 3.1's top inside its
-  sign-off run, flag one `M4.d` shape (0.142 um2, a via patch of the
-  partition's `wr_addr[5]` in `u_part1`), which sign-off leaves to the
-  partition as a black box and which the same decks on the partition
-  alone do not flag; not traced (`runs/27_register_port_reset.rst`).
 - The reset crossings inside core_clk (specification, Table 30) were
   judged from the RTL and the netlist, not simulated with delays: at the
   core_clk edge at which `core_rst_n` falls, the table's port A can read

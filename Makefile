@@ -18,15 +18,18 @@ all: test
 # west strip checks, and the early sign-off of both release 3.1 levels. The
 # older partitions' and tops' placements with their checks, release 3.0's
 # among them, and release 1.1's mutants run in make signoff.
-CI_STEPS := lock signoff-function-dde_top signoff-function-dde_partition bench-partition-verilator mutants \
-  signoff-function-dde_top_excise signoff-function-dde_top_faults mutants-dde_top_faults \
-  signoff-function-dde_partition_compact signoff-function-dde_top_compact mutants-dde_top_compact \
-  signoff-function-dde_partition_lowpower signoff-function-dde_top_lowpower mutants-dde_top_lowpower \
+# The mutants steps run alone, after the steps that more than one list
+# reads (platform, patched sources and the first syntheses). The other steps
+# then run in two lists side by side, each taking those outputs as built.
+CI_FIRST = lock $(SHARED_STEPS) mutants mutants-dde_top_faults mutants-dde_top_compact mutants-dde_top_lowpower
+CI_SIDE_a = signoff-function-dde_top_excise signoff-function-dde_top_faults \
+  signoff-function-dde_partition_compact signoff-function-dde_top_compact \
+  signoff-function-dde_partition_lowpower signoff-function-dde_top_lowpower \
   bench-hold-check bench-hold-check-faults bench-core-reset-faults \
   signoff-design-dde_partition_150 signoff-design-dde_top_150 \
-  signoff-design-dde_partition_spare signoff-design-dde_top_spare \
-  platform synth-dde_partition synth-dde_top synth-eco synth-dde_partition_150 synth-dde_top_150 synth-faults \
-  synth-dde_partition_compact synth-dde_top_compact synth-dde_partition_lowpower synth-dde_top_lowpower \
+  signoff-design-dde_partition_spare signoff-design-dde_top_spare
+CI_SIDE_b = signoff-function-dde_top signoff-function-dde_partition bench-partition-verilator \
+  synth-faults synth-dde_partition_compact synth-dde_top_compact synth-dde_partition_lowpower synth-dde_top_lowpower \
   ci-flow-lowpower check-faults-lowpower check-outline-faults-lowpower \
   check-spare-dde_partition_lowpower check-spare-faults-dde_partition_lowpower \
   equiv-place-dde_partition_lowpower equiv-fault-dde_partition_lowpower \
@@ -34,9 +37,24 @@ CI_STEPS := lock signoff-function-dde_top signoff-function-dde_partition bench-p
   check-drivers-dde_partition_lowpower check-drivers-faults-dde_partition_lowpower \
   early-dde_partition_lowpower early-dde_top_lowpower early-dde_top early-dde_top_150 early-dde_top_spare \
   early-dde_top_faults check-xprop check-xprop-fault owncheck-antenna-fault digests-fault power-breakdown-fault
+CI_LOGS = $(BUILD)/ci
 
+.PHONY: ci-side-a ci-side-b
 ci:
-	scripts/run_steps.sh $(CI_STEPS)
+	@start=$$(date +%s); status=0; \
+	rm -f $(CI_LOGS)/first/summary.txt $(CI_LOGS)/side-a/summary.txt $(CI_LOGS)/side-b/summary.txt; \
+	scripts/run_steps.sh --log $(CI_LOGS)/first $(CI_FIRST) || status=1; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-side-a ci-side-b || status=1; \
+	passed=$$(cat $(CI_LOGS)/first/summary.txt $(CI_LOGS)/side-a/summary.txt $(CI_LOGS)/side-b/summary.txt | grep -c '^pass '); \
+	failed=$$(cat $(CI_LOGS)/first/summary.txt $(CI_LOGS)/side-a/summary.txt $(CI_LOGS)/side-b/summary.txt | grep -c '^FAIL '); \
+	total=$(words $(CI_FIRST) $(CI_SIDE_a) $(CI_SIDE_b)); \
+	[ $$((passed + failed)) -eq $$total ] || { echo "CI: $$((passed + failed)) of $$total steps reported"; status=1; }; \
+	elapsed=$$(( $$(date +%s) - start )); \
+	echo "CI: $$passed passed, $$failed failed, $$((elapsed / 60)) min $$((elapsed % 60)) s"; \
+	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
+
+ci-side-a ci-side-b: ci-side-%:
+	$(HEAVY_WORK) scripts/run_steps.sh --log $(CI_LOGS)/side-$* $(SHARED_BUILT:%=--old %) $(CI_SIDE_$*)
 
 test: ci
 

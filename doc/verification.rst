@@ -417,19 +417,20 @@ release 3.1's top and holds its west strip after legalisation (with a
 planted fault), runs the early sign-off on both release 3.1 levels and on
 the tops of releases 1.0, 2.0, 2.1 and 2.2, the four-state reset check,
 the release digest check's planted fault and the power breakdown's planted
-faults, and prints ``N passed, N failed``.
+faults, and prints ``CI: N passed, N failed`` with its time. The platform,
+the patched sources and the syntheses that several steps read are built
+first, then the four mutants steps run alone, since their proofs have a
+limit on CPU time, and the other steps run in two lists side by side,
+each taking the first outputs as built.
 
 What moved: CI's flow through global placement and its early sign-off,
 which took release 3.0's levels, now take release 3.1's. Release 3.0's
 placements with their placed-design, floorplan, outline, spare-cell and
-equivalence checks, and its early sign-off of both levels, moved to
-``make signoff``, which runs them in release 3.0's chain. Its 55 steps
-passed in 21 min 19 s on a fresh clone with HOME unset at commit
-``fbdb8f4``, alone on the machine (24 min 10 s at ``77c486d``, beside an
-own antenna check and the start of run 27). The 54 steps before took 16 min 57 s at ``4d9357f``,
-beside a DRC run on one core (at ``27822c8`` 22 min 49 s, its first
-mutants step waiting about 8 minutes for a DRC run that held the
-machine's work lock; 46 steps took 10 min 27 s before). The mutants
+equivalence checks, and its early sign-off of both levels, moved to ``make
+signoff``, which runs them in release 3.0's chain. At commit ``c80e1fa``
+its 61 steps passed in 14 min 36 s on a fresh clone with HOME unset, alone
+on the machine; the mutants steps took 9 min 23 s of it. Run one after
+another, the 55 steps before took 21 min 19 s at ``fbdb8f4``. The mutants
 steps run alone with 8 jobs, and wait for a ``make signoff`` on the same
 machine to end, so CI is run before ``make signoff``, not beside it.
 

@@ -169,14 +169,13 @@ design, bench, coverage and mutant checks on several releases, release
 and of the register port's core reset windows with their planted faults,
 the partition bench, synthesis, release 3.1's levels through placement
 with their own checks and planted faults, and the early sign-off, and
-prints `N passed, N failed`. CI's flow through global placement and its
-early checks moved from release 3.0's levels to release 3.1's, and
-release 3.0's moved to `make signoff`. Its 55 steps passed in 21 min 19 s on a
-fresh clone with HOME unset at commit `fbdb8f4`, alone on the machine
-(24 min 10 s at `77c486d` beside other work; 54 steps: 16 min 57 s at
-`4d9357f`). The mutants steps wait
-for a `make signoff` on the same machine to end, so CI is run before
-`make signoff`, not beside it.
+prints `CI: N passed, N failed` with its time. The mutants steps run
+alone first, after the sources and syntheses that several steps read, and
+the other steps then run in two lists side by side. Its 61 steps passed
+in 14 min 36 s on a fresh clone with HOME unset at commit `c80e1fa`,
+alone on the machine (55 steps one after another: 21 min 19 s at
+`fbdb8f4`). The mutants steps wait for a `make signoff` on the same
+machine to end, so CI is run before `make signoff`, not beside it.
 
 `make signoff` lays out every release from a clean checkout to GDS in
 three chains, compares it with its recorded digests

@@ -398,3 +398,4 @@ RELEASE_STEPS_3.1 := route-dde_partition_$(LOWPOWER) abstract-dde_partition_$(LO
 
 include $(LOWPOWER)/reset/reset.mk
 include $(LOWPOWER)/reset/reset_step.mk
+include $(LOWPOWER)/reset/core_reset_step.mk

@@ -1737,8 +1737,9 @@ crossings check judges structure only. In release 3.1 the pin clears only
 ``core_up``, and ``u_core_ready_sync``, now without reset, carries it into
 hclk, so every hclk register takes the reset at one edge. The port sees
 the reset one or two hclk edges later than before, and its end one edge
-later (interface, section 5.1). The gate-level test of section 14.5 steps
-the fall across an hclk edge on the routed top with its extracted delays.
+later (interface, section 5.1). A gate-level test steps the fall across
+an hclk edge on the routed top with its extracted delays (Senlis-DDE
+verification, section 8).
 
 The top had been routed before this change, so it takes it by a
 metal-only ECO (``lowpower/reset``), and its layout is made from the
@@ -1793,6 +1794,14 @@ reset, and what takes the crossing.
 
 The held request and the held response have no reset, and no reset
 changes them while the other side reads them.
+
+The two rows inside core_clk that reach the table are simulated on the
+routed top with its extracted delays (Senlis-DDE verification, section 8).
+The fall of ``core_rst_n`` is stepped across the edge at which a table
+write reaches the macro, across the edge two periods earlier that decides
+it, and across a beat read of port A and the edge before it. Every step
+left the table with the requested write or none, and no other entry
+changed.
 
 Hold at the table. Release 3.0's top held hold at the table's port A write
 data by +0.006 ns at the fast corner: the write data registers sit behind

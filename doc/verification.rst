@@ -317,6 +317,79 @@ the top's 24,615 interconnect entries as not applied, and 1,376 of the
 entries begin or end at a partition pin. The crossing under test lies in
 the top, and this was not changed.
 
+``make core-reset-step-dde_top_lowpower`` simulates the same routed top
+for the reset crossings inside core_clk that reach the delay table
+(specification, Table 30). hclk runs at exactly three core_clk periods
+(19.998 ns), so that every register transfer crosses to core_clk at the
+same edge. A reference transfer without reset finds the core_clk edge at
+which a table write reaches the macro (its port A pins), and then the
+latest earlier edge at which a fall of ``core_rst_n`` still stops the
+write (the deciding edge, two periods earlier). The fall is stepped in
+20 ps steps from 2.0 ns before to 0.5 ns after each of the two edges, 252
+steps in all, with a register-port write of a new word to a different
+entry in each. After each reset the whole table array is read by
+hierarchical reference: the addressed entry must hold its old or its new
+word, every other entry its word from before, and no bit may be unknown.
+Streaming is stepped the same way across the edge of a port A beat read
+and the edge before it that decides it (252 steps), and the array must
+then be unchanged. ``s_axis_tready`` and ``m_axis_tvalid`` must be 0 in
+reset, and one table entry read through the register port after the
+release must end OKAY with its word. A monitor on the macro's pins
+reports any unknown enable, address or mask at an enabled clock edge,
+which the kit's model would skip. ``make
+core-reset-step-fault-dde_top_lowpower`` writes a wrong word into another
+entry at each write step, and the test must then fail.
+
+Table 2 gives the results on run 27's layouts. At both corners every step
+passed. Across the write edge every write went through, so the race lies
+at the deciding edge, where a fall 0.04 ns or more after the edge let the
+write through and an earlier one stopped it. Every stepped write ended
+with ERROR at the register port, as interface section 5.1 allows.
+
+.. list-table:: Table 2. Core reset steps at the table, run 27's layouts
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Situation, edge
+     - Slow corner
+     - Fast corner
+     - Rule
+   * - Table write, write edge
+     - new word in 126 of 126
+     - new word in 126 of 126
+     - old or new word
+   * - Table write, deciding edge
+     - old 102, new 24
+     - old 102, new 24
+     - old or new word
+   * - Streaming, read edge
+     - read in 126 of 126, no write
+     - read in 126 of 126, no write
+     - table unchanged
+   * - Streaming, deciding edge
+     - read in 25 of 126, no write
+     - read in 26 of 126, no write
+     - table unchanged
+   * - Other entries, unknown bits
+     - none changed, none unknown
+     - none changed, none unknown
+     - unchanged, known
+
+The run takes about 35 s of simulation a corner. The test keeps timing
+checks off, as the hclk test does, so metastability and the SRAM's own
+setup and hold windows are not modelled. It exercises one phase between
+the clocks, and keeps the reset's release 0.3 ns from core_clk edges, so a
+race on the release is not tested. Port A's undetermined read cannot be
+seen in the array, and the read data that a table write returns after it
+(interface, Table 5) is not checked. No result is in flight in the stepped
+streaming rounds, so ``m_axis_tvalid`` at 0 there says little; one round
+that is not stepped resets while a result beat is offered. The planted
+fault writes into the array directly, so it shows the array check failing,
+not the pin monitor. Both targets run in release 3.1's ``make signoff``
+steps, as do the two SDF targets, and not in CI, since they need the
+routed top. No ``make signoff`` has run them yet; the figures above come
+from the targets run alone on run 27's build.
+
 The three terms that drop the held entry (the port hold of a core reset,
 a cleared ENABLE, a register access through port A) back each other up:
 table accesses are refused while ENABLE is set, and a core reset clears
@@ -327,12 +400,12 @@ removed. The compare with the next subband after an odd beat
 reads are left out only within a subband; it was kept, and its mutant
 (seed 6) is proved equivalent.
 
-Table 2 gives the mutant draws on release 3.1's RTL (``make
+Table 3 gives the mutant draws on release 3.1's RTL (``make
 mutants-dde_top_lowpower MUTANTS_SEED=N``). New logic means the held
 entry, the beat read and its compare in the delay generator and the new
 terms of the input stage.
 
-.. list-table:: Table 2. Mutant draws of release 3.1
+.. list-table:: Table 3. Mutant draws of release 3.1
    :header-rows: 1
    :widths: 10 22 16 12 40
 

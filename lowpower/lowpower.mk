@@ -391,6 +391,7 @@ RELEASE_STEPS_3.1 := route-dde_partition_$(LOWPOWER) abstract-dde_partition_$(LO
   digests-3.1-start digests-3.1 check-drivers-faults-dde_top_$(LOWPOWER) \
   reset-step-dde_top_$(LOWPOWER) reset-step-start-dde_top_$(LOWPOWER) \
   sdf-corners-dde_top_$(LOWPOWER) sdf-corners-fault-dde_top_$(LOWPOWER) \
+  core-reset-step-dde_top_$(LOWPOWER) core-reset-step-fault-dde_top_$(LOWPOWER) \
   signoff-run-dde_partition_$(LOWPOWER) signoff-run-dde_top_$(LOWPOWER) \
   $(LOWPOWER_OWN_CHECKS:%=%-$(LOWPOWER)) $(LOWPOWER_PLACED_CHECKS:%=%-6_final) spare-lists-$(LOWPOWER) \
   power-breakdown-$(LOWPOWER) power-breakdown-$(COMPACT) $(COMPACT_LEVELS:%=power-placed-%) \

@@ -181,4 +181,7 @@ The test steps one edge of each kind at 20 ps; metastability of the new
 synchronizer's first stage is not simulated, and the "either" edges of
 interface section 5.1 show one outcome each in the bench. The core_clk
 reset crossings of Table 30 in the specification were judged from the RTL
-and the synthesized netlist, not simulated with delays.
+and the synthesized netlist in this run. After it, ``make
+core-reset-step-dde_top_lowpower`` simulated those that reach the table on
+run 27's layouts at both corners (504 steps each, all passing; Senlis-DDE
+verification, section 8, Table 2).

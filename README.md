@@ -99,10 +99,13 @@ Open:
   gate-level test steps that fall only at one edge of each kind, in 20 ps
   steps, and simulates no metastability; in the RTL bench each "either"
   edge of interface section 5.1 shows one outcome only.
-- The reset crossings inside core_clk (specification, Table 30) were
-  judged from the RTL and the netlist, not simulated with delays: at the
-  core_clk edge at which `core_rst_n` falls, the table's port A can read
-  one undetermined entry.
+- The reset crossings inside core_clk that reach the delay table
+  (specification, Table 30) are simulated on the routed top at one phase
+  between the clocks, with the reset's fall stepped and its release kept
+  away from core_clk edges (`make core-reset-step-dde_top_lowpower`,
+  verification section 8): the table took the requested write or none in
+  every step. Port A's undetermined read and the scratchpad's write at the
+  reset edge are not observed, and metastability is not modelled.
 - Release 3.1's checks of the reads left out and of the gated write
   registers read names inside the design, which sign-off's bench may not,
   so they run in a build of their own (`make bench-hold-check`, in CI),
@@ -203,12 +206,12 @@ which tool runs each step.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | Bit-exact reference model |
-| `tb/` | Self-checking testbenches of the top and the partition, and the gate-level reset step test of release 3.1's routed top |
+| `tb/` | Self-checking testbenches of the top and the partition, and the gate-level core reset step tests of release 3.1's routed top (hclk side and table) |
 | `eco/` | Release 1.1: patches to the RTL, model and testbench, the ECO's layout script and make targets; `eco/faults/`, the same for release 2.2 |
 | `grade/` | Release 2.0: sources, synthesis and layout levels of the 150 MHz grade |
 | `spare/` | Release 2.1: layout levels, design descriptions and views with spare cells |
 | `compact/` | Release 3.0: sources (release 2.2's patched sources and the bench patch), synthesis, layout levels, sign-off, own-check and release steps of the compact outline |
-| `lowpower/` | Release 3.1: RTL and bench patches, synthesis, layout levels, sign-off, power breakdown, own-check and release steps of the power recovery; `lowpower/reset/`, the register port's reset synchronizer: its RTL patch, the top's metal-only ECO and the gate-level reset step test |
+| `lowpower/` | Release 3.1: RTL and bench patches, synthesis, layout levels, sign-off, power breakdown, own-check and release steps of the power recovery; `lowpower/reset/`, the register port's reset synchronizer: its RTL patch, the top's metal-only ECO and the gate-level reset step tests |
 | `designs/` | Design descriptions for sign-off |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Platform set-up, synthesis and layout settings and hooks |

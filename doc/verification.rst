@@ -500,12 +500,13 @@ What moved: CI's flow through global placement and its early sign-off,
 which took release 3.0's levels, now take release 3.1's. Release 3.0's
 placements with their placed-design, floorplan, outline, spare-cell and
 equivalence checks, and its early sign-off of both levels, moved to ``make
-signoff``, which runs them in release 3.0's chain. At commit ``c80e1fa``
-its 61 steps passed in 14 min 36 s on a fresh clone with HOME unset, alone
-on the machine; the mutants steps took 9 min 23 s of it. Run one after
-another, the 55 steps before took 21 min 19 s at ``fbdb8f4``. The mutants
-steps run alone with 8 jobs, and wait for a ``make signoff`` on the same
-machine to end, so CI is run before ``make signoff``, not beside it.
+signoff``, which runs them in release 3.0's chain. At commit ``cba0857``
+its 61 steps passed in 13 min 0 s on a fresh clone with HOME unset, alone
+on the machine, the mutants steps taking 8 min 44 s of it (14 min 36 s at
+``c80e1fa``). Run one after another, the 55 steps before took 21 min 19 s
+at ``fbdb8f4``. The mutants steps run alone with 8 jobs, and wait for a
+``make signoff`` on the same machine to end, so CI is run before ``make
+signoff``, not beside it.
 
 ``make signoff`` builds the shared steps once (platform, release 1.1's
 patched sources, the sources of the grade and of releases 2.1, 2.2, 3.0

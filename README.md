@@ -175,10 +175,11 @@ with their own checks and planted faults, and the early sign-off, and
 prints `CI: N passed, N failed` with its time. The mutants steps run
 alone first, after the sources and syntheses that several steps read, and
 the other steps then run in two lists side by side. Its 61 steps passed
-in 14 min 36 s on a fresh clone with HOME unset at commit `c80e1fa`,
-alone on the machine (55 steps one after another: 21 min 19 s at
-`fbdb8f4`). The mutants steps wait for a `make signoff` on the same
-machine to end, so CI is run before `make signoff`, not beside it.
+in 13 min 0 s on a fresh clone with HOME unset at commit `cba0857`, alone
+on the machine (14 min 36 s at `c80e1fa`; 55 steps one after another: 21
+min 19 s at `fbdb8f4`). The mutants steps wait for a `make signoff` on
+the same machine to end, so CI is run before `make signoff`, not beside
+it.
 
 `make signoff` lays out every release from a clean checkout to GDS in
 three chains, compares it with its recorded digests

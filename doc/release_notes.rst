@@ -61,10 +61,13 @@ without the release bars, under which nothing may be open (setup
 layouts but RC correlation. The kit's extra DRC rules pass on release
 3.0's levels and release 3.1's (``signoff/reports/*_drc_extra.txt``); on
 release 3.1's top they run inside its sign-off run, which the release
-bars do not limit. There the flat decks flag one Metal4 area error inside
-a partition, which sign-off leaves to the partition's own run and which
-the partition alone does not show (``README.md``, open items). The gate-level reset step test passes on the top at
-both corners and fails, as it must, on the top before the ECO.
+bars do not limit. There the flat decks flag one Metal4 area shape of a
+partition, which their input holds without the pads of its via stack.
+Merged with them in the top's GDS, the shape has 0.1449 um2, above the
+rule's 0.144 um2 (``runs/27_register_port_reset.rst``). The gate-level
+reset step test of the register port passes on the top at both corners
+and fails, as it must, on the top before the ECO, and the one of the
+table passes at both corners (Senlis-DDE verification, section 8).
 
 The power breakdown of both releases by figure, cell class and unit, the
 SRAM share and the budget against the measured savings are in the

@@ -387,8 +387,9 @@ that is not stepped resets while a result beat is offered. The planted
 fault writes into the array directly, so it shows the array check failing,
 not the pin monitor. Both targets run in release 3.1's ``make signoff``
 steps, as do the two SDF targets, and not in CI, since they need the
-routed top. No ``make signoff`` has run them yet; the figures above come
-from the targets run alone on run 27's build.
+routed top. The figures above come from the targets run alone on run
+27's build, and run 28's ``make signoff`` repeated them at the slow
+corner.
 
 The three terms that drop the held entry (the port hold of a core reset,
 a cleared ENABLE, a register access through port A) back each other up:
@@ -534,9 +535,10 @@ fails, and each chain prints its summary. ``make signoff-3.1`` (or
 ``signoff-1.0``, ``-1.1``, ``-2.0``, ``-2.1``, ``-2.2``, ``-3.0``) runs one
 release. It runs outside CI, and needs ``HOME`` set: the layout extractor
 that sign-off runs for LVS crashes without it (run 22's first start). Run
-27 ran it from a fresh clone of ``b46ea73`` and an empty build folder in
-2 h 7 min, with release 3.1's register port ECO, its digest checks and
-the gate-level reset step tests (run 26: 1 h 53 min; run 24, with two
-chains and without release 3.1: 2 h 2 min). Every release's files
-matched their recorded digests, and only the seven RC correlation steps
-failed (``runs/27_register_port_reset.rst``).
+28 ran it from a fresh clone of ``cba0857`` and an empty build folder in
+1 h 47 min, with the table's reset step test and the SDF corner comparison
+in release 3.1's steps (run 27 at ``b46ea73``, with the register port ECO
+and the hclk reset step tests: 2 h 7 min; run 26: 1 h 53 min; run 24,
+with two chains and without release 3.1: 2 h 2 min). Every release's files
+matched their recorded digests, and of 149 steps only the seven RC
+correlation steps failed (``runs/28_closing_run.rst``).

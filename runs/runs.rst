@@ -117,6 +117,9 @@ R7   partition 3.1   5a45390     release      +0.558    0.00       +0.085    \- 
 27   partition 3.1   b46ea73     sign-off     +0.558    0.00       +0.085    \-         0           410,343
 27   top 3.1 (ECO)   b46ea73     sign-off     +0.191    0.00       +0.066    \-         0           244,865
 R8   partition 3.1   b46ea73     release      +0.558    0.00       +0.085    \-         0           410,343
+28   partition 3.1   cba0857     sign-off     +0.558    0.00       +0.085    \-         0           410,343
+28   top 3.1 (ECO)   cba0857     sign-off     +0.191    0.00       +0.066    \-         0           244,865
+R9   partition 3.1   cba0857     release      +0.558    0.00       +0.085    \-         0           410,343
 ===  ==============  ==========  ===========  ========  =========  ========  =========  ==========  ===========
 
 Sign-off rows are the sign-off command's extracted figures. Overflow "1
@@ -169,7 +172,10 @@ the top from the changed netlist, judged by ``signoff run --only
 crossings,power,slack,clocks,electrical`` and not kept; the top then took
 the change by a metal-only ECO, and the closing ``make signoff`` at
 b46ea73 gave the other rows, its partition run under the release bars
-being row R8).
+being row R8) and ``28_closing_run.rst`` (run 28: ``make signoff`` at
+cba0857 with the table's reset step test and the SDF corner comparison in
+release 3.1's steps; it rebuilt every release as recorded and repeated
+run 27's figures, its partition run under the release bars being row R9).
 
 Rows marked ECO are the layout of release 1.1, made by ECO 1 on run 10's
 routed top. Their 6_final slack is the E1-to-E2 and design slack of

@@ -42,12 +42,15 @@ There are seven releases; the release notes give each, and the work
 closed. **Releases 1.0 to 3.0 give SIGNOFF PASS at every level and
 release 3.1's partition does; release 3.1's top gives SIGNOFF OPEN on its
 power goal. None is signed off**, because RC correlation misses in every
-release. The figures below come from run 27, the closing `make signoff`
-from a clean checkout and an empty build folder at commit `b46ea73`,
-which rebuilt releases 1.0 to 3.0 bit for bit and release 3.1 with its
-register port ECO; where the Run column names an earlier run, run 27
-repeated its figures. `runs/runs.rst` has the table of
-runs and `signoff/reports/` the verdict lines.
+release. The figures below come from run 27, the `make signoff` from a
+clean checkout and an empty build folder at commit `b46ea73`, which
+rebuilt releases 1.0 to 3.0 bit for bit and release 3.1 with its register
+port ECO; where the Run column names an earlier run, run 27 repeated its
+figures. Run 28, the closing `make signoff` at commit `cba0857` with the
+table's reset step test and the SDF corner comparison in release 3.1's
+steps, rebuilt every release as recorded and repeated run 27's figures.
+`runs/runs.rst` has the table of runs and `signoff/reports/` the verdict
+lines.
 
 | Target (specification) | Limit, 1.x / 2.x | Release 1.1 (133 MHz) | Release 2.0 (150 MHz) | Release 2.1 (150 MHz, spares) | Release 2.2 (150 MHz, fault count)| Release 3.0 (150 MHz, compact) | Release 3.1 (150 MHz, power) | Run |
 |---|---|---|---|---|---| --- | --- |---|
@@ -186,10 +189,11 @@ three chains, compares it with its recorded digests
 (`signoff/release_digests.txt`), signs it off and runs the own checks and
 their planted faults; `make signoff-3.1` (or `signoff-1.0`, `-1.1`,
 `-2.0`, `-2.1`, `-2.2`, `-3.0`) runs one release. It runs outside CI and
-needs `HOME` set. Run 27 took 2 h 7 min from a fresh clone and an empty
-build folder at `b46ea73`, its last 30 minutes in release 2.x's chain
-after the others had ended (run 26 at `5a45390`: 1 h 53 min). Both are given in full in
-`doc/verification.rst`, section 9. The kit's extra DRC rules, which the
+needs `HOME` set. Run 28 took 1 h 47 min from a fresh clone and an empty
+build folder at `cba0857`, its last 24 minutes in release 2.x's chain
+after the others had ended, and only the seven RC correlation steps
+failed (run 27 at `b46ea73`: 2 h 7 min; run 26 at `5a45390`: 1 h 53 min).
+They are given in full in `doc/verification.rst`, section 9. The kit's extra DRC rules, which the
 release bars leave out, run by hand (`make drc-extra-CONFIG`, about 13 to
 23 minutes a level).
 
